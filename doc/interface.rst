@@ -1,0 +1,148 @@
+..
+   ============================================================================
+   interface.rst  --  ports, registers and access outcomes of azdec
+   ============================================================================
+
+=====================================
+azdec: Ports, Registers and Outcomes
+=====================================
+
+1. Ports
+========
+
+The ports, their widths, clocks and functions are listed in the specification,
+section 2. Input ports on ``clk_core`` and ``clk_reg`` are captured by a
+register before any logic, and output ports leave straight from registers.
+Scan ports are only used in ``shift`` mode. In the RTL ``scan_out`` is tied
+low and ``scan_in`` is unused, so that the RTL, the netlist and the LEF view
+have the same ports.
+
+2. Streams
+==========
+
+The input stream takes one beat in every cycle in which ``s_axis_tvalid`` and
+``s_axis_tready`` are high. ``s_axis_tready`` is low only in these cases:
+
+- the input buffer is full because the pipeline is stopped by output
+  back-pressure,
+- line control is issuing zero-valued pairs for a line that ended early,
+- a TUSER beat waits for the armed set's seeds (status BUSY),
+- ``rst_core_n`` is low, or its release has not yet passed the reset
+  synchronizer.
+
+With ``m_axis_tready`` held high and a well-formed stream, the block takes a
+beat in every cycle, also across line and burst boundaries.
+
+The output stream sends output lines in the order of their bursts and lines.
+The latency from the last beat of line 4m + 3 to the last beat of output line
+m is fixed by the pipeline and is not part of this interface.
+
+3. Registers
+============
+
+3.1 Register map
+----------------
+
+Registers are 32-bit words at 8-bit word addresses. Unused bits read 0 and
+ignore writes. An address not listed reads 0 and ignores writes. The reset
+values are 0 unless the table gives another.
+
+=========  ===============  ======  ===========  ==============================================
+Address    Name             Access  Reset        Contents
+=========  ===============  ======  ===========  ==============================================
+0x00       ID               RO      0x415A4401   block identifier and version 1
+0x01       CONTROL          WO      0            bit 0 COMMIT: arm the shadow set; reads 0
+0x02       STATUS           RO/W1C  0            state and sticky error bits (3.2)
+0x04       K0               RW      0            rate constant, signed, 2^-16 cycle/s^2
+0x05       K1               RW      0            rate slope, signed, 2^-24 cycle/s^2/bin
+0x06       K2               RW      0            rate curvature, signed, 2^-32 cycle/s^2/bin^2
+0x08       T_START          RW      0            time of line 0, signed, 2^-28 s
+0x09       DT               RW      0            line interval, signed, 2^-28 s
+0x0A       T_OUT_START      RW      0            time of output line 0, signed, 2^-28 s
+0x0B       STRIP_LEN        RW      512          bins per line, bits 9:0, even 64 to 512
+0x0C       BANK             RW      0            bit 0: coefficient bank of the shadow set
+0x10-0x1F  BANK0_TAP0..15   RW      0            bank 0 tap h(k) at 0x10 + k, bits 15:0 signed
+0x20-0x2F  BANK1_TAP0..15   RW      0            bank 1 tap h(k) at 0x20 + k, bits 15:0 signed
+=========  ===============  ======  ===========  ==============================================
+
+K0 to BANK form the shadow set. Writing them changes nothing in the datapath
+until a commit. A tap register reads back bits 15:0 with bits 31:16 zero.
+
+3.2 Status
+----------
+
+The STATUS bits are listed below. Sticky bits are cleared by writing 1 to them
+and are unchanged by writing 0.
+
+=====  ===============  ======  ================================================
+Bit    Name             Kind    Set when
+=====  ===============  ======  ================================================
+0      ARMED            state   a committed set exists (stays set until reset)
+1      BUSY             state   the armed set's seeds are being computed
+2      ACTIVE           state   a set is active (from the first burst start on)
+3      ACTIVE_BANK      state   the coefficient bank of the active set
+4      DRAINING         state   the previous set's bank is still in use
+8      STRIP_LEN_ERR    sticky  a write to STRIP_LEN was refused
+9      SHORT_LINE       sticky  a line ended early (TLAST or TUSER)
+10     LONG_LINE        sticky  an excess beat was dropped
+11     BANK_LOCKED      sticky  a write to a tap register was refused
+12     DROPPED          sticky  a beat was dropped outside a burst
+=====  ===============  ======  ================================================
+
+3.3 Commit and activation
+-------------------------
+
+Writing 1 to CONTROL bit 0 copies the shadow set into the armed set and starts
+the computation of its first-line and first-output seeds (BUSY). ARMED is set
+at once. A commit while BUSY restarts the computation with the new values. The
+next burst start (a TUSER beat taken by line control) makes the armed set
+active, and every later burst start activates it again until another commit.
+
+3.4 Coefficient banks
+---------------------
+
+A set names its coefficient bank, so an activation uses exactly the bank that
+was committed. A bank is locked while it is named by the armed set, by the
+active set, or by the previous active set while DRAINING is high. A write to a
+tap register of a locked bank is refused: the tap keeps its value and
+BANK_LOCKED is set. DRAINING is set at an activation that changes the bank and
+clears once the previous burst's last beat has passed the filter stage, which
+is at most 32 cycles of ``advance`` later. Software loads the free bank, writes
+BANK and commits.
+
+3.5 Strip length
+----------------
+
+STRIP_LEN accepts only even values from 64 to 512. A write of any other value
+(odd, below 64, above 512, or any value in bits 31:10) is refused: the register
+keeps its old value and STRIP_LEN_ERR is set.
+
+3.6 Accesses that meet
+----------------------
+
+The outcome of every case in which two requests meet on one register or
+resource is given below.
+
+=================================================  ==============================================
+Case                                               Outcome
+=================================================  ==============================================
+commit in the cycle in which a TUSER beat          the burst takes the set armed before the
+is taken                                           commit; the new set is armed for the next one
+commit while a TUSER beat waits on BUSY            the computation restarts and the beat waits
+                                                   for the new set
+write of a shadow register during a burst          no effect on the burst; used from the next
+                                                   commit
+write of a tap register of a locked bank           refused, BANK_LOCKED set
+write of a tap register of a free bank             takes effect at once
+STATUS read while an error occurs                  the read returns the bits before that cycle's
+                                                   events
+W1C of a sticky bit in the cycle it is set again   the bit stays set
+read of STATUS state bits                          the value in the ``clk_core`` cycle of the
+                                                   access
+first access after ``rst_core_n`` is released      performed on the reset register map
+first access after ``rst_reg_n`` is released       taken in the first ``clk_reg`` cycle in which
+                                                   ``reg_req`` is sampled high
+access in flight at a reset of either domain       performed or not, never acknowledged and
+                                                   never repeated (specification, section 6.2)
+TUSER beat after a core reset before any commit    burst dropped, DROPPED set
+=================================================  ==============================================

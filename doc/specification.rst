@@ -1,0 +1,422 @@
+..
+   ============================================================================
+   specification.rst  --  azdec block specification
+   ============================================================================
+
+=========================================
+azdec: Azimuth Deramp Decimator, Datasheet
+=========================================
+
+1. Design
+=========
+
+``azdec`` is a flat hard macro in IHP SG13G2 for the onboard processor of a
+spaceborne TOPS SAR. It takes range-compressed azimuth lines of 64 to 512 range
+bins, two bins per cycle, and removes the azimuth chirp of every bin (deramp).
+It then filters every bin across lines with a 16-tap polyphase filter that
+decimates by four, restores the chirp at the output line's time (reramp), and
+sends one line out for every four lines in. The core clock is 155 MHz at the
+slow corner (1.08 V, 125 C), so the input rate is 310 Msample/s.
+
+The partial sums of every bin pair live in twelve RM_IHPSG13_2P_256x32_c2_bm_bist
+two-port SRAMs. A register port on its own 50 MHz clock loads the rate
+polynomial, the line timing and two coefficient banks.
+
+The top parameter ``LANES`` gives the bins handled per cycle. The block is built
+and verified at ``LANES = 2``. The value 1 is the accepted fallback of the
+requirements and is not implemented: elaboration stops with an error for any
+other value than 2.
+
+2. Interfaces
+=============
+
+The ports are listed in the table below, grouped by interface. Each interface
+has a fixed die edge. All stream and register ports are synchronous to the
+clock named in the table. ``SCAN_CHAINS`` is a top parameter (default 16).
+
+======================  =====  ======  ==========  ========================================
+Port                    Dir    Width   Clock       Function
+======================  =====  ======  ==========  ========================================
+``clk_core``            in     1                   core clock, 155 MHz
+``rst_core_n``          in     1       async       core reset, active low
+``clk_reg``             in     1                   register port clock, 50 MHz
+``rst_reg_n``           in     1       async       register port reset, active low
+``s_axis_tdata``        in     64      clk_core    input beat: bins 2j (31:0) and 2j+1 (63:32)
+``s_axis_tvalid``       in     1       clk_core    input beat valid
+``s_axis_tready``       out    1       clk_core    input beat accepted when high with valid
+``s_axis_tlast``        in     1       clk_core    last beat of a line
+``s_axis_tuser``        in     1       clk_core    first beat of a burst
+``m_axis_tdata``        out    64      clk_core    output beat, same layout as the input
+``m_axis_tvalid``       out    1       clk_core    output beat valid
+``m_axis_tready``       in     1       clk_core    downstream ready
+``m_axis_tlast``        out    1       clk_core    last beat of an output line
+``m_axis_tuser``        out    1       clk_core    first beat of a burst's first output line
+``reg_req``             in     1       clk_reg     access request (four-phase handshake)
+``reg_we``              in     1       clk_reg     1 for a write, 0 for a read
+``reg_addr``            in     8       clk_reg     word address
+``reg_wdata``           in     32      clk_reg     write data
+``reg_ack``             out    1       clk_reg     access acknowledge
+``reg_rdata``           out    32      clk_reg     read data, valid while ``reg_ack`` is high
+``scan_en``             in     1       clk_core    scan shift enable (0 in functional mode)
+``scan_mode``           in     1       static      test mode: reset pins drive the flops directly
+``scan_in``             in     N       both        scan chain inputs, N = ``SCAN_CHAINS``
+``scan_out``            out    N       both        scan chain outputs (tied low in the RTL)
+======================  =====  ======  ==========  ========================================
+
+A bin is 32 bits, with I in bits 15:0 and Q in bits 31:16, each a 16-bit two's
+complement number. Both streams follow AXI4-Stream: a beat moves on a rising
+edge of ``clk_core`` where valid and ready are both high. ``s_axis_tready`` and
+``m_axis_tvalid`` come straight from registers. The block never lowers
+``m_axis_tvalid`` or changes an output beat while it waits for
+``m_axis_tready``.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The clocks of each mode are given below. Scan shift uses the functional clock
+pins.
+
+==============  ==================  ============  =====================================
+Clock           ``func``            ``shift``     Domain
+==============  ==================  ============  =====================================
+``clk_core``    6.45 ns (155 MHz)   40 ns         datapath, SRAMs, register map
+``clk_reg``     20 ns (50 MHz)      40 ns         register port front end only
+==============  ==================  ============  =====================================
+
+The two functional clocks are asynchronous to each other. Setup uncertainty is
+3% of each period and hold uncertainty is 50 ps.
+
+3.2 Resets
+----------
+
+Both resets are asserted asynchronously and released synchronously, each in
+its own domain through a two-flop reset synchronizer. Each reset is also
+synchronized into the other domain, where it clears that domain's end of the
+register port handshake. In test mode (``scan_mode`` high) the reset pins drive
+the flops directly.
+
+While ``rst_core_n`` is low, ``s_axis_tready``, ``m_axis_tvalid`` and
+``reg_ack`` are low. The register map returns to its reset values, every beat
+in flight is lost, no set is armed or active, and the SRAM contents are left as
+they are. While ``rst_reg_n`` is low, ``reg_ack`` is low and no request is
+taken. The datapath and the register map carry on unchanged.
+
+Each reset must be held low for at least **250 ns**. This covers two cycles of
+each clock (53 ns), the reset synchronizers of both domains and one complete
+register access in flight (about 160 ns, section 6.1), so that no toggle or
+request of the handshake survives a reset.
+
+3.3 Modes
+---------
+
+In ``func`` mode ``scan_en`` and ``scan_mode`` are low. In ``shift`` mode both
+are high, every flop is part of a scan chain and every clock gate passes the
+clock. Each chain holds flops of one clock domain only and no more than 1,500
+flops.
+
+4. Data formats and arithmetic
+==============================
+
+This section defines every result of the block exactly. The reference model
+implements it, and the block must agree with the model bit for bit.
+
+4.1 Notation
+------------
+
+The following operations are used below. All values are integers.
+
+=================  ==========================================================
+Operation          Definition
+=================  ==========================================================
+``x >> k``         floor(x / 2^k), for negative x too
+``rhe(x, k)``      x / 2^k rounded to the nearest integer, ties to even:
+                   q = x >> k, r = x - q*2^k, h = 2^(k-1); q+1 if r > h or
+                   (r = h and q odd), else q
+``wrap(x, w)``     x reduced to w-bit two's complement
+``mod(x, w)``      x reduced to w bits unsigned (x mod 2^w)
+``sat16(x)``       min(max(x, -32768), 32767)
+=================  ==========================================================
+
+4.2 Phase
+---------
+
+A phase is a 40-bit unsigned fraction of a cycle: phase value v stands for
+v / 2^40 cycle. The phase of bin b on line n of a burst is
+frac(K(b) * t_n^2 / 2), where K(b) = k0 + k1*b + k2*b^2 is the strip's rate
+polynomial and t_n = t_start + n*dt. It is computed by the recursions of
+sections 4.3 and 4.4, which define it exactly.
+
+4.3 Seeds across lines
+----------------------
+
+The register values (section 7) are signed 32-bit integers K0, K1, K2,
+T_START, DT and T_OUT_START. Their units are 2^-16 cycle/s^2 for K0,
+2^-24 cycle/s^2/bin for K1, 2^-32 cycle/s^2/bin^2 for K2 and 2^-28 s for the
+times. The three seed coefficients, in units of 2^-32 cycle/s^2, are:
+
+- cP = K0 * 2^16 (the constant term)
+- cD = K1 * 2^8 + K2 (the first difference between the bins of a pair)
+- cE = 2 * K2 (the second difference)
+
+For a recursion with start time t0 and line step d (integers in 2^-28 s), the
+time terms in units of 2^-57 s^2 are:
+
+- tau0 = t0^2
+- tau1 = 2*t0*d + d^2
+- tau2 = 2*d^2
+
+The deramp uses t0 = T_START and d = DT. The reramp uses t0 = T_OUT_START and
+d = 4*DT. A seed term is S(c, tau) = mod(c*tau >> 29, 60), a 60-bit fraction
+of a cycle, exact up to the one truncation. For each coefficient
+X in {P, D, E} a recursion holds a value V_X, a first difference F_X and a
+second difference G_X, all 60-bit and wrapping:
+
+- at the start of a burst: V_X = S(cX, tau0), F_X = S(cX, tau1), G_X = S(cX, tau2)
+- after each line (deramp) or output line (reramp):
+  V_X = mod(V_X + F_X, 60), then F_X = mod(F_X + G_X, 60)
+
+The line seeds of line n (deramp) or output line m (reramp) are the top 40
+bits of the values: P0 = V_P >> 20, D0 = V_D >> 20, E = V_E >> 20.
+
+The seeds of the armed set's first line and first output line are computed
+when the set is committed, by one sequential multiplier. The stepping itself
+uses adders only.
+
+4.4 Phase across a line
+-----------------------
+
+Within a line, pair j carries bins 2j and 2j+1. With P(0) = P0 and D(0) = D0:
+
+- P(j+1) = mod(P(j) + 2*D(j) + E, 40)
+- D(j+1) = mod(D(j) + 2*E, 40)
+
+Bin 2j takes the phase P(j) and bin 2j+1 takes mod(P(j) + D(j), 40). This loop
+closes in one cycle in the block.
+
+4.5 Phasor table
+----------------
+
+A phase v is turned into an 18-bit cosine c and sine s (two's complement,
+scale 2^17 = 1.0) by a table of 4,096 points per cycle. The index is the top
+12 bits of the phase, q = v >> 28, and the point stands at the middle of its
+interval, 2*pi*(q + 0.5)/4096. One quarter-wave table of 1,024 magnitudes is
+used:
+
+  T[r] = round(131071 * sin(2*pi*(r + 0.5)/4096)),  r = 0 .. 1023
+
+With quadrant u = q >> 10 and r = q mod 1024:
+
+=========  =============  =============
+u          c              s
+=========  =============  =============
+0          T[1023-r]      T[r]
+1          -T[r]          T[1023-r]
+2          -T[1023-r]     -T[r]
+3          T[r]           -T[1023-r]
+=========  =============  =============
+
+No table entry lies within 10^-6 of a rounding tie. The phase quantization
+error is at most half a table step, 2^-13 cycle (0.044 degree), which bounds
+the spurious level of the phasor at about -62 dBc. The magnitude error of an
+entry is at most 0.5 LSB of 2^17.
+
+4.6 Deramp
+----------
+
+Each bin (I, Q) is multiplied by the conjugate of its phasor (c, s) and rounded
+to 24 bits:
+
+- dI = rhe(I*c + Q*s, 10)
+- dQ = rhe(Q*c - I*s, 10)
+
+The results always fit 24-bit two's complement, because
+|I*c + Q*s| < 131072 * 46341, so no saturation is needed.
+
+4.7 Polyphase filter and partial sums
+-------------------------------------
+
+The filter output m of a burst is y(m) = sum over k = 0..15 of
+h(k) * x(4m + 3 - k), with x(n) = 0 before the burst's first line, where h is
+the coefficient bank of the burst's set (16-bit two's complement, scale
+2^15 = 1.0). Line n = 4q + r of a burst adds to four partial sums (slots
+s = 0..3) of each bin. Slot s takes the tap k(s) = 4*((s - q) mod 4) + 3 - r,
+where mod is the remainder modulo 4, always 0 to 3:
+
+- product: p = rhe(d * h(k(s)), 15), for dI and dQ separately
+- slot s starts afresh when n = 0, or when r = 0 and s = (q - 1) mod 4:
+  sum = p
+- otherwise: sum = wrap(sum + p, 24)
+
+On a line with r = 3, slot s = q mod 4 is complete after its update and holds
+y(q) for that bin. The product always fits 24 bits. A burst of N lines gives
+floor(N/4) output lines, and the lines of an incomplete group of four when a
+new burst starts give no output.
+
+4.8 Reramp and output
+---------------------
+
+A completed sum (SI, SQ) is multiplied by the phasor (c, s) of the reramp phase
+of its bin on output line m (sections 4.3 and 4.4 with the reramp seeds), then
+rounded and saturated:
+
+- oI = sat16(rhe(SI*c - SQ*s, 24))
+- oQ = sat16(rhe(SI*s + SQ*c, 24))
+
+The scale from input to output is therefore the filter's gain:
+2^17 / 2^10 (deramp) times 2^-15 * 2^15 (taps) times 2^17 / 2^24 (reramp) = 1.
+
+4.9 Phase error over a burst
+----------------------------
+
+The longest burst is 4,096 lines. The seed terms carry 20 fraction bits below
+the 40-bit phase, so the truncation in S(c, tau) gives an error of at most
+2^-60 cycle in each of V, F and G. After n steps the error in V is at most
+(n + n*(n+1)/2) * 2^-60, below 2^-36 cycle at n = 4,096. The truncation of the
+line seeds to 40 bits adds at most 2^-40 to P0, D0 and E, and the in-line
+recursion turns the error of E into j^2 times as much at pair j. At bin 511 the
+total stays below 2^-19 cycle (0.0007 degree) for every line of a 4,096-line
+burst, far below the table's 2^-13 cycle. The reference model checks this
+bound against the phase evaluated directly from the formula of section 4.2 in
+exact rational arithmetic. Bursts longer than 4,096 lines are processed, but
+the bound is stated for 4,096 only.
+
+5. Lines and bursts
+===================
+
+5.1 Normal operation
+--------------------
+
+A burst starts with a beat that carries TUSER and ends where the next burst
+starts. Each line of a burst has exactly STRIP_LEN / 2 beats (pairs), and its
+last beat carries TLAST. Pair j of every line is bin pair j of the strip. At the
+first beat of a burst (its TUSER beat) the armed parameter set becomes the
+active set: its seeds, strip length and coefficient bank are used for the whole
+burst. The armed set stays armed, so every later burst uses it again until a
+new commit replaces it.
+
+Output line m of a burst is sent when line 4m + 3 has been processed. It has
+STRIP_LEN / 2 beats of the active set, TLAST on its last beat, and TUSER on the
+first beat of output line 0 only.
+
+5.2 Malformed lines
+-------------------
+
+Line control holds every line to the strip length of the active set. Beats that
+are dropped are still accepted (``s_axis_tready`` is not held low for them).
+
+==================================  ===========================================
+Case                                Outcome
+==================================  ===========================================
+TLAST before the last pair          The line ends early. Line control completes
+                                    it with zero-valued pairs, one per cycle,
+                                    while the input is stalled. SHORT_LINE is
+                                    set.
+TUSER on a beat other than the      The line in progress ends early and is
+first of a line                     completed as above. The TUSER beat then
+                                    starts a new burst. SHORT_LINE is set.
+no TLAST on the last pair           The line is complete at its last pair.
+                                    Later beats are excess up to and including
+                                    the next beat with TLAST, and are dropped.
+                                    Each dropped excess beat sets LONG_LINE.
+excess beat with TUSER              Never excess: it starts a new burst.
+beat with TUSER while no set is     The burst is dropped: its beats and all
+armed                               beats up to the next TUSER are dropped.
+                                    DROPPED is set.
+beat outside any burst (after a     Dropped. DROPPED is set.
+core reset, before the first
+TUSER)
+==================================  ===========================================
+
+A zero-valued pair has dI = dQ = 0 on both bins, so it adds nothing to a sum,
+but it starts or completes slots like any other pair. A completed line
+therefore always gives a full output line. The zero-fill stall is the only
+stall in a well-formed stream besides the one of section 5.3 and output
+back-pressure.
+
+5.3 Burst start and commit
+--------------------------
+
+A TUSER beat never waits for its seeds, except where the armed set is still
+being computed (status BUSY): the beat then waits in the input buffer until the
+set is ready. BUSY lasts at most 1,200 core cycles after a commit. A commit
+during a burst changes only the armed set and never the burst in progress.
+
+6. Register port
+================
+
+6.1 Handshake
+-------------
+
+An access is a four-phase handshake on ``clk_reg``. The master drives
+``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds
+them until it sees ``reg_ack``. The block performs the access once, in the
+``clk_core`` domain, then raises ``reg_ack``. For a read, ``reg_rdata`` is
+valid while ``reg_ack`` is high. The master then lowers ``reg_req``, and the
+block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low.
+An access takes about 2 ``clk_reg`` cycles in the front end, 6 ``clk_core``
+cycles for the crossing and the access, and 4 ``clk_reg`` cycles for the return
+crossing, so about 160 ns in all.
+
+A request toggle carries the access into ``clk_core`` through a two-flop
+synchronizer and two further flops, and a return toggle carries the
+acknowledge back the same way. The address, write data and read data are held
+in registers that do not change while their toggle is in flight, so they cross
+as qualified buses.
+
+6.2 Accesses and resets
+-----------------------
+
+A reset of either domain clears both ends of the handshake. An access in flight
+when a reset is asserted may have been performed or not, and is never
+acknowledged. No access is repeated by a reset, and no access is started that
+the master did not request. If ``reg_req`` is still high when the reset ends,
+that request is taken as a new one and is performed and acknowledged once. An
+access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` is
+released.
+
+7. Registers
+============
+
+The register map, its fields and the outcome of every access that can meet
+another are given in the interface document, section 3. All registers are
+in the ``clk_core`` domain.
+
+8. Pipeline
+===========
+
+Every register stage of the datapath advances under one enable, ``advance``,
+which is low only when the output buffer is nearly full. Bubbles flow through
+the pipeline with their valid bit low. Every beat carries its own control:
+the coefficient bank, r, the slot start and complete flags, and its first,
+last and burst-start marks. Both coefficient banks stay selectable at every
+stage. The read of a pair's record and its write-back are no more than 8
+cycles apart, and the next read of that record is at least 32 cycles later,
+because every line has at least 32 pairs. The units are listed below in
+data-flow order.
+
+==========================  =====================================================
+Unit                        Function
+==========================  =====================================================
+``azdec_axis_in``           input skid buffer, 2 entries
+``azdec_line_ctrl``         pair address, line count, decimation phase, burst
+                            start, zero-fill, excess beats
+``azdec_seed``              seeds across lines, initial values at commit
+``azdec_phase_gen``         phase recursion across a line (deramp and reramp)
+``azdec_phasor_rom``        phase to cosine and sine (two per recursion)
+``azdec_deramp``            conjugate multiply and rounding (one per lane)
+``azdec_polyphase``         four taps times sample and rounding (one per lane)
+``azdec_psum``              read, add or start, and write-back over twelve SRAMs
+``azdec_reramp``            completed sums times phasor (one per lane)
+``azdec_out``               rounding, saturation and output buffer
+``azdec_regs``              register map (``clk_core``)
+``azdec_reg_port``          request front end (``clk_reg``) and crossing
+==========================  =====================================================
+
+Each SRAM is used through ``azdec_psum_ram``: port A reads and port B writes,
+both on ``clk_core``, with A_DLY and B_DLY tied high, the write mask all ones
+and the BIST inputs inactive. The record of pair j is at address j. Lane 0's
+192 bits are in SRAMs 0 to 5 and lane 1's in SRAMs 6 to 11, in slot order.
+The read data goes straight into a register with no logic in front of it.
