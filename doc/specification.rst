@@ -274,13 +274,14 @@ The scale from input to output is therefore the filter's gain:
 The longest burst is 4,096 lines. The seed terms carry 20 fraction bits below
 the 40-bit phase, so the truncation in S(c, tau) gives an error of at most
 2^-60 cycle in each of V, F and G. After n steps the error in V is at most
-(n + n*(n+1)/2) * 2^-60, below 2^-36 cycle at n = 4,096. The truncation of the
-line seeds to 40 bits adds at most 2^-40 to P0, D0 and E, and the in-line
-recursion turns the error of E into j^2 times as much at pair j. At bin 511 the
-total stays below 2^-19 cycle (0.0007 degree) for every line of a 4,096-line
-burst, far below the table's 2^-13 cycle. The reference model checks this
-bound against the phase evaluated directly from the formula of section 4.2 in
-exact rational arithmetic. Bursts longer than 4,096 lines are processed, but
+(1 + n + n*(n-1)/2) * 2^-60, about 1.125 * 2^-37 cycle at n = 4,095. The
+truncation of the line seeds to 40 bits adds at most 2^-40 to P0, D0 and E.
+Within a line an error in E reaches bin b multiplied by b*(b-1)/2, and an error
+in D multiplied by b. At bin 511 of line 4,095 the total stays below 2^-19 cycle
+(0.0007 degree), far below the table's 2^-13 cycle. All truncations act in the
+same direction, so the margin to that bound is about 1.8 times. The reference
+model checks the bound against the phase evaluated directly from the formula of
+section 4.2 in exact rational arithmetic. Bursts longer than 4,096 lines are processed, but
 the bound is stated for 4,096 only.
 
 5. Lines and bursts

@@ -1,0 +1,105 @@
+..
+   ============================================================================
+   design_review.rst  --  faults found in the plan and their cover
+   ============================================================================
+
+==========================
+azdec: Design Review Table
+==========================
+
+1. Scope
+========
+
+The plan of the block was reviewed against the requirements before any design
+work, by readers who had no part in the plan, in three passes: ordinary
+operation, limits, errors and mode changes, and the budgets. A second reading
+of the plan later added four cases (R1 to R4). Each row below gives the
+failing case, its severity, the fix in the specification or the design, and
+the bench run or flow run that covers it. Bench runs are named by their
+plusargs (``test=NAME``), flow runs by their record in runs/.
+
+2. Findings
+===========
+
+The findings of the first review are listed below.
+
+====  ==========================================  ========  =====================================  ==============================
+No.   Failing case                                Severity  Fix                                    Covered by
+====  ==========================================  ========  =====================================  ==============================
+1     One shared seed multiplier cannot keep up   high      Seeds are stepped across lines by      ``test=short_lines``
+      with 64-bin strips: five seed sets need              adder-only recursions; the multiplier  (FIGURE in_msps_short)
+      120 of 128 cycles, and 64-bin lines run at           only computes a newly armed set's
+      276 to 292 Msample/s.                                initial values (spec. 4.3).
+2     The parameter set and banks switch when     high      Every beat carries its bank, r, slot   ``test=bursts``
+      the next TUSER reaches line control while            flags and marks; both banks stay
+      beats of the last burst are still ahead of           selectable at every stage (spec. 8).
+      the filter, so its last output line takes
+      the new taps.
+3     Each burst start waited up to 24 cycles     medium    First-line and first-output seeds are  ``test=bursts``,
+      for the first line's seeds.                          computed at commit; TUSER waits only   ``test=workload``
+                                                           while BUSY (spec. 5.3).
+4     The register handshake breaks under a       high      Both ends of the handshake are reset   ``test=reset_core``,
+      reset of one domain alone: a core reset              by either reset, each synchronized     ``test=reset_reg``,
+      replays the last write, a reg reset starts           into the other domain (spec. 6.2).     ``test=reset_both``
+      an access that nobody made.
+5     The strip length was unchecked: 16 bins     medium    Only even values 64 to 512 are         ``test=registers``
+      make read and write-back meet, 514 wraps             accepted; others are refused and set
+      the address, odd values fail every line.             STRIP_LEN_ERR (interface 3.5).
+6     Swapping banks at every activation brings   medium    The armed set names its bank           ``test=registers``,
+      back the set before last after a commit              (interface 3.4).                       ``test=bursts``
+      that changes only k0.
+7     A long line swallows the next burst's       medium    TUSER always starts a burst on its     ``test=malformed``
+      TUSER as an excess beat.                             beat; a line in progress closes as
+                                                           ended early (spec. 5.2).
+8     The real macro is 0.0963 mm2, not 0.07, so  high      Real macro size in the floorplan;      floorplan report of the
+      the first outline gave 68 to 78% of the              utilization defined as cell area over  placed run (runs/)
+      free area to cells.                                  core less macros and halos.
+9     A 100 um channel between macro rows could   high      Both rows of a strip face one channel  density and congestion maps
+      not hold the outer slots' multipliers, and           of about 230 um holding the lane's     of the placed run (runs/)
+      the sum buses had to cross a macro row.              filter and read-modify-write logic.
+10    The area estimate ignored the flops' size,  medium    Flops budgeted by unit; output buffer  first synthesis report
+      and the output buffer was sized for every            of about 4 entries with a threshold    (runs/)
+      beat in flight (about 1,800 flops).                  set by the ``advance`` latency.
+m1    The SRAM write mask was left open.          minor     B_BM tied to all ones in               every bench run (any stale
+                                                           ``azdec_psum_ram``.                    bit breaks the sums)
+====  ==========================================  ========  =====================================  ==============================
+
+3. Second reading
+=================
+
+The four cases of the second reading are listed below.
+
+====  ==========================================  ========  =====================================  ==============================
+No.   Failing case                                Severity  Fix                                    Covered by
+====  ==========================================  ========  =====================================  ==============================
+R1    A line that ends early (TLAST after 4       high      Line control completes an early line   ``test=malformed``
+      beats of a 64-bin strip) lets the next               with zero-valued pairs while the input
+      line read address 0 before its write-back,           is stalled, so every line visits every
+      loses the short line's sum and leaves                pair in order (spec. 5.2).
+      pairs 4 to 31 unvisited, so stale sums
+      leak into later outputs.
+R2    Seeds stepped across lines in 40 bits       high      Seed terms and recursions carry 60     model/check_phase_error.py
+      drift by a growing error in E: 0.067                 bits, the longest burst is 4,096
+      cycle at bin 511 after 1,500 lines and               lines, and the phase error is bounded
+      0.5 cycle after 4,096; a model with the              by 2^-19 cycle and checked against
+      same recursions hides it.                            exact evaluation (spec. 4.9).
+R3    A reset of one domain clears the request    high      Assertion and release of each reset    ``test=reset_reg``,
+      toggle, whose change and the reset reach             are synchronized into the other        ``test=reset_core``
+      the other domain a cycle apart, so the core          domain, received toggles pass two
+      repeats the last commit, or the return               more flops, and the synchronized reset
+      toggle acknowledges a lost request.                  blocks the strobes and clears the
+                                                           toggle history (spec. 6.2).
+R4    After a core reset in mid-burst the reader  medium    After a core reset every beat is       ``test=malformed``,
+      goes on without TUSER, and the next TUSER            dropped until a TUSER finds a          ``test=reset_core``
+      can arrive before the parameters are                 committed set; DROPPED reports it
+      reloaded.                                            (spec. 5.2, interface 3.6).
+====  ==========================================  ========  =====================================  ==============================
+
+4. Found sound on paper
+=======================
+
+The slow-corner estimates of the SRAM read path, the phase loop, ``advance``,
+the multipliers and the ports, the phase recursion algebra, the slot schedule,
+the record layout, the read data held while stalled, the pin counts and a first
+IR-drop estimate were worked through on paper and not measured. Each stays open
+until a placed or signed-off run shows it.
