@@ -1,0 +1,113 @@
+# ============================================================================
+# settings.tcl  --  floorplan, grid and placement settings of azdec
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit files
+# ----------------------------------------------------------------------------
+
+set tech_lef      $::env(TECH_LEF)
+set cell_lef      $::env(CELL_LEF)
+set sram_lef      $::env(SRAM_LEF)
+set slow_libs     [list $::env(SLOW_CELL_LIB) $::env(SLOW_SRAM_LIB)]
+set func_sdc      constraints/azdec_func.sdc
+set shift_sdc     constraints/azdec_shift.sdc
+
+set sram_master   RM_IHPSG13_2P_256x32_c2_bm_bist
+set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set site_name     CoreSite
+set site_width    0.48
+set row_height    3.78
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Core sizes and margins are whole sites and rows. The margin leaves the
+# pins room outside the rows.
+set core_sites    6136
+set core_rows     390
+set margin_x      10.08
+set margin_y      11.34
+set core_width    [expr {$core_sites * $site_width}]
+set core_height   [expr {$core_rows * $row_height}]
+set die_width     [expr {$core_width + 2 * $margin_x}]
+set die_height    [expr {$core_height + 2 * $margin_y}]
+
+# Utilization is cell area over the core less macros and halos
+set utilization_min 0.60
+set utilization_max 0.70
+
+# ----------------------------------------------------------------------------
+# Macro strips
+# ----------------------------------------------------------------------------
+
+# Lane 0 lies along the north edge, lane 1 along the south edge. The two
+# rows of a strip face each other across the channel, where the read,
+# add and write logic of the lane is placed.
+set macro_width   702.83
+set macro_height  136.97
+set macro_gap     20.16
+set macro_halo    20.0
+set channel       230.0
+
+# Instance number of each macro, west to east
+set north_outer   {0 1 2}
+set north_inner   {3 4 5}
+set south_outer   {6 7 8}
+set south_inner   {9 10 11}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set west_pins     {s_axis_tdata s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser}
+set east_pins     {m_axis_tdata m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser}
+set south_pins    {clk_core rst_core_n clk_reg rst_reg_n reg_req reg_we reg_addr reg_wdata
+                   reg_ack reg_rdata scan_en scan_mode scan_in scan_out}
+set side_layer    Metal3
+set south_layer   Metal2
+
+# Span of each pin group along its edge, in um from the die's corner
+set west_span     [expr {$die_height / 2 - 120.0}]
+set west_span     [list $west_span [expr {$west_span + 240.0}]]
+set east_span     $west_span
+set south_span    {20.0 360.0}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_bottom Metal1
+set signal_top    TopMetal1
+set route_bottom  Metal2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width    0.44
+set top_width     4.0
+set top_pitch     100.0
+set top_offset    25.0
+set sram_strap_width  2.0
+set sram_strap_pitch  22.0
+set sram_strap_offset 8.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains   16
+set chain_limit   1500
+set scan_swaps    {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+                   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+                   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+                   sg13g2_dfrbp_2  sg13g2_sdfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.70
+set scan_density  0.60
