@@ -127,7 +127,8 @@ module azdec_line_ctrl (
     // ------------------------------------------------------------------------
 
     wire line_done   = emit & pair_last;
-    wire early_last  = take_pair & in_last & ~pair_last;
+    // A burst's first beat can also close its line, so TLAST counts there too
+    wire early_last  = (take_pair | start_burst) & in_last & ~pair_last;
 
     assign activate       = start_burst;
     assign line_start     = emit & pair_first & ~start_burst;
