@@ -26,7 +26,7 @@ The findings of the first review are listed below.
 ====  ==========================================  ========  =====================================  ==============================
 No.   Failing case                                Severity  Fix                                    Covered by
 ====  ==========================================  ========  =====================================  ==============================
-1     One shared seed multiplier cannot keep up   high      Seeds are stepped across lines by      ``test=short_lines``
+1     One shared seed multiplier cannot keep up   high      Seeds are stepped across lines by      ``test=short``
       with 64-bin strips: five seed sets need              adder-only recursions; the multiplier  (FIGURE in_msps_short)
       120 of 128 cycles, and 64-bin lines run at           only computes a newly armed set's
       276 to 292 Msample/s.                                initial values (spec. 4.3).
@@ -42,7 +42,7 @@ No.   Failing case                                Severity  Fix                 
       reset of one domain alone: a core reset              by either reset, each synchronized     ``test=reset_reg``,
       replays the last write, a reg reset starts           into the other domain (spec. 6.2).     ``test=reset_both``
       an access that nobody made.
-5     The strip length was unchecked: 16 bins     medium    Only even values 64 to 512 are         ``test=registers``
+5     The strip length was unchecked: 16 bins     medium    Only even values 64 to 512 are         ``test=strip``    
       make read and write-back meet, 514 wraps             accepted; others are refused and set
       the address, odd values fail every line.             STRIP_LEN_ERR (interface 3.5).
 6     Swapping banks at every activation brings   medium    The armed set names its bank           ``test=registers``,

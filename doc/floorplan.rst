@@ -1,0 +1,118 @@
+..
+   ============================================================================
+   floorplan.rst  --  floorplan, clocking and power grid of azdec
+   ============================================================================
+
+=============================================
+azdec: Floorplan, Clocking and Power Grid
+=============================================
+
+1. Outline
+==========
+
+The block is a rectangle of about 2:1, wide east-west. Its core holds two
+macro strips, one per lane, and the logic between and beside them. The
+outline is derived from the placed standard-cell area so that utilization,
+defined here as standard-cell area over the core less the macros and their
+halos, is 66%. The sign-off command reports utilization with the macros
+counted, which is a different figure.
+
+The outline in use and its derivation are given below. The figures come from
+the placed run named in the README's table of results.
+
+=====================================  ================  =======================================
+Item                                   Value             Derivation
+=====================================  ================  =======================================
+macro (RM_IHPSG13_2P_256x32_c2_bm_bist) 702.83 x 136.97 um  from its LEF, 0.0963 mm2
+macros with 20 um halos (twelve)       1.462 mm2         12 x 742.83 x 176.97 um
+core                                   2,945.28 x 1,474.20 um  6,136 sites x 390 rows
+die                                    2,965.44 x 1,496.88 um  core plus 10.08 / 11.34 um margins
+core less macros and halos             2.880 mm2
+=====================================  ================  =======================================
+
+The core is fixed at RTL freeze from the measured placed cell area A as
+(A / 0.66 + 1.462 mm2), kept at an aspect ratio of 2:1 and rounded up to
+whole sites and rows.
+
+2. Macro strips
+===============
+
+Each lane has its own strip: lane 0 along the north edge (SRAMs 0 to 5),
+lane 1 along the south edge (SRAMs 6 to 11). A strip is two rows of three
+macros, about 2,150 um long and centred east-west. All 372 signal pins of a
+macro lie on its bottom edge on Metal2, so the two rows of a strip face each
+other across a channel of 230 um:
+
+- north strip: outer row R0 (pins facing south), inner row MX (pins facing
+  north)
+- south strip: outer row MX (pins facing north), inner row R0 (pins facing
+  south)
+
+The channel holds the lane's polyphase multipliers and all of its
+read-modify-write logic, so the 192-bit record of a lane never leaves it.
+The data pins of a macro are spread over its whole width (A_DOUT[0] at
+19 um, A_DOUT[31] at 684 um), so a 24-bit partial sum spans about 500 um of
+the channel. The centre band between the strips and the west region hold the
+input buffer, line control, seeds, deramp recursion, tables and multipliers.
+The east region holds the reramp recursion, its tables and multipliers and
+the output buffer. The outer rows sit flush with the core edge, which leaves
+a centre band of 466 um.
+
+3. Pins
+=======
+
+Pins are placed by script in bus-bit order. Input stream pins are on the
+west edge around the centre line and output stream pins on the east edge,
+both on Metal3. The register port, clocks, resets and scan pins are on the
+south edge on Metal2, west of lane 1's strip.
+
+4. Clocking
+===========
+
+``clk_core`` enters on the south edge. Its tree has leaves of at most 8 loads,
+because the library's fanout limit of 8 also binds clock nets. The SRAM clock
+pins are on the same tree and are balanced to arrive no later than their
+read-data registers, because the macro's clock-to-output at the slow corner
+(5.58 ns with the 5% derate) leaves about 0.33 ns for the wire to the read-data
+register and its setup. ``clk_reg`` has its own small tree for the register
+port front end. Clock gates (``azdec_clock_gate`` on sg13g2_slgcp_1) gate each
+stage group by ``advance`` and the stage's valid bit, with ``scan_en`` as the
+test enable.
+
+5. Scan
+=======
+
+Every flop is swapped to its scan twin after the floorplan, and chains are
+stitched by location after global placement. Each chain holds one clock
+domain: 15 chains of ``clk_core`` and one of ``clk_reg``, at most 1,500 flops
+each. No chain ends on the first stage of a synchronizer. ``scan_en`` has its
+own buffer tree.
+
+6. Power grid
+=============
+
+The grid uses Metal1 rails (0.44 um) under every row and TopMetal1 straps
+(4.0 um wide at a 100 um pitch) that are the block's supply pins VDD and VSS.
+TopMetal2 belongs to the chip grid. Each SRAM gets Metal5 straps (2.0 um at a
+22 um pitch) across its Metal4 VDD!, VDDARRAY! and VSS! pins, which meet the
+TopMetal1 straps above.
+
+The straps are derived from a workload power of 250 mW at 1.2 V (0.21 A, or
+about 4.8e-8 A/um2 over the core, doubled for hot spots) and the 3% static
+drop limit of 36 mV on each rail. The integration notes assume that the chip's
+TopMetal2 grid feeds the TopMetal1 straps at least every 200 um along their
+length.
+
+==========================  ===============  ====================================
+Element                     Drop or current  Limit
+==========================  ===============  ====================================
+Metal1 rail, 100 um span    0.14 mV          36 mV budget, 0.44 mA per rail end
+TopMetal1 strap, fed every  0.25 mV          36 mV budget
+200 um
+TopMetal1 strap, fed at     6.8 to 13.6 mV   36 mV budget
+die edges only
+TopMetal1 strap current     about 7 mA       60 mA
+==========================  ===============  ====================================
+
+The sign-off command measures the static drop on the extracted grid at the
+workload's power. That figure replaces this estimate.
