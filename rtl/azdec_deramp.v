@@ -33,10 +33,10 @@ module azdec_deramp #(
     // Beat control
     // ------------------------------------------------------------------------
 
-    // Stage 1 to 4 wait for the phasor, stage 5 holds the partial products
-    // and stage 6 the sums.
-    reg  [6:1]               valid;
-    reg  [CONTROL_WIDTH-1:0] control [1:6];
+    // Stages 1 to 4 wait for the phasor, stage 5 holds the partial
+    // products, stage 6 the sums by phasor slice and stage 7 the full sums.
+    reg  [7:1]               valid;
+    reg  [CONTROL_WIDTH-1:0] control [1:7];
     wire                     gclk_control;
     integer                  k;
 
@@ -49,21 +49,21 @@ module azdec_deramp #(
 
     always @(posedge gclk_control or negedge rst_n) begin
         if (!rst_n) begin
-            valid <= 6'd0;
-            for (k = 1; k <= 6; k = k + 1) begin
+            valid <= 7'd0;
+            for (k = 1; k <= 7; k = k + 1) begin
                 control[k] <= {CONTROL_WIDTH{1'b0}};
             end
         end else begin
-            valid <= {valid[5:1], in_valid};
+            valid <= {valid[6:1], in_valid};
             control[1] <= in_control;
-            for (k = 2; k <= 6; k = k + 1) begin
+            for (k = 2; k <= 7; k = k + 1) begin
                 control[k] <= control[k-1];
             end
         end
     end
 
-    assign out_valid   = valid[6];
-    assign out_control = control[6];
+    assign out_valid   = valid[7];
+    assign out_control = control[7];
 
     // ------------------------------------------------------------------------
     // Bin delay
@@ -139,24 +139,27 @@ module azdec_deramp #(
     // Partial products
     // ------------------------------------------------------------------------
 
-    // Each phasor part is split into a signed high half (bits 17:9) and an
-    // unsigned low half (bits 8:0), and every half product is registered.
+    // Each phasor part is cut into three 6-bit slices: two unsigned (bits
+    // 5:0 and 11:6) and a signed top slice (bits 17:12). Slice k of a
+    // product is index k of each array.
     wire signed [15:0] sample_i = bin4[15:0];
     wire signed [15:0] sample_q = bin4[31:16];
-    wire signed [9:0]  cosine_low  = {1'b0, cosine[8:0]};
-    wire signed [9:0]  sine_low    = {1'b0, sine[8:0]};
-    wire signed [8:0]  cosine_high = cosine[17:9];
-    wire signed [8:0]  sine_high   = sine[17:9];
+    wire signed [6:0]  cosine_slice [0:2];
+    wire signed [6:0]  sine_slice   [0:2];
 
-    reg  signed [25:0] ic_low;
-    reg  signed [25:0] qs_low;
-    reg  signed [25:0] qc_low;
-    reg  signed [25:0] is_low;
-    reg  signed [24:0] ic_high;
-    reg  signed [24:0] qs_high;
-    reg  signed [24:0] qc_high;
-    reg  signed [24:0] is_high;
+    assign cosine_slice[0] = {1'b0, cosine[5:0]};
+    assign cosine_slice[1] = {1'b0, cosine[11:6]};
+    assign cosine_slice[2] = {cosine[17], cosine[17:12]};
+    assign sine_slice[0]   = {1'b0, sine[5:0]};
+    assign sine_slice[1]   = {1'b0, sine[11:6]};
+    assign sine_slice[2]   = {sine[17], sine[17:12]};
+
+    reg  signed [21:0] i_cos [0:2];
+    reg  signed [21:0] q_sin [0:2];
+    reg  signed [21:0] q_cos [0:2];
+    reg  signed [21:0] i_sin [0:2];
     wire               gclk_partial;
+    integer            p;
 
     azdec_clock_gate u_gate_partial (
         .clk         (clk),
@@ -167,43 +170,70 @@ module azdec_deramp #(
 
     always @(posedge gclk_partial or negedge rst_n) begin
         if (!rst_n) begin
-            ic_low  <= 26'sd0;
-            qs_low  <= 26'sd0;
-            qc_low  <= 26'sd0;
-            is_low  <= 26'sd0;
-            ic_high <= 25'sd0;
-            qs_high <= 25'sd0;
-            qc_high <= 25'sd0;
-            is_high <= 25'sd0;
+            for (p = 0; p < 3; p = p + 1) begin
+                i_cos[p] <= 22'sd0;
+                q_sin[p] <= 22'sd0;
+                q_cos[p] <= 22'sd0;
+                i_sin[p] <= 22'sd0;
+            end
         end else begin
-            ic_low  <= sample_i * cosine_low;
-            qs_low  <= sample_q * sine_low;
-            qc_low  <= sample_q * cosine_low;
-            is_low  <= sample_i * sine_low;
-            ic_high <= sample_i * cosine_high;
-            qs_high <= sample_q * sine_high;
-            qc_high <= sample_q * cosine_high;
-            is_high <= sample_i * sine_high;
+            for (p = 0; p < 3; p = p + 1) begin
+                i_cos[p] <= sample_i * cosine_slice[p];
+                q_sin[p] <= sample_q * sine_slice[p];
+                q_cos[p] <= sample_q * cosine_slice[p];
+                i_sin[p] <= sample_i * sine_slice[p];
+            end
         end
     end
 
     // ------------------------------------------------------------------------
-    // Sums
+    // Slice sums
+    // ------------------------------------------------------------------------
+
+    reg  signed [22:0] real_slice [0:2];
+    reg  signed [22:0] imag_slice [0:2];
+    wire               gclk_slice;
+    integer            r;
+
+    azdec_clock_gate u_gate_slice (
+        .clk         (clk),
+        .enable      (advance & valid[5]),
+        .test_enable (scan_en),
+        .gclk        (gclk_slice)
+    );
+
+    always @(posedge gclk_slice or negedge rst_n) begin
+        if (!rst_n) begin
+            for (r = 0; r < 3; r = r + 1) begin
+                real_slice[r] <= 23'sd0;
+                imag_slice[r] <= 23'sd0;
+            end
+        end else begin
+            for (r = 0; r < 3; r = r + 1) begin
+                real_slice[r] <= {i_cos[r][21], i_cos[r]} + {q_sin[r][21], q_sin[r]};
+                imag_slice[r] <= {q_cos[r][21], q_cos[r]} - {i_sin[r][21], i_sin[r]};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Full sums
     // ------------------------------------------------------------------------
 
     // The rounding increment is added at the polyphase input, so this stage
-    // holds one four-term sum and hands on the truncated value and its
-    // round-up bit.
-    wire [33:0] real_sum = {{8{ic_low[25]}}, ic_low} + {{8{qs_low[25]}}, qs_low}
-                         + {ic_high, 9'd0} + {qs_high, 9'd0};
-    wire [33:0] imag_sum = {{8{qc_low[25]}}, qc_low} - {{8{is_low[25]}}, is_low}
-                         + {qc_high, 9'd0} - {is_high, 9'd0};
+    // hands on the truncated value and its round-up bit.
+    wire [33:0] real_sum = {{11{real_slice[0][22]}}, real_slice[0]}
+                         + {{5{real_slice[1][22]}}, real_slice[1], 6'd0}
+                         + {real_slice[2][21:0], 12'd0};
+    wire [33:0] imag_sum = {{11{imag_slice[0][22]}}, imag_slice[0]}
+                         + {{5{imag_slice[1][22]}}, imag_slice[1], 6'd0}
+                         + {imag_slice[2][21:0], 12'd0};
 
     wire        gclk_sum;
 
     azdec_clock_gate u_gate_sum (
         .clk         (clk),
-        .enable      (advance & valid[5]),
+        .enable      (advance & valid[6]),
         .test_enable (scan_en),
         .gclk        (gclk_sum)
     );

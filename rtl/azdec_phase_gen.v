@@ -59,31 +59,39 @@ module azdec_phase_gen (
 
     // The loop copy closes the recursion and the output copy drives the lane
     // adder, so the loop sees no extra fanout. Both must stay separate flops.
+    // The loop also carries q = 2*D + E, so each step is a two-input add:
+    // P' = P + q, D' = D + 2*E and q' = q + 4*E.
     reg  [39:0] p_loop;
     reg  [39:0] d_loop;
+    reg  [39:0] q_loop;
     reg  [39:0] e_loop;
     reg  [39:0] p_out;
     reg  [39:0] d_out;
 
+    wire [39:0] p_step = p_loop + q_loop;
+    wire [39:0] d_step = d_loop + {e_loop[38:0], 1'b0};
+    wire [39:0] q_step = q_loop + {e_loop[37:0], 2'b00};
+    wire [39:0] q_seed = {seed_d0[38:0], 1'b0} + seed_e;
+
     // The reload select comes after the adders, so its fanout stays off the
     // loop path.
-    wire [39:0] p_step = p_loop + {d_loop[38:0], 1'b0} + e_loop;
-    wire [39:0] d_step = d_loop + {e_loop[38:0], 1'b0};
-
     wire [39:0] p_next = in_first ? seed_p0 : p_step;
     wire [39:0] d_next = in_first ? seed_d0 : d_step;
+    wire [39:0] q_next = in_first ? q_seed : q_step;
     wire [39:0] e_next = in_first ? seed_e : e_loop;
 
     always @(posedge gclk_state or negedge rst_n) begin
         if (!rst_n) begin
             p_loop <= 40'd0;
             d_loop <= 40'd0;
+            q_loop <= 40'd0;
             e_loop <= 40'd0;
             p_out  <= 40'd0;
             d_out  <= 40'd0;
         end else begin
             p_loop <= p_next;
             d_loop <= d_next;
+            q_loop <= q_next;
             e_loop <= e_next;
             p_out  <= p_next;
             d_out  <= d_next;

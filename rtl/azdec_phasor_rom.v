@@ -51,47 +51,48 @@ module azdec_phasor_rom (
     // Quarter-wave lookups
     // ------------------------------------------------------------------------
 
-    // Both T[r] and T[1023-r] are looked up straight from the index register,
-    // because 1023-r is the complement of r. The quadrant picks and signs
-    // them in the next stage.
-    wire [9:0]  offset = index[9:0];
-    wire [16:0] rising_lookup;
-    wire [16:0] falling_lookup;
+    // T[1023-r] is T at the complement of r, so the quadrant swap is done on
+    // the table addresses. Only the signs are left for the next stage.
+    wire [9:0]  offset         = index[9:0];
+    wire [1:0]  index_quadrant = index[11:10];
+    wire [16:0] cosine_lookup;
+    wire [16:0] sine_lookup;
 
-    azdec_phasor_table u_rising_table (
-        .address   (offset),
-        .magnitude (rising_lookup)
+    azdec_phasor_table u_cosine_table (
+        .address   (offset ^ {10{~index_quadrant[0]}}),
+        .magnitude (cosine_lookup)
     );
 
-    azdec_phasor_table u_falling_table (
-        .address   (~offset),
-        .magnitude (falling_lookup)
+    azdec_phasor_table u_sine_table (
+        .address   (offset ^ {10{index_quadrant[0]}}),
+        .magnitude (sine_lookup)
     );
 
-    reg  [16:0] rising;
-    reg  [16:0] falling;
-    reg  [1:0]  quadrant;
+    reg  [16:0] cosine_magnitude;
+    reg  [16:0] sine_magnitude;
+    reg         cosine_negative;
+    reg         sine_negative;
 
     always @(posedge gclk_magnitude or negedge rst_n) begin
         if (!rst_n) begin
-            rising   <= 17'd0;
-            falling  <= 17'd0;
-            quadrant <= 2'd0;
+            cosine_magnitude <= 17'd0;
+            sine_magnitude   <= 17'd0;
+            cosine_negative  <= 1'b0;
+            sine_negative    <= 1'b0;
         end else begin
-            rising   <= rising_lookup;
-            falling  <= falling_lookup;
-            quadrant <= index[11:10];
+            cosine_magnitude <= cosine_lookup;
+            sine_magnitude   <= sine_lookup;
+            cosine_negative  <= index_quadrant[1] ^ index_quadrant[0];
+            sine_negative    <= index_quadrant[1];
         end
     end
 
     // ------------------------------------------------------------------------
-    // Quadrant swap and signs
+    // Signs
     // ------------------------------------------------------------------------
 
-    wire [17:0] cosine_positive = {1'b0, quadrant[0] ? rising : falling};
-    wire [17:0] sine_positive   = {1'b0, quadrant[0] ? falling : rising};
-    wire        cosine_negative = quadrant[1] ^ quadrant[0];
-    wire        sine_negative   = quadrant[1];
+    wire [17:0] cosine_positive = {1'b0, cosine_magnitude};
+    wire [17:0] sine_positive   = {1'b0, sine_magnitude};
 
     always @(posedge gclk_phasor or negedge rst_n) begin
         if (!rst_n) begin

@@ -147,23 +147,25 @@ module azdec_polyphase (
     // Partial products
     // ------------------------------------------------------------------------
 
-    // Each product is split at bit 12 of the sample: a signed high half and
-    // an unsigned low half, summed in the next stage. Index 2s is I, 2s+1 Q.
+    // The sample is cut into three bytes, the lower two unsigned and the top
+    // one signed. Product n holds byte b at index 3n+b, with n = 2s for I and
+    // 2s+1 for Q.
     wire        gclk_partial;
-    reg  [27:0] product_low  [0:7];
-    reg  [26:0] product_high [0:7];
-    wire signed [27:0] low_next  [0:7];
-    wire signed [26:0] high_next [0:7];
+    reg  [23:0] product_byte [0:23];
+    wire [23:0] byte_next    [0:23];
 
     genvar n;
+    genvar b;
     generate
         for (n = 0; n < 8; n = n + 1) begin : g_product
-            wire signed [15:0] tap = slot_tap[n / 2];
+            wire signed [15:0] tap    = slot_tap[n / 2];
             wire [23:0]        sample = (n % 2 == 0) ? sample_i : sample_q;
-            wire signed [12:0] sample_low  = {1'b0, sample[11:0]};
-            wire signed [11:0] sample_high = sample[23:12];
-            assign low_next[n]  = sample_low * tap;
-            assign high_next[n] = sample_high * tap;
+            for (b = 0; b < 3; b = b + 1) begin : g_byte
+                wire signed [8:0]  sample_byte = (b == 2) ? {sample[23], sample[23:16]}
+                                                          : {1'b0, sample[8 * b +: 8]};
+                wire signed [23:0] product     = sample_byte * tap;
+                assign byte_next[3 * n + b] = product;
+            end
         end
     endgenerate
 
@@ -178,20 +180,18 @@ module azdec_polyphase (
 
     always @(posedge gclk_partial or negedge rst_n) begin
         if (!rst_n) begin
-            for (m = 0; m < 8; m = m + 1) begin
-                product_low[m]  <= 28'd0;
-                product_high[m] <= 27'd0;
+            for (m = 0; m < 24; m = m + 1) begin
+                product_byte[m] <= 24'd0;
             end
         end else begin
-            for (m = 0; m < 8; m = m + 1) begin
-                product_low[m]  <= low_next[m];
-                product_high[m] <= high_next[m];
+            for (m = 0; m < 24; m = m + 1) begin
+                product_byte[m] <= byte_next[m];
             end
         end
     end
 
     // ------------------------------------------------------------------------
-    // Sum and rounding bit
+    // Full sum and rounding bit
     // ------------------------------------------------------------------------
 
     wire         gclk_sum;
@@ -202,7 +202,9 @@ module azdec_polyphase (
 
     always @(*) begin
         for (t = 0; t < 8; t = t + 1) begin
-            product = {{11{product_low[t][27]}}, product_low[t]} + {product_high[t], 12'd0};
+            product = {{15{product_byte[3 * t][23]}}, product_byte[3 * t]}
+                    + {{7{product_byte[3 * t + 1][23]}}, product_byte[3 * t + 1], 8'd0}
+                    + {product_byte[3 * t + 2][22:0], 16'd0};
             truncated_next[24 * t +: 24] = product[38:15];
             up_next[t] = product[14] & ((|product[13:0]) | product[15]);
         end

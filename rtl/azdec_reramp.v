@@ -31,8 +31,10 @@ module azdec_reramp (
     // Beat control
     // ------------------------------------------------------------------------
 
-    reg  [2:1] valid;
-    reg  [1:0] marks [1:2];
+    // Stage 1 holds the partial products, stage 2 the sums by phasor slice
+    // and stage 3 the full sums.
+    reg  [3:1] valid;
+    reg  [1:0] marks [1:3];
     wire       gclk_control;
 
     azdec_clock_gate u_gate_control (
@@ -44,42 +46,45 @@ module azdec_reramp (
 
     always @(posedge gclk_control or negedge rst_n) begin
         if (!rst_n) begin
-            valid    <= 2'd0;
+            valid    <= 3'd0;
             marks[1] <= 2'd0;
             marks[2] <= 2'd0;
+            marks[3] <= 2'd0;
         end else begin
-            valid    <= {valid[1], in_valid};
+            valid    <= {valid[2:1], in_valid};
             marks[1] <= in_marks;
             marks[2] <= marks[1];
+            marks[3] <= marks[2];
         end
     end
 
-    assign out_valid = valid[2];
-    assign out_marks = marks[2];
+    assign out_valid = valid[3];
+    assign out_marks = marks[3];
 
     // ------------------------------------------------------------------------
     // Partial products
     // ------------------------------------------------------------------------
 
-    // Phasor parts split as in the deramp: signed bits 17:9, unsigned 8:0.
-    // Every half product is registered.
+    // Phasor parts are cut into 6-bit slices as in the deramp: unsigned
+    // bits 5:0 and 11:6, signed bits 17:12.
     wire signed [23:0] sum_i = in_sum[23:0];
     wire signed [23:0] sum_q = in_sum[47:24];
-    wire signed [9:0]  cosine_low  = {1'b0, cosine[8:0]};
-    wire signed [9:0]  sine_low    = {1'b0, sine[8:0]};
-    wire signed [8:0]  cosine_high = cosine[17:9];
-    wire signed [8:0]  sine_high   = sine[17:9];
+    wire signed [6:0]  cosine_slice [0:2];
+    wire signed [6:0]  sine_slice   [0:2];
 
-    reg  signed [33:0] ic_low;
-    reg  signed [33:0] qs_low;
-    reg  signed [33:0] is_low;
-    reg  signed [33:0] qc_low;
-    reg  signed [32:0] ic_high;
-    reg  signed [32:0] qs_high;
-    reg  signed [32:0] is_high;
-    reg  signed [32:0] qc_high;
+    assign cosine_slice[0] = {1'b0, cosine[5:0]};
+    assign cosine_slice[1] = {1'b0, cosine[11:6]};
+    assign cosine_slice[2] = {cosine[17], cosine[17:12]};
+    assign sine_slice[0]   = {1'b0, sine[5:0]};
+    assign sine_slice[1]   = {1'b0, sine[11:6]};
+    assign sine_slice[2]   = {sine[17], sine[17:12]};
+
+    reg  signed [29:0] i_cos [0:2];
+    reg  signed [29:0] q_sin [0:2];
+    reg  signed [29:0] i_sin [0:2];
+    reg  signed [29:0] q_cos [0:2];
     wire               gclk_partial;
-    wire               gclk_sum;
+    integer            p;
 
     azdec_clock_gate u_gate_partial (
         .clk         (clk),
@@ -90,23 +95,49 @@ module azdec_reramp (
 
     always @(posedge gclk_partial or negedge rst_n) begin
         if (!rst_n) begin
-            ic_low  <= 34'sd0;
-            qs_low  <= 34'sd0;
-            is_low  <= 34'sd0;
-            qc_low  <= 34'sd0;
-            ic_high <= 33'sd0;
-            qs_high <= 33'sd0;
-            is_high <= 33'sd0;
-            qc_high <= 33'sd0;
+            for (p = 0; p < 3; p = p + 1) begin
+                i_cos[p] <= 30'sd0;
+                q_sin[p] <= 30'sd0;
+                i_sin[p] <= 30'sd0;
+                q_cos[p] <= 30'sd0;
+            end
         end else begin
-            ic_low  <= sum_i * cosine_low;
-            qs_low  <= sum_q * sine_low;
-            is_low  <= sum_i * sine_low;
-            qc_low  <= sum_q * cosine_low;
-            ic_high <= sum_i * cosine_high;
-            qs_high <= sum_q * sine_high;
-            is_high <= sum_i * sine_high;
-            qc_high <= sum_q * cosine_high;
+            for (p = 0; p < 3; p = p + 1) begin
+                i_cos[p] <= sum_i * cosine_slice[p];
+                q_sin[p] <= sum_q * sine_slice[p];
+                i_sin[p] <= sum_i * sine_slice[p];
+                q_cos[p] <= sum_q * cosine_slice[p];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Slice sums
+    // ------------------------------------------------------------------------
+
+    reg  signed [30:0] real_slice [0:2];
+    reg  signed [30:0] imag_slice [0:2];
+    wire               gclk_slice;
+    integer            r;
+
+    azdec_clock_gate u_gate_slice (
+        .clk         (clk),
+        .enable      (advance & valid[1]),
+        .test_enable (scan_en),
+        .gclk        (gclk_slice)
+    );
+
+    always @(posedge gclk_slice or negedge rst_n) begin
+        if (!rst_n) begin
+            for (r = 0; r < 3; r = r + 1) begin
+                real_slice[r] <= 31'sd0;
+                imag_slice[r] <= 31'sd0;
+            end
+        end else begin
+            for (r = 0; r < 3; r = r + 1) begin
+                real_slice[r] <= {i_cos[r][29], i_cos[r]} - {q_sin[r][29], q_sin[r]};
+                imag_slice[r] <= {i_sin[r][29], i_sin[r]} + {q_cos[r][29], q_cos[r]};
+            end
         end
     end
 
@@ -114,14 +145,17 @@ module azdec_reramp (
     // Full sums
     // ------------------------------------------------------------------------
 
-    wire [42:0] real_sum = {{9{ic_low[33]}}, ic_low} - {{9{qs_low[33]}}, qs_low}
-                         + {{1{ic_high[32]}}, ic_high, 9'd0} - {{1{qs_high[32]}}, qs_high, 9'd0};
-    wire [42:0] imag_sum = {{9{is_low[33]}}, is_low} + {{9{qc_low[33]}}, qc_low}
-                         + {{1{is_high[32]}}, is_high, 9'd0} + {{1{qc_high[32]}}, qc_high, 9'd0};
+    wire [42:0] real_sum = {{12{real_slice[0][30]}}, real_slice[0]}
+                         + {{6{real_slice[1][30]}}, real_slice[1], 6'd0}
+                         + {real_slice[2], 12'd0};
+    wire [42:0] imag_sum = {{12{imag_slice[0][30]}}, imag_slice[0]}
+                         + {{6{imag_slice[1][30]}}, imag_slice[1], 6'd0}
+                         + {imag_slice[2], 12'd0};
+    wire        gclk_sum;
 
     azdec_clock_gate u_gate_sum (
         .clk         (clk),
-        .enable      (advance & valid[1]),
+        .enable      (advance & valid[2]),
         .test_enable (scan_en),
         .gclk        (gclk_sum)
     );

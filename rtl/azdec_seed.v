@@ -270,7 +270,20 @@ module azdec_seed (
     // Recursions
     // ------------------------------------------------------------------------
 
-    // Deramp (slots 0 to 8) and reramp (slots 9 to 17), three coefficients each
+    // Deramp (slots 0 to 8) and reramp (slots 9 to 17), three coefficients each.
+    // Activation loads the deramp state without an add and presents line 0,
+    // and the state takes its first step in the next cycle. This keeps the
+    // activate select out of the adders; line_start always comes later.
+    reg activate_step;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            activate_step <= 1'b0;
+        end else begin
+            activate_step <= activate;
+        end
+    end
+
     genvar x;
     generate
         for (x = 0; x < 3; x = x + 1) begin : g_recursion
@@ -290,22 +303,24 @@ module azdec_seed (
             reg [S_W-1:0] rr_second;
             reg [39:0]    rr_seed;
 
-            // Deramp: activation presents line 0 and steps once
-            wire [S_W-1:0] dr_value_in  = activate ? dr_init_value  : dr_value;
-            wire [S_W-1:0] dr_first_in  = activate ? dr_init_first  : dr_first;
-            wire [S_W-1:0] dr_second_in = activate ? dr_init_second : dr_second;
-
+            // Deramp: activation presents line 0, each later line presents and steps
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     dr_value  <= {S_W{1'b0}};
                     dr_first  <= {S_W{1'b0}};
                     dr_second <= {S_W{1'b0}};
                     dr_seed   <= 40'd0;
-                end else if (activate || line_start) begin
-                    dr_seed   <= dr_value_in[S_W-1:S_W-40];
-                    dr_value  <= dr_value_in + dr_first_in;
-                    dr_first  <= dr_first_in + dr_second_in;
-                    dr_second <= dr_second_in;
+                end else if (activate) begin
+                    dr_seed   <= dr_init_value[S_W-1:S_W-40];
+                    dr_value  <= dr_init_value;
+                    dr_first  <= dr_init_first;
+                    dr_second <= dr_init_second;
+                end else if (activate_step || line_start) begin
+                    if (line_start) begin
+                        dr_seed <= dr_value[S_W-1:S_W-40];
+                    end
+                    dr_value <= dr_value + dr_first;
+                    dr_first <= dr_first + dr_second;
                 end
             end
 
