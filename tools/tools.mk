@@ -16,3 +16,13 @@ PNR_CMD        = $(PNR_TOOL) -exit -threads $(PNR_THREADS)
 
 # Pictures and maps, which need the open tool's GUI
 VIEW_CMD       = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+# Project checks. In SIM_CMD, {files} is a source list and {top} the bench.
+# Specify blocks are off for RTL and netlist alike, because the SRAM model's
+# hold checks fail on every access in a zero-delay run.
+SIM_TOOL      := poppy
+SIM_CMD        = $(SIM_TOOL) sim --threads 4 -nospecify -f {files} --top {top}
+CHECK_PNR_CMD  = $(PNR_TOOL) -exit -threads 4
+
+# Equivalence of a layout netlist with the RTL
+EQUIV_CMD      = tools/equiv.sh
