@@ -86,8 +86,10 @@ Clock           ``func``            ``shift``     Domain
 ``clk_reg``     20 ns (50 MHz)      40 ns         register port front end only
 ==============  ==================  ============  =====================================
 
-The two functional clocks are asynchronous to each other. Setup uncertainty is
-3% of each period and hold uncertainty is 50 ps.
+The two functional clocks are asynchronous to each other. ``clk_reg`` may run
+at any frequency up to 50 MHz, because the register port crosses by toggles
+whatever the ratio of the clocks. Setup uncertainty is 3% of each period and
+hold uncertainty is 50 ps.
 
 3.2 Resets
 ----------
@@ -104,7 +106,8 @@ in flight is lost, no set is armed or active, and the SRAM contents are left as
 they are. While ``rst_reg_n`` is low, ``reg_ack`` is low and no request is
 taken. The datapath and the register map carry on unchanged.
 
-Each reset must be held low for at least **250 ns**. This covers two cycles of
+Each reset must be held low for at least **250 ns** with ``clk_reg`` at
+50 MHz, and for at least 12 ``clk_reg`` cycles with a slower ``clk_reg``. This covers two cycles of
 each clock (53 ns), the reset synchronizers of both domains and one complete
 register access in flight (about 160 ns, section 6.1), so that no toggle or
 request of the handshake survives a reset.

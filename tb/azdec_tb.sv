@@ -24,6 +24,7 @@ module azdec_tb;
   localparam logic [7:0] OP_MEASURE  = 8'h0B;
   localparam logic [7:0] OP_FIGURE   = 8'h0C;
   localparam logic [7:0] OP_BOUNDARY = 8'h0D;
+  localparam logic [7:0] OP_CLOCK    = 8'h0E;
 
   localparam int CMD_DEPTH = 1 << 16;
   localparam int EXP_DEPTH = 1 << 15;
@@ -63,6 +64,7 @@ module azdec_tb;
 
   logic clk_core = 1'b0;
   logic clk_reg  = 1'b0;
+  real  reg_half = 10.0;
 
   initial begin
     #0.5;
@@ -72,7 +74,7 @@ module azdec_tb;
   // The register clock starts at a seed-dependent phase, on a 100 ps grid.
   initial begin
     #(0.5 + 3.7 + 0.1 * ((seed * 37) % 97));
-    forever #10.0 clk_reg = ~clk_reg;
+    forever #(reg_half) clk_reg = ~clk_reg;
   end
 
   // --------------------------------------------------------------------------
@@ -568,6 +570,15 @@ module azdec_tb;
 
         OP_FIGURE: begin
           print_figure(int'(a));
+        end
+
+        // The new half period applies from the falling edge after the next
+        // rising edge, so no pulse is shorter than the shorter half period.
+        OP_CLOCK: begin
+          @(posedge clk_reg);
+          reg_half = real'(a) / 2000.0;
+          #DRIVE_DELAY;
+          reg_aligned = 1'b1;
         end
 
         default: begin
