@@ -14,6 +14,9 @@ SYNTH_CMD      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR_TOOL      := laypnr
 PNR_CMD        = $(PNR_TOOL) -exit -threads $(PNR_THREADS)
 
+# Steps of the layout flow that only this router has
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Pictures and maps, which need the open tool's GUI
 VIEW_CMD       = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
