@@ -18,6 +18,11 @@ export CELL_LEF        := $(PLATFORM)/lef/sg13g2_stdcell.lef
 export SRAM_LEF        := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 export SLOW_CELL_LIB   := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SLOW_SRAM_LIB   := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export TYP_CELL_LIB    := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export TYP_SRAM_LIB    := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+export FAST_CELL_LIB   := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export FAST_SRAM_LIB   := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export RCX_RULES       := $(PLATFORM)/rcx_patterns.rules
 export RC_SCRIPT       := $(PLATFORM)/setRC.tcl
 export SYNTH_SDC       := constraints/azdec_func.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
@@ -27,7 +32,8 @@ export NETLIST         := $(SYNTH_NETLIST)
 include tools/tools.mk
 export SYNTH_THREADS
 
-.PHONY: all synth floorplan scan pdn place report images check check-floorplan-test clean FORCE
+.PHONY: all synth floorplan scan pdn place report cts route gds views signoff images check \
+        check-floorplan-test clean FORCE
 .DELETE_ON_ERROR:
 
 all: report check images
@@ -44,6 +50,8 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+SCENE_FILES = flow/settings.tcl flow/scenes.tcl $(PNR_HOOKS) constraints/azdec_func.sdc constraints/azdec_shift.sdc
+
 $(FLOW_DIR)/stamps/synth: FORCE
 	$(call stamp,$@,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
 $(FLOW_DIR)/stamps/floorplan: $(SYNTH_NETLIST) FORCE
@@ -56,6 +64,14 @@ $(FLOW_DIR)/stamps/place: $(FLOW_DIR)/3_pdn.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/settings.tcl constraints/azdec_func.sdc)
 $(FLOW_DIR)/stamps/report: $(FLOW_DIR)/4_place.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/4_place.odb flow/report.tcl flow/settings.tcl constraints/azdec_func.sdc)
+$(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/4_place.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/4_place.odb flow/cts.tcl $(SCENE_FILES))
+$(FLOW_DIR)/stamps/route: $(FLOW_DIR)/5_cts.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/5_cts.odb flow/route.tcl $(SCENE_FILES))
+$(FLOW_DIR)/stamps/gds: $(FLOW_DIR)/6_final.def FORCE
+	$(call stamp,$@,$(FLOW_DIR)/6_final.def flow/gds.py)
+$(FLOW_DIR)/stamps/views: $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/6_final.odb flow/views.tcl $(SCENE_FILES))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -88,6 +104,42 @@ place: $(FLOW_DIR)/4_place.odb
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/stamps/place
 	$(PNR_CMD) flow/place.tcl > $(FLOW_DIR)/logs/4_place.log 2>&1
 
+cts: $(FLOW_DIR)/5_cts.odb
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/stamps/cts
+	$(PNR_CMD) flow/cts.tcl > $(FLOW_DIR)/logs/5_cts.log 2>&1
+
+route: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/route
+	$(PNR_CMD) flow/route.tcl > $(FLOW_DIR)/logs/6_route.log 2>&1
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+PYTHON     ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS   := $(PLATFORM)/gds/sg13g2_stdcell.gds
+SRAM_GDS   := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+LAYER_MAP  := $(PLATFORM)/sg13g2.map
+CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+gds: $(FLOW_DIR)/azdec.gds
+$(FLOW_DIR)/azdec.gds: $(FLOW_DIR)/stamps/gds
+	$(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	    --cells $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) > $(FLOW_DIR)/logs/7_gds.log 2>&1
+
+views: $(FLOW_DIR)/views/azdec.lef
+$(FLOW_DIR)/views/azdec.lef: $(FLOW_DIR)/stamps/views
+	@mkdir -p $(FLOW_DIR)/views
+	for corner in $(CORNERS); do \
+	    VIEW_CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(FLOW_DIR)/logs/8_views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# The whole sign-off, about an hour and 30 GB at this size
+signoff: $(FLOW_DIR)/azdec.gds
+	signoff run signoff/azdec.toml
+
 report: $(FLOW_DIR)/reports/timing.rpt
 $(FLOW_DIR)/reports/timing.rpt: $(FLOW_DIR)/stamps/report
 	@mkdir -p $(FLOW_DIR)/reports
@@ -110,6 +162,55 @@ check-floorplan-test: $(FLOW_DIR)/4_place.def
 	python3 flow/check_floorplan.py --self-test $(FLOW_DIR)/4_place.def
 
 $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+# The checks take the routed layout once it exists, else the placed one,
+# and never start a flow stage themselves. The placed layout has no netlist
+# of its own, so one is written from its database.
+CHECK_DIR       := build/checks
+CHECK_STAGE     ?= $(if $(wildcard $(FLOW_DIR)/6_final.odb),6_final,4_place)
+CHECK_DEF       := $(FLOW_DIR)/$(CHECK_STAGE).def
+ifeq ($(CHECK_STAGE),6_final)
+CHECK_NETLIST   := $(FLOW_DIR)/6_final.v
+CHECK_SPEF      := --spef-slow $(FLOW_DIR)/6_final_slow.spef --spef-fast $(FLOW_DIR)/6_final_fast.spef
+else
+CHECK_NETLIST   := $(CHECK_DIR)/$(CHECK_STAGE).v
+CHECK_SPEF      :=
+endif
+export SIM_CMD CHECK_PNR_CMD
+
+.PHONY: checks check-scan check-scan-test check-xprop check-xprop-test check-timing check-targets
+
+checks: check-scan check-scan-test check-xprop check-xprop-test check-timing check-targets
+
+$(CHECK_DIR)/%.v: FORCE
+	@mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(FLOW_DIR)/$*.odb CHECK_NETLIST=$@ \
+	    $(CHECK_PNR_CMD) checks/write_netlist.tcl > $(CHECK_DIR)/write_netlist.log 2>&1
+
+check-scan: $(CHECK_NETLIST)
+	checks/scan_shift $(CHECK_DEF) $(CHECK_NETLIST)
+
+# Chain 5 with one flop bypassed must fail, and no other chain
+check-scan-test: $(CHECK_NETLIST)
+	checks/scan_shift --self-test 5 --work $(CHECK_DIR)/scan_shift_test $(CHECK_DEF) $(CHECK_NETLIST)
+
+check-xprop: $(CHECK_NETLIST)
+	checks/xprop --netlist $(CHECK_NETLIST)
+
+# An output register left without reset must show an unknown valid
+check-xprop-test:
+	checks/xprop --self-test --work $(CHECK_DIR)/xprop_test
+
+check-timing:
+	checks/timing $(CHECK_SPEF) $(CHECK_DEF)
+
+# The floorplan check reads the placed layout, before fill
+check-targets:
+	checks/targets --placed $(FLOW_DIR)/4_place.def $(CHECK_DEF)
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -10,6 +10,9 @@ set tech_lef      $::env(TECH_LEF)
 set cell_lef      $::env(CELL_LEF)
 set sram_lef      $::env(SRAM_LEF)
 set slow_libs     [list $::env(SLOW_CELL_LIB) $::env(SLOW_SRAM_LIB)]
+set fast_libs     [list $::env(FAST_CELL_LIB) $::env(FAST_SRAM_LIB)]
+set typical_libs  [list $::env(TYP_CELL_LIB) $::env(TYP_SRAM_LIB)]
+set rcx_rules     $::env(RCX_RULES)
 set func_sdc      constraints/azdec_func.sdc
 set shift_sdc     constraints/azdec_shift.sdc
 
@@ -24,9 +27,11 @@ set row_height    3.78
 # ----------------------------------------------------------------------------
 
 # Core sizes and margins are whole sites and rows. The margin leaves the
-# pins room outside the rows.
-set core_sites    6136
-set core_rows     390
+# pins room outside the rows. The core was fixed at RTL freeze from the
+# placed cell area (1.708 mm2) for 66% of the core less macros and halos,
+# at 2:1 (floorplan document, section 1).
+set core_sites    5937
+set core_rows     376
 set margin_x      10.08
 set margin_y      11.34
 set core_width    [expr {$core_sites * $site_width}]

@@ -1,3 +1,6 @@
 run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 001_first_synthesis,556dabc,synthesis,-0.64,,,,,1.337,104117,synthesis estimate at the slow corner; first full-size netlist
 002_first_placement,556dabc+timing edits (uncommitted),placement,-0.066,-0.127,-0.623,,,1.754,115147,slow corner 5% OCV ideal clocks; hold before clock tree
+003_first_route,uncommitted,route,-1.346,-30.348,0.006,2899,0,1.719,125086,flow's extracted timing at slow and fast; sign-off setup -1.285 and shift hold -0.768
+004_layers_and_modes,uncommitted,route,-0.699,-6.647,0.019,89,0,1.716,125341,TopMetal1 adjustment 0; both modes repaired; clk_reg delayed to clk_core's latency; port buffers
+005_routed_repair,uncommitted,route,-0.273,-2.878,0.046,89,0,1.717,125351,repair on extracted wires; sign-off setup -0.163 on 9 ends; hold electrical antenna clocks pass

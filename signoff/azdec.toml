@@ -4,7 +4,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/azdec.v"
-def   = "build/flow/4_place.def"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/azdec.gds"
 
 # Modes: the first is the main one
 [[mode]]

@@ -1,0 +1,148 @@
+# ============================================================================
+# route.tcl  --  global and detailed routing, antennas, fill
+# ============================================================================
+
+source flow/settings.tcl
+
+foreach lib [concat $slow_libs $fast_libs] { read_liberty $lib }
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_db $::env(FLOW_DIR)/5_cts.odb
+set ::clock_tree_built 1
+source flow/scenes.tcl
+
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Metal2 carries the pin access of every row and Metal3 most local wiring,
+# so both are kept under their track count. TopMetal1 is the only layer
+# that crosses an SRAM row upright (the macros block Metal1 to Metal4), and
+# gets every track that its straps leave.
+set_global_routing_layer_adjustment Metal2        0.30
+set_global_routing_layer_adjustment Metal3        0.25
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1     0.0
+
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "global route, before repair:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+set hold_margin 0.10
+
+global_route -start_incremental
+repair_design
+repair_timing -setup {*}[pnr_global_route_setup_options]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+set antenna_diode  sg13g2_antennanp
+set antenna_margin 30
+
+global_route -start_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts "global route, after repair:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $::env(FLOW_DIR)/6_global.odb
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set route_layers [list -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top]
+detailed_route -output_drc $reports/route_drc.rpt {*}$route_layers -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# Detailed routes take some nets around an SRAM row where the global route
+# went over it, and these are buffered and resized on extracted wires.
+pnr_routed_repair $rcx_rules $route_layers
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+# Plain fill cells only, because the decap cells of this kit break M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+set antenna_count [check_antennas -report_file $reports/antenna.rpt]
+set drc_count     [pnr_finish_route]
+report_wire_length -summary -detailed_route > $reports/wire_length.rpt
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+# The router's patches are dropped by extraction, so the layout is written
+# first.
+write_db  $::env(FLOW_DIR)/6_final.odb
+write_def $::env(FLOW_DIR)/6_final.def
+write_verilog $::env(FLOW_DIR)/6_final.v
+write_sdc $::env(FLOW_DIR)/6_final.sdc
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# The rules are nominal. Capacitance is scaled by 1.12 for the slow corner
+# and 0.88 for the fast one, the spread of the kit's other rule sets.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $::env(FLOW_DIR)/6_final.spef
+
+set source [open $::env(FLOW_DIR)/6_final.spef]
+set nominal [read $source]
+close $source
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef $::env(FLOW_DIR)/6_final_$corner.spef
+    set sink [open $spef w]
+    puts -nonewline $sink [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    close $sink
+    read_spef -corner func_$corner  $spef
+    read_spef -corner shift_$corner $spef
+}
+unset nominal
+
+write_slack_summary $reports/route_summary.rpt $scenes
+set summary [open $reports/route_summary.rpt a]
+puts $summary ""
+puts $summary [format "%-22s %d" "antenna violations" $antenna_count]
+puts $summary [format "%-22s %s" "router violations" $drc_count]
+close $summary
+
+report_clock_skew           >  $reports/route_clocks.rpt
+report_clock_skew -hold     >> $reports/route_clocks.rpt
+report_clock_latency        >> $reports/route_clocks.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    >  $reports/route_timing.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    >> $reports/route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/route_timing.rpt
+report_design_area
