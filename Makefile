@@ -137,8 +137,9 @@ $(FLOW_DIR)/views/azdec.lef: $(FLOW_DIR)/stamps/views
 	done
 
 # The whole sign-off, about an hour and 30 GB at this size
+# The sign-off command, then the project's own checks on the same layout
 signoff: $(FLOW_DIR)/azdec.gds
-	signoff run signoff/azdec.toml
+	signoff run signoff/azdec.toml; status=$$?; $(MAKE) -k checks || status=1; exit $$status
 
 report: $(FLOW_DIR)/reports/timing.rpt
 $(FLOW_DIR)/reports/timing.rpt: $(FLOW_DIR)/stamps/report
@@ -216,3 +217,5 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+include ci/ci.mk

@@ -1,0 +1,61 @@
+# ============================================================================
+# ci.mk  --  checks of every landing
+# ============================================================================
+
+CI_DIR     := build/ci
+SIGNOFF    := signoff run signoff/azdec.toml -j 8
+CI_STEPS   := ci-model ci-cases ci-function ci-flow ci-early ci-floorplan ci-layout ci-equiv
+
+.PHONY: ci $(CI_STEPS)
+
+# Every step runs, and the summary line counts them
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/passed $(CI_DIR)/failed
+	@for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then echo $$step >> $(CI_DIR)/passed; \
+	    else echo "FAILED: $$step"; echo $$step >> $(CI_DIR)/failed; fi; \
+	done
+	@passed=$$(cat $(CI_DIR)/passed 2>/dev/null | wc -l); failed=$$(cat $(CI_DIR)/failed 2>/dev/null | wc -l); \
+	    echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Model self-tests and the phase error bound, which the 40-bit variant must break
+ci-model:
+	python3 model/test_model.py
+	python3 model/check_phase_error.py
+	! python3 model/check_phase_error.py --seed-bits 40 > $(CI_DIR)/phase_error_40.log
+
+# The committed cases are what their generator writes
+ci-cases:
+	rm -rf $(CI_DIR)/cases
+	python3 tests/gen_cases.py --out $(CI_DIR)/cases > $(CI_DIR)/cases.log
+	diff -r -q tests/cases $(CI_DIR)/cases
+
+# Bench, coverage and mutants on the RTL
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1; \
+	    status=$$?; tail -n 25 $(CI_DIR)/function.log; exit $$status
+
+# The flow at full size through detailed routing
+ci-flow:
+	$(MAKE) route
+
+# Constraints in every mode and corner on the placed layout
+ci-early:
+	$(SIGNOFF) --early $(FLOW_DIR)/4_place.def --out $(CI_DIR)/early > $(CI_DIR)/early.log 2>&1; \
+	    status=$$?; tail -n 12 $(CI_DIR)/early.log; exit $$status
+
+# Floorplan and scan targets, and the check's own negative test
+ci-floorplan:
+	$(MAKE) check check-floorplan-test
+
+# Macros, supplies, routing and slack of the routed layout; misses listed in
+# signoff/pending leave the verdict open and pass here
+ci-layout:
+	$(SIGNOFF) --only macros,grid,routing,antenna,constrained,sdc,slack --out $(CI_DIR)/layout > $(CI_DIR)/layout.log 2>&1; \
+	    status=$$?; tail -n 20 $(CI_DIR)/layout.log; exit $$status
+
+# The last netlist of the flow against the RTL
+ci-equiv:
+	$(EQUIV_CMD) $(FLOW_DIR)/6_final.v $(CI_DIR)/equiv
