@@ -18,10 +18,10 @@ file mkdir $reports
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# Every switching port meets a buffer of its own. scan_en and scan_mode,
-# held by case analysis in both modes, already got theirs in placement.
+# Every switching port meets a buffer of its own
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+buffer_bare_inputs sg13g2_buf_4
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -138,6 +138,7 @@ set hold_margin 0.10
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs sg13g2_buf_4
 
 detailed_placement
 optimize_mirroring

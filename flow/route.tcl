@@ -46,6 +46,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup {*}[pnr_global_route_setup_options]
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs sg13g2_buf_4
 detailed_placement
 global_route -end_incremental
 
@@ -134,7 +135,7 @@ write_slack_summary $reports/route_summary.rpt $scenes
 set summary [open $reports/route_summary.rpt a]
 puts $summary ""
 puts $summary [format "%-22s %d" "antenna violations" $antenna_count]
-puts $summary [format "%-22s %s" "router violations" $drc_count]
+puts $summary [format "%-22s %s" "markers and loops left" $drc_count]
 close $summary
 
 report_clock_skew           >  $reports/route_clocks.rpt

@@ -44,6 +44,38 @@ set_dont_use $dont_use
 set_routing_layers -signal ${route_bottom}-${signal_top} -clock ${route_bottom}-${signal_top}
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Each input port other than a clock must drive exactly one buffer. Repairs
+# may take out a port's buffer or hang logic beside it, so a stage ends by
+# giving every such port a buffer of its own, kept from later repairs. The
+# caller legalizes the new cells.
+proc buffer_bare_inputs {buffer_cell} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach port [all_inputs -no_clocks] {
+        set name  [get_full_name $port]
+        set net   [[$block findBTerm $name] getNet]
+        if {$net eq "NULL"} continue
+        set loads [$net getITerms]
+        if {[llength $loads] == 0} continue
+        if {[llength $loads] == 1} {
+            set master [[[lindex $loads 0] getInst] getMaster]
+            if {[string match *_buf_* [$master getName]]} {
+                set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+                continue
+            }
+        }
+        set buffer [insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+            -buffer_name ${name}_port -net_name ${name}_port]
+        set_dont_touch $buffer
+        incr added
+    }
+    puts "port buffers: $added added"
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

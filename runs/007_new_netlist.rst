@@ -7,8 +7,9 @@
 Run 007: Routed layout of the new RTL
 ======================================
 
-The RTL changed between runs 006 and 007, so the flow ran again from the
-floorplan. The repair on extracted wires had a setup margin of 0.30 ns
+The RTL and the outline changed between runs 006 and 007 (the core was
+fixed at RTL freeze at 2,849.76 by 1,421.28 um), so the flow ran again from
+synthesis. The repair on extracted wires had a setup margin of 0.30 ns
 with every gain counted. It met its target after two rounds, and the
 fourth was undone for too little gain.
 

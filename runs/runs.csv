@@ -4,3 +4,6 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 003_first_route,uncommitted,route,-1.346,-30.348,0.006,2899,0,1.719,125086,flow's extracted timing at slow and fast; sign-off setup -1.285 and shift hold -0.768
 004_layers_and_modes,uncommitted,route,-0.699,-6.647,0.019,89,0,1.716,125341,TopMetal1 adjustment 0; both modes repaired; clk_reg delayed to clk_core's latency; port buffers
 005_routed_repair,uncommitted,route,-0.273,-2.878,0.046,89,0,1.717,125351,repair on extracted wires; sign-off setup -0.163 on 9 ends; hold electrical antenna clocks pass
+006_repair_margin,uncommitted,route,-0.239,-1.250,0.046,89,0,1.717,125367,routed repair margin 0.10 with every gain; sign-off setup -0.130 on 4 ends
+007_new_netlist,uncommitted,route,0.091,0.000,0.033,76,0,1.721,125323,new RTL; routed repair margin 0.30; sign-off slack passes; rst_core_n without port buffer
+008_port_buffers,uncommitted,route,0.108,0.000,0.028,23,0,1.721,125277,input ports keep their buffers; sign-off: 11 checks pass (setup +0.140 hold +0.016)

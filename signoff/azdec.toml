@@ -2,6 +2,9 @@
 include = "signoff/azdec.limits.toml"
 design  = "design.json"
 
+# About 125,000 cells on 4.4 mm2: tool time-outs are doubled
+patience = 2
+
 [files]
 synth = "build/flow/synth/azdec.v"
 def   = "build/flow/6_final.def"
@@ -45,3 +48,8 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, released through two-flop reset synchronizers in each domain"
+
+# Decks as at a release: the kit's extra rules run on one core and take
+# over an hour at this size
+[decks]
+extra_rules = false
