@@ -17,22 +17,30 @@ defined here as standard-cell area over the core less the macros and their
 halos, is 66%. The sign-off command reports utilization with the macros
 counted, which is a different figure.
 
-The outline in use and its derivation are given below. The figures come from
-the placed run named in the README's table of results.
+The outline was fixed at RTL freeze (RTL of commit 29631ec). The placed
+standard-cell area A of that RTL on the first outline was 1.708 mm2 (59.3% of
+2.880 mm2). The core that gives 66% is A / 0.66 plus the macros and their
+halos (1.462 mm2, the halos clipped where the outer rows meet the core edge),
+4.050 mm2. At 2:1 that is a height of 1,423 um, rounded to whole rows and
+sites as below.
 
-=====================================  ================  =======================================
-Item                                   Value             Derivation
-=====================================  ================  =======================================
-macro (RM_IHPSG13_2P_256x32_c2_bm_bist) 702.83 x 136.97 um  from its LEF, 0.0963 mm2
-macros with 20 um halos (twelve)       1.462 mm2         12 x 742.83 x 176.97 um
-core                                   2,945.28 x 1,474.20 um  6,136 sites x 390 rows
-die                                    2,965.44 x 1,496.88 um  core plus 10.08 / 11.34 um margins
-core less macros and halos             2.880 mm2
-=====================================  ================  =======================================
+=====================================  ===========================  ==================================
+Item                                   Value                        Derivation
+=====================================  ===========================  ==================================
+macro RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97 um           its LEF, 0.0963 mm2
+macros with halos (twelve)             1.462 mm2                    20 um halos, clipped at the core
+placed standard-cell area at freeze    1.708 mm2                    placed run on the first outline
+core                                   2,849.76 x 1,421.28 um       5,937 sites x 376 rows, 4.050 mm2
+die                                    2,869.92 x 1,443.96 um       core plus 10.08 / 11.34 um margins
+die area                               4.144 mm2                    aspect ratio 1.99
+core less macros and halos             2.588 mm2                    A / 0.66
+=====================================  ===========================  ==================================
 
-The core is fixed at RTL freeze from the measured placed cell area A as
-(A / 0.66 + 1.462 mm2), kept at an aspect ratio of 2:1 and rounded up to
-whole sites and rows.
+The first outline (core 2,945.28 x 1,474.20 um) was the plan's estimate and
+gave 59 to 61% utilization. The die area of 4.144 mm2 is about 6% over the
+requirements' estimate of 3.9 mm2, because each macro is 0.0963 mm2 against
+the 0.07 mm2 assumed there. The outline is a goal of the sign-off
+configuration (die area at most 4.145 mm2) from the freeze on.
 
 2. Macro strips
 ===============
@@ -56,7 +64,7 @@ the channel. The centre band between the strips and the west region hold the
 input buffer, line control, seeds, deramp recursion, tables and multipliers.
 The east region holds the reramp recursion, its tables and multipliers and
 the output buffer. The outer rows sit flush with the core edge, which leaves
-a centre band of 466 um.
+a centre band of 413 um.
 
 3. Pins
 =======
