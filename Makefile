@@ -155,6 +155,11 @@ $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/4_place.odb flow/images.tcl
 	@mkdir -p $(FLOW_DIR)/reports
 	$(VIEW_CMD) flow/images.tcl > $(FLOW_DIR)/logs/images.log 2>&1
 
+final-image: $(FLOW_DIR)/reports/final.png
+$(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/6_final.def flow/final_image.tcl
+	@mkdir -p $(FLOW_DIR)/reports
+	$(VIEW_CMD) flow/final_image.tcl > $(FLOW_DIR)/logs/final_image.log 2>&1
+
 check: $(FLOW_DIR)/4_place.def
 	python3 flow/check_floorplan.py $(FLOW_DIR)/4_place.def
 

@@ -46,6 +46,10 @@ wire length, m           not run     6.06        5.93
 router violations        not run     0           0
 =======================  ==========  ==========  ==========
 
+The kit's DRC deck (without its extra rules) and LVS passed on the
+streamed GDS in a separate run of 12 minutes, with the SRAMs as black
+boxes and density unchecked.
+
 The hold slack of 0.016 ns is at the fast corner, where the flow read
-0.028 ns, so the margin into the SRAMs is thin. The decks (DRC and LVS)
-and the function, power and drop checks were not part of these runs.
+0.028 ns, so the margin into the SRAMs is thin. The function, power and
+drop checks and the whole sign-off were not run.
