@@ -7,3 +7,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 006_repair_margin,uncommitted,route,-0.239,-1.250,0.046,89,0,1.717,125367,routed repair margin 0.10 with every gain; sign-off setup -0.130 on 4 ends
 007_new_netlist,uncommitted,route,0.091,0.000,0.033,76,0,1.721,125323,new RTL; routed repair margin 0.30; sign-off slack passes; rst_core_n without port buffer
 008_port_buffers,uncommitted,route,0.108,0.000,0.028,23,0,1.721,125277,input ports keep their buffers; sign-off: 11 checks pass (setup +0.140 hold +0.016)
+009_signoff,23060ee,signoff (whole),0.140,0.000,0.016,23,0,1.755,127951,clean checkout; sign-off figures; 27 checks pass; rtl killed for lack of memory
