@@ -37,9 +37,10 @@ ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1; \
 	    status=$$?; tail -n 25 $(CI_DIR)/function.log; exit $$status
 
-# The flow at full size through detailed routing
+# The flow at full size through detailed routing, and the GDS that the
+# sign-off configuration names
 ci-flow:
-	$(MAKE) route
+	$(MAKE) route gds
 
 # Constraints in every mode and corner on the placed layout
 ci-early:
