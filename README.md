@@ -56,9 +56,11 @@ Figures are from run 009 (commit 23060ee, `signoff run` whole, and
 
 ## Open items
 
-- `rtl`: the check was killed for lack of memory (see Status). The own
+- `rtl`: the check was killed for lack of memory in run 009 (see Status).
+  Run alone with one core it was still running, at 26 GB, after 25 minutes
+  when this landed. It stays in signoff/pending as a tool row, and the own
   equivalence proof of the routed netlist against the RTL
-  (`tools/equiv.sh`, run in CI) stands in for it.
+  (`tools/equiv.sh`, EQUIVALENT on run 009's netlist, run in CI) stands in.
 - The IR drop is computed with every TopMetal1 pin as a feed point. The chip
   grid's real feeds are not modelled, so the 0.086% is a lower bound.
 - DRC ran without the kit's extra rules and density, as at a release of this
@@ -69,7 +71,11 @@ Figures are from run 009 (commit 23060ee, `signoff run` whole, and
   shorten those nets.
 - Fast-corner hold margin is thin (+0.016 ns).
 - Three mutants survive (90% and 100% caught, bars 85% and 70%); for each an
-  argument that no output can show it is in runs/010_mutants.rst.
+  argument that no output can show it is in runs/010_mutants.rst. These are
+  arguments, not proofs.
+- The tree-wide duplicate listing shows repeated instance wiring of the two
+  lanes and repeated clock-gate blocks in the RTL, left as they are at the
+  freeze.
 - `LANES = 1` is not implemented: elaboration stops for any value but 2.
 - The hand-off views (`make views`: LEF, Liberty at three corners, netlist,
   SPEF, SDC) are built by the flow but were not checked against the layout.
