@@ -25,8 +25,14 @@ about 15 minutes. 27 checks passed and one failed:
 
 The ``rtl`` check reads the whole RTL into Yosys twice at once (read_verilog
 and read_slang). Each read grew past 20 GB, and the kernel killed one of them
-(27 GB resident) while other checks were running. Its run alone is recorded
-below when it finishes. ``lock`` is not applicable in a clone outside the
+(27 GB resident) while other checks were running. Run alone afterwards on
+the same build (``--only rtl -j 1``), it passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2038 s
+           note: not a full proof: 2214 of 35126 compare points rest on 20000
+           random cycles (u_deramp0.i_cos[0][10], ... and 2211 more) ``lock`` is not applicable in a clone outside the
 project's folder, because there is no lock beside it there.
 
 The main figures of the run are below. They were written to runs/signoff.csv.

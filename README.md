@@ -12,13 +12,15 @@ for every four in. The partial sums live in twelve 256x32 two-port SRAMs
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run of commit 23060ee
-from a clean checkout (run 009) passed 27 checks and failed one: the RTL
-comparison (`rtl`) could not run, because its two Yosys reads of the RTL
-grew past 20 GB each and one was killed for lack of memory while other checks
-ran. Every other check passed, including setup and hold in both modes at all
-corners, DRC, LVS, equivalence, gate simulation, power and IR drop. The
-project's own checks passed on the same layout.
+The block is **not signed off**: no single sign-off run has given SIGNOFF
+PASS. The whole sign-off run of commit 23060ee from a clean checkout (run
+009) passed 27 checks and failed one: the RTL comparison (`rtl`) was killed
+for lack of memory, because its two Yosys reads of the RTL grew past 20 GB
+each while other checks ran. Run alone on the same layout it passed (7 of 7
+items, 34 minutes). Every other check passed in the whole run, including
+setup and hold in both modes at all corners, DRC, LVS, equivalence, gate
+simulation, power and IR drop. The project's own checks passed on the same
+layout.
 
 - RTL freeze: the RTL of commit 29631ec is frozen (unchanged since). A later
   RTL change needs a reason from a report, a review or a failing test,
@@ -51,16 +53,15 @@ Figures are from run 009 (commit 23060ee, `signoff run` whole, and
 | Bit-exact against the model | all 12 bench runs, RTL and both netlists | run 009, bench, gatesim |
 | DRC and LVS (no waiver) | 0 markers (kit's extra rules and density not run); LVS clean | run 009, drc, lvs |
 | Equivalence | routed netlist proved equal to the RTL | run 009, equiv; tools/equiv.sh |
-| RTL against the final netlist | **not run**: out of memory | run 009, rtl |
+| RTL against the final netlist | killed for memory in the whole run; passed alone (2,214 of 35,126 points on random cycles) | run 009, rtl alone |
 | Power on the workload | 191.2 mW at the typical corner | run 009, power |
 
 ## Open items
 
-- `rtl`: the check was killed for lack of memory in run 009 (see Status).
-  Run alone with one core it was still running, at 26 GB, after 25 minutes
-  when this landed. It stays in signoff/pending as a tool row, and the own
-  equivalence proof of the routed netlist against the RTL
-  (`tools/equiv.sh`, EQUIVALENT on run 009's netlist, run in CI) stands in.
+- `rtl`: the check was killed for lack of memory in the whole run 009 (see
+  Status) and passed when run alone. It stays in signoff/pending as a tool
+  row. The own equivalence proof of the routed netlist against the RTL
+  (`tools/equiv.sh`, EQUIVALENT on run 009's netlist) runs in CI.
 - The IR drop is computed with every TopMetal1 pin as a feed point. The chip
   grid's real feeds are not modelled, so the 0.086% is a lower bound.
 - DRC ran without the kit's extra rules and density, as at a release of this
