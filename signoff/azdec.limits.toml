@@ -89,3 +89,10 @@ min = 309.0
 [[goal]]
 figure = "bench_in_msps_short"   # 64-bin strips
 min = 309.0
+
+# Outline, fixed at RTL freeze: 66% utilization of the core less macros and
+# halos, about 2:1 (die 2,869.92 x 1,443.96 um)
+[[goal]]
+figure = "die_area_um2"
+min = 4140000
+max = 4145000

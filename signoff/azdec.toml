@@ -54,8 +54,3 @@ reason = "asynchronous reset pins, released through two-flop reset synchronizers
 [decks]
 extra_rules = false
 
-# Outline fixed at RTL freeze: 66% utilization of the core less macros and
-# halos, at 2:1 (floorplan document, section 1)
-[[goal]]
-figure = "die_area_um2"
-max    = 4145000
