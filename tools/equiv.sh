@@ -2,14 +2,16 @@
 # ============================================================================
 # equiv.sh  --  equivalence of a layout netlist with the RTL by eqcheck
 # ============================================================================
-# usage: tools/equiv.sh NETLIST.v WORK_FOLDER
-# The RTL is written as a reference by gatesyn with the SRAM as a box, the scan
-# outputs leave both sides (the RTL ties them low) and scan is held off.
+# usage: tools/equiv.sh NETLIST.v WORK_FOLDER [RTL_FOLDER]
+# The RTL (rtl/ unless named) is written as a reference by gatesyn with the
+# SRAM as a box, the scan outputs leave both sides (the RTL ties them low) and
+# scan is held off.
 set -euo pipefail
 
 netlist=$(realpath "$1")
 work=$(realpath -m "$2")
 root=$(pwd)
+rtl=$(realpath "${3:-rtl}")
 cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram=RM_IHPSG13_2P_256x32_c2_bm_bist
 sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
@@ -20,7 +22,7 @@ mkdir -p "$work/in"
 cd "$work"
 
 gatesyn ref --top azdec --lib "$cell_lib" --lib "$sram_lib" --blackbox "$sram" \
-    --remove-port scan_out --findings in/findings.txt -o in/ref.v "$root"/rtl/*.v > ref.log 2>&1
+    --remove-port scan_out --findings in/findings.txt -o in/ref.v "$rtl"/*.v > ref.log 2>&1
 python3 "$root/checks/strip_ports.py" "$netlist" in/net.v scan_out
 
 cat > job.yaml <<JOB
