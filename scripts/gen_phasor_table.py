@@ -29,12 +29,6 @@ def table():
 
 
 def module_text(values):
-    packed = 0
-    for r, value in enumerate(values):
-        packed |= value << (WIDTH * r)
-    digits = "%0*x" % (ENTRIES * WIDTH // 4, packed)
-    rows = [digits[i:i + 64] for i in range(0, len(digits), 64)]
-
     lines = []
     lines.append("// " + "=" * 76)
     lines.append("// azdec_phasor_table.v  --  quarter-wave sine magnitudes")
@@ -45,18 +39,17 @@ def module_text(values):
     lines.append("")
     lines.append("module azdec_phasor_table (")
     lines.append("    input  wire [9:0]  address,")
-    lines.append("    output wire [16:0] magnitude")
+    lines.append("    output reg  [16:0] magnitude")
     lines.append(");")
     lines.append("")
-    lines.append("    // Entry r in bits 17r+16 : 17r")
-    lines.append("    localparam [%d:0] TABLE = {" % (ENTRIES * WIDTH - 1))
-    for i, row in enumerate(rows):
-        bits = len(row) * 4
-        end = "," if i < len(rows) - 1 else ""
-        lines.append("        %d'h%s%s" % (bits, row, end))
-    lines.append("    };")
-    lines.append("")
-    lines.append("    assign magnitude = TABLE[address * %d +: %d];" % (WIDTH, WIDTH))
+    lines.append("    // Entry r = round(%d * sin(2*pi*(r + 0.5)/4096)), one a line" % SCALE)
+    lines.append("    always @(*) begin")
+    lines.append("        case (address)")
+    for r, value in enumerate(values):
+        lines.append("            10'd%d: magnitude = 17'd%d;" % (r, value))
+    lines.append("            default: magnitude = 17'd0;")
+    lines.append("        endcase")
+    lines.append("    end")
     lines.append("")
     lines.append("endmodule")
     lines.append("")
