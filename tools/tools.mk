@@ -25,6 +25,8 @@ VIEW_CMD       = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 # hold checks fail on every access in a zero-delay run.
 SIM_TOOL      := poppy
 SIM_CMD        = $(SIM_TOOL) sim --threads 4 -nospecify -f {files} --top {top}
+# Random two-state start of {module} from {seed}, appended to SIM_CMD
+SIM_RANDOM     = --two-state=random:{seed} --two-state-module {module}
 CHECK_PNR_CMD  = $(PNR_TOOL) -exit -threads 4
 
 # Equivalence of a layout netlist with the RTL
