@@ -223,4 +223,5 @@ clean:
 
 FORCE:
 
+include tb/reset.mk
 include ci/ci.mk

@@ -4,7 +4,7 @@
 
 CI_DIR     := build/ci
 SIGNOFF    := signoff run signoff/azdec.toml -j 8
-CI_STEPS   := ci-model ci-cases ci-function ci-flow ci-early ci-floorplan ci-layout ci-equiv
+CI_STEPS   := ci-model ci-cases ci-function ci-reset ci-flow ci-early ci-floorplan ci-layout ci-equiv
 
 .PHONY: ci $(CI_STEPS)
 
@@ -36,6 +36,10 @@ ci-cases:
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1; \
 	    status=$$?; tail -n 25 $(CI_DIR)/function.log; exit $$status
+
+# Resets in every cycle of a register access, and the bench's negative test
+ci-reset:
+	$(MAKE) reset-bench reset-bench-test
 
 # The flow at full size through detailed routing, and the GDS that the
 # sign-off configuration names

@@ -103,3 +103,60 @@ the multipliers and the ports, the phase recursion algebra, the slot schedule,
 the record layout, the read data held while stalled, the pin counts and a first
 IR-drop estimate were worked through on paper and not measured. Each stays open
 until a placed or signed-off run shows it.
+
+5. Reset coverage
+=================
+
+The resets of findings 4 and R3 are covered by two benches. The runs
+``test=reset_core``, ``test=reset_reg`` and ``test=reset_both`` of the
+top-level testbench reset the block during stream traffic and hold register
+accesses across resets at delays stepped by 20 ns. The reset testbench
+(``tb/azdec_reset_tb.sv``, ``make reset-bench``) asserts each reset alone and
+both together, for exactly 250 ns, in every ``clk_reg`` cycle and every
+``clk_core`` cycle from the raise of ``reg_req`` to the fall of ``reg_ack``.
+It does so for reads and writes at eight phases between the clocks, from a
+random two-state start, with random legal values loaded into every register
+and an output beat held by back-pressure. ``make reset-bench-test`` must see
+it fail on two copies of the register port, one whose core end is not
+cleared by ``rst_reg_n`` and one whose register end is not cleared by
+``rst_core_n``.
+
+The table below gives the run that covers each reset case.
+
+==================================================  ==================================
+Reset case                                          Covered by
+==================================================  ==================================
+Beats in flight lost at a core reset, bursts        ``test=reset_core``,
+restarted after it                                  ``test=reset_both``
+Datapath carries on through a register reset        ``test=reset_reg``,
+                                                    reset testbench (held output beat)
+Reset longer than the minimum (300 to 400 ns)       ``test=reset_core``,
+                                                    ``test=reset_reg``,
+                                                    ``test=reset_both``
+Reset of 250 ns in every cycle of an access         reset testbench
+(``clk_reg`` cycles 0 to 9, ``clk_core`` cycles
+1 to 31, eight phases)
+``reg_ack``, ``s_axis_tready`` and                  reset testbench (from the
+``m_axis_tvalid`` low during the reset              assertion on), top-level runs
+                                                    (from the second or third edge)
+Request lowered in the reset: never acknowledged    reset testbench
+and not performed after it
+Request held through the reset: performed and       reset testbench,
+acknowledged once after it                          ``test=reset_core``,
+                                                    ``test=reset_reg``,
+                                                    ``test=reset_both``
+Access in the first ``clk_reg`` cycle after the     reset testbench (write and read
+reset                                               back, or read of ID),
+                                                    ``test=reset_core``
+Register map at reset values after a core reset     reset testbench (every register),
+                                                    top-level runs (registers read)
+Register map unchanged by a register reset          reset testbench (every register)
+Last access or commit not repeated by a reset       ``test=reset_reg`` (W1C),
+                                                    ``test=reset_core`` (commit)
+==================================================  ==================================
+
+The reset testbench runs 5,904 cases (1,968 for each kind of reset) in about
+40 s. It keeps the input stream idle and ``clk_reg`` at 50 MHz, so the
+12-cycle minimum of a slower ``clk_reg`` is not exercised. The register map
+is loaded directly rather than through the port, and compared with the
+design's registers by their hierarchical names.
