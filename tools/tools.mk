@@ -17,7 +17,8 @@ PNR_CMD        = $(PNR_TOOL) -exit -threads $(PNR_THREADS)
 # Steps of the layout flow that only this router has
 export PNR_HOOKS := tools/pnr_hooks.tcl
 
-# Pictures and maps, which need the open tool's GUI
+# Pictures and maps, which need the open tool's GUI, and the hand-off
+# views' parasitics, which use the same extractor as the sign-off
 VIEW_CMD       = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 # Project checks. In SIM_CMD, {files} is a source list and {top} the bench.
@@ -29,5 +30,6 @@ SIM_CMD        = $(SIM_TOOL) sim --threads 4 -nospecify -f {files} --top {top}
 SIM_RANDOM     = --two-state=random:{seed} --two-state-module {module}
 CHECK_PNR_CMD  = $(PNR_TOOL) -exit -threads 4
 
-# Equivalence of a layout netlist with the RTL
+# Equivalence of a layout netlist with the RTL, and of two netlists
 EQUIV_CMD      = tools/equiv.sh
+NETLIST_EQUIV_CMD = tools/equiv_netlists.sh
