@@ -124,13 +124,15 @@ SRAM_GDS   := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 LAYER_MAP  := $(PLATFORM)/sg13g2.map
 CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
+include flow/views.mk
+
 gds: $(FLOW_DIR)/azdec.gds
 $(FLOW_DIR)/azdec.gds: $(FLOW_DIR)/stamps/gds
 	$(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	    --cells $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) > $(FLOW_DIR)/logs/7_gds.log 2>&1
 
-views: $(FLOW_DIR)/views/azdec.lef
-$(FLOW_DIR)/views/azdec.lef: $(FLOW_DIR)/stamps/views
+views: $(FLOW_DIR)/views/azdec.lef handoff-sdc
+$(FLOW_DIR)/views/azdec.lef: $(FLOW_DIR)/stamps/views $(VIEW_SPEFS)
 	@mkdir -p $(FLOW_DIR)/views
 	for corner in $(CORNERS); do \
 	    VIEW_CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(FLOW_DIR)/logs/8_views_$$corner.log 2>&1 || exit 1; \

@@ -4,7 +4,7 @@
 
 CI_DIR     := build/ci
 SIGNOFF    := signoff run signoff/azdec.toml -j 8
-CI_STEPS   := ci-model ci-cases ci-function ci-reset ci-flow ci-early ci-floorplan ci-layout ci-equiv
+CI_STEPS   := ci-model ci-cases ci-function ci-reset ci-flow ci-early ci-floorplan ci-layout ci-equiv ci-views
 
 .PHONY: ci $(CI_STEPS)
 
@@ -64,3 +64,7 @@ ci-layout:
 # The last netlist of the flow against the RTL
 ci-equiv:
 	$(EQUIV_CMD) $(FLOW_DIR)/6_final.v $(CI_DIR)/equiv
+
+# Hand-off views of the routed layout, their checks and the checks' self-tests
+ci-views:
+	$(MAKE) views check-views check-views-test
