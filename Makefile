@@ -141,7 +141,7 @@ $(FLOW_DIR)/views/azdec.lef: $(FLOW_DIR)/stamps/views $(VIEW_SPEFS)
 # The whole sign-off, about an hour and 30 GB at this size
 # The sign-off command, then the project's own checks on the same layout
 signoff: $(FLOW_DIR)/azdec.gds
-	signoff run signoff/azdec.toml; status=$$?; $(MAKE) -k checks || status=1; exit $$status
+	signoff run signoff/azdec.toml; status=$$?; $(MAKE) -k checks ir-estimate || status=1; exit $$status
 
 report: $(FLOW_DIR)/reports/timing.rpt
 $(FLOW_DIR)/reports/timing.rpt: $(FLOW_DIR)/stamps/report
@@ -226,4 +226,5 @@ clean:
 FORCE:
 
 include tb/reset.mk
+include flow/ir.mk
 include ci/ci.mk
