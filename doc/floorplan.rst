@@ -47,7 +47,8 @@ configuration (die area at most 4.145 mm2) from the freeze on.
 
 Each lane has its own strip: lane 0 along the north edge (SRAMs 0 to 5),
 lane 1 along the south edge (SRAMs 6 to 11). A strip is two rows of three
-macros, about 2,150 um long and centred east-west. All 372 signal pins of a
+macros, 2,189 um long and centred east-west, with 40.32 um between macros.
+All 372 signal pins of a
 macro lie on its bottom edge on Metal2, so the two rows of a strip face each
 other across a channel of 230 um:
 
@@ -56,15 +57,22 @@ other across a channel of 230 um:
 - south strip: outer row MX (pins facing north), inner row R0 (pins facing
   south)
 
-The channel holds the lane's polyphase multipliers and all of its
-read-modify-write logic, so the 192-bit record of a lane never leaves it.
+The channel holds the lane's read-modify-write logic and the placer puts
+part of the lane's polyphase multipliers there, the rest in the centre band.
 The data pins of a macro are spread over its whole width (A_DOUT[0] at
 19 um, A_DOUT[31] at 684 um), so a 24-bit partial sum spans about 500 um of
 the channel. The centre band between the strips and the west region hold the
 input buffer, line control, seeds, deramp recursion, tables and multipliers.
 The east region holds the reramp recursion, its tables and multipliers and
 the output buffer. The outer rows sit flush with the core edge, which leaves
-a centre band of 413 um.
+a centre band of 413 um and west and east regions of 330 um.
+
+The macros block Metal1 to Metal4, so every wire between the centre band
+and a channel crosses the inner row in one of its two gaps, around its
+ends, or on TopMetal1 over the macros. With gaps of 20 um, which the halos
+cover entirely, global routing overflowed in those gaps by 16 to 23 tracks.
+Gaps of 40 um leave 2 tracks at one corner (run 011). Fencing each lane's
+filter into its channel was tried and overflowed the channels instead.
 
 3. Pins
 =======

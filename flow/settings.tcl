@@ -49,10 +49,13 @@ set utilization_max 0.70
 
 # Lane 0 lies along the north edge, lane 1 along the south edge. The two
 # rows of a strip face each other across the channel, where the read,
-# add and write logic of the lane is placed.
+# add and write logic of the lane is placed. The macros block Metal2 and
+# Metal4, so wires between the centre band and a channel cross the inner
+# row in its gaps: at 20 um, fully under the halos, those gaps overflowed
+# in global routing, and 40 um gaps carry them (run 011).
 set macro_width   702.83
 set macro_height  136.97
-set macro_gap     20.16
+set macro_gap     40.32
 set macro_halo    20.0
 set channel       230.0
 
