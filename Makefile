@@ -32,7 +32,7 @@ export NETLIST         := $(SYNTH_NETLIST)
 include tools/tools.mk
 export SYNTH_THREADS
 
-.PHONY: all synth floorplan scan pdn place report cts route gds views signoff images check \
+.PHONY: all synth floorplan scan pdn place report cts route gds views signoff signoff-release images check \
         check-floorplan-test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -138,10 +138,19 @@ $(FLOW_DIR)/views/azdec.lef: $(FLOW_DIR)/stamps/views $(VIEW_SPEFS)
 	    VIEW_CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(FLOW_DIR)/logs/8_views_$$corner.log 2>&1 || exit 1; \
 	done
 
-# The whole sign-off, about an hour and 30 GB at this size
-# The sign-off command, then the project's own checks on the same layout
+# The sign-off command, then the project's own checks and the drop estimate
+# on the same layout. The whole sign-off took 17 minutes at 10 jobs (run 012),
+# its largest process held 11.7 GB and it fitted the 48 GB machine. SIGNOFF_FLAGS
+# takes --record after a change that moves the main figures, and
+# signoff-release applies the release bars, under which nothing may be open.
+SIGNOFF_JOBS  ?= 10
+SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/azdec.gds
-	signoff run signoff/azdec.toml; status=$$?; $(MAKE) -k checks ir-estimate || status=1; exit $$status
+	signoff run signoff/azdec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+	    $(MAKE) -k checks ir-estimate || status=1; exit $$status
+
+signoff-release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 report: $(FLOW_DIR)/reports/timing.rpt
 $(FLOW_DIR)/reports/timing.rpt: $(FLOW_DIR)/stamps/report

@@ -55,8 +55,8 @@ ci-early:
 ci-floorplan:
 	$(MAKE) check check-floorplan-test
 
-# Macros, supplies, routing and slack of the routed layout; misses listed in
-# signoff/pending leave the verdict open and pass here
+# Macros, supplies, routing and slack of the routed layout; misses listed in a
+# pending file leave the verdict open and pass here
 ci-layout:
 	$(SIGNOFF) --only macros,grid,routing,antenna,constrained,sdc,slack --out $(CI_DIR)/layout > $(CI_DIR)/layout.log 2>&1; \
 	    status=$$?; tail -n 20 $(CI_DIR)/layout.log; exit $$status
