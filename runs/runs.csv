@@ -9,3 +9,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 008_port_buffers,uncommitted,route,0.108,0.000,0.028,23,0,1.721,125277,input ports keep their buffers; sign-off: 11 checks pass (setup +0.140 hold +0.016)
 009_signoff,23060ee,signoff (whole),0.140,0.000,0.016,23,0,1.755,127951,clean checkout; sign-off figures; 27 checks pass; rtl killed for lack of memory
 011_table_and_gaps,31e70b0,route,0.175,0.000,0.074,2,0,1.783,,case-form phasor table (RTL after freeze); 40 um macro gaps; sign-off routing antenna slack electrical clocks placement pass
+012_signoff,c395508,signoff (whole),0.175,0.000,0.074,2,0,1.783,131944,project folder with lock; SIGNOFF PASS 29 checks; rtl passed inside in 988 s; recorded
