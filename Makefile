@@ -236,4 +236,5 @@ FORCE:
 
 include tb/reset.mk
 include flow/ir.mk
+include checks/timing_summary.mk
 include ci/ci.mk

@@ -1,0 +1,290 @@
+..
+   ============================================================================
+   integration.rst  --  integration notes of the azdec hard macro
+   ============================================================================
+
+==========================================
+azdec: Integration Notes of the Hard Macro
+==========================================
+
+1. Block
+========
+
+``azdec`` is delivered as a flat hard macro (LEF class BLOCK) with its
+supplies on TopMetal1 straps and its signal pins on three die edges. The
+chip grid on TopMetal2 feeds the straps from above. These notes describe the
+routed layout of commit c395508. Run 011 (commit 31e70b0) ran the
+sign-off's slack, clocks, electrical, routing, antenna and placement checks
+on this layout, and all six passed, and the whole sign-off of the same
+layout (run 012) passed every check. Every figure names the run it comes
+from.
+
+The outline is given below. The origin is the lower-left corner of the die,
+the LEF has no ORIGIN offset, and the block is placed in R0. The edges in
+section 2 hold for R0 only.
+
+=====================  ===============================  ==========================
+Item                   Value                            Source
+=====================  ===============================  ==========================
+die                    2,869.92 x 1,443.96 um           LEF SIZE, DEF DIEAREA
+die area               4.144 mm2                        run 011, placement
+core                   2,849.76 x 1,421.28 um           run 011, placement
+core margins           10.08 um (west, east),           flow/settings.tcl
+                       11.34 um (south, north)
+orientation            R0                               LEF FOREIGN azdec 0 0
+=====================  ===============================  ==========================
+
+2. Signal pins
+==============
+
+All 249 signal pins are 0.20 x 0.72 um rectangles that touch the die edge.
+The north edge has no pins. The input stream faces west and the output stream
+east, both on Metal3 around the centre line. The clocks, resets, register
+port and scan pins lie on the south edge on Metal2. Bit 0 of each bus is at
+the low end of its span. The pins are listed below by edge, with the centre
+of each pin along its edge (y on the west and east edges, x on the south
+edge).
+
+=====  ======  ======================  ==================  =========
+Edge   Layer   Pins                    Centre, um          Pitch, um
+=====  ======  ======================  ==================  =========
+west   Metal3  s_axis_tdata[0:63]      602.28 to 734.58    2.10
+west   Metal3  s_axis_tvalid           736.68
+west   Metal3  s_axis_tready           738.78
+west   Metal3  s_axis_tlast            740.88
+west   Metal3  s_axis_tuser            742.98
+east   Metal3  m_axis_tdata[0:63]      602.28 to 734.58    2.10
+east   Metal3  m_axis_tvalid           736.68
+east   Metal3  m_axis_tready           738.78
+east   Metal3  m_axis_tlast            740.88
+east   Metal3  m_axis_tuser            742.98
+south  Metal2  clk_core                90.24
+south  Metal2  rst_core_n              92.64
+south  Metal2  clk_reg                 95.04
+south  Metal2  rst_reg_n               97.44
+south  Metal2  reg_req                 99.84
+south  Metal2  reg_we                  102.24
+south  Metal2  reg_addr[0:7]           104.64 to 121.44    2.40
+south  Metal2  reg_wdata[0:31]         123.84 to 198.24    2.40
+south  Metal2  reg_ack                 200.64
+south  Metal2  reg_rdata[0:31]         203.04 to 277.44    2.40
+south  Metal2  scan_en                 279.84
+south  Metal2  scan_mode               282.24
+south  Metal2  scan_in[0:15]           284.64 to 320.64    2.40
+south  Metal2  scan_out[0:15]          323.04 to 359.04    2.40
+=====  ======  ======================  ==================  =========
+
+Every input has a buffer behind its pin (run 011, electrical). The timing
+views count each input as driven by sg13g2_buf_4 and each pin as loaded with
+10 fF.
+
+3. Supplies
+===========
+
+3.1 Supply pins
+---------------
+
+VDD and VSS are north-south straps on TopMetal1, 4.0 um wide, 100 um apart
+within a net and 50 um apart between the nets. The table gives the strap
+centres, with k counting from 0.
+
+======  =====  ====================  ==========================================
+Net     Count  Centre x, um          Extent in y, um
+======  =====  ====================  ==========================================
+VDD     29     35.08 + 100 k         11.12 to 1,432.84
+VSS     28     85.08 + 100 k         11.12 to 1,432.84 (the three straps at
+                                     each end, 10.71 to 1,433.25)
+======  =====  ====================  ==========================================
+
+3.2 Chip grid
+-------------
+
+The chip must cross the block with east-west TopMetal2 stripes, at least one
+of each net every 200 um at any offset, and place a TopVia2 array wherever a
+stripe meets a strap of its own net. ``flow/ir_sources.py`` lists these
+crossings (203 for VDD and 196 for VSS at a 200 um pitch), and the sign-off's
+IR check feeds the block only there (doc/ir_feeds.rst). With these feeds the
+static drop at the fast corner, where the power is highest, is given below.
+The run is "run 011, power and IR at fast_1p32V_m40C" (``signoff run --only
+power,ir`` with the corner set in a copy of signoff/azdec.toml). The limit is 3% on each rail.
+
+=====  ==========  ===================================================
+Net    Drop        Worst point
+=====  ==========  ===================================================
+VDD    1.31 mV     0.099%, clock buffer at (305.74, 369.95) um
+VSS    1.54 mV     0.117%, flop of ``u_deramp1`` at (18.18, 435.00) um
+=====  ==========  ===================================================
+
+3.3 Power
+---------
+
+The table gives the power of the routed netlist on the sign-off's workload
+(41.39 us at 6.45 ns on ``clk_core`` and 20 ns on ``clk_reg``) at each corner.
+The runs are "run 011, power at CORNER" (``signoff run --only power`` with the
+corner set in a copy of signoff/azdec.toml, on the layout of commit c395508). The bench in the working
+tree held one more test than at c395508 (``slow_core``), which the workload
+does not run. The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+=======================  ===============  ===============  ===============
+Figure                   slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
+=======================  ===============  ===============  ===============
+total                    156.2 mW         188.5 mW         234.2 mW
+supply current           145 mA           157 mA           177 mA
+internal                 125.5 mW         151.4 mW         189.9 mW
+switching                30.6 mW          37.0 mW          44.2 mW
+leakage                  0.11 mW          0.02 mW          0.06 mW
+clock network            17.3 mW          21.4 mW          26.3 mW
+registers                51.1 mW          61.6 mW          74.7 mW
+combinational logic      26.6 mW          32.6 mW          39.7 mW
+SRAMs (twelve)           61.2 mW          72.9 mW          93.4 mW
+workload energy          6,463 nJ         7,801 nJ         9,692 nJ
+=======================  ===============  ===============  ===============
+
+4. Layers
+=========
+
+The block routes on Metal1 to TopMetal1 and has no wire on TopMetal2 (run 011,
+routing). Its LEF obstructs Metal1 to TopMetal1 over the whole die, the
+supply straps included. The chip may use TopMetal2 above the block, with
+TopVia2 down to the straps, and no other layer.
+
+5. Clocks and resets
+====================
+
+``clk_core`` runs at 155 MHz (6.45 ns) in ``func`` mode, and may run at any
+rate from 25 MHz to 155 MHz, the lower end being the slowest rate verified.
+``clk_reg`` runs at up to 50 MHz (20 ns). The two clocks are asynchronous to
+each other, and the register port crosses by toggles through two-flop
+synchronizers whatever the ratio of the clocks. In ``shift`` mode both clock
+pins take the tester's one shift clock at 25 MHz (40 ns) and are timed as
+synchronous. The mean insertion delay of ``clk_core`` to its flops is
+1.765 ns at the slow corner, 1.126 ns at the typical and 0.761 ns at the fast
+corner (run 011, own timing). The clock latencies and the port budgets that
+the chip must meet are given in doc/timing.rst, sections 3 and 4.
+
+Both resets are asserted asynchronously and released through a two-flop
+reset synchronizer in their own domain, and each is also synchronized into
+the other domain to clear its end of the register port handshake. The flops
+of a domain leave reset at the second rising edge of its clock after the
+release. While ``rst_core_n`` is low, ``s_axis_tready``, ``m_axis_tvalid``
+and ``reg_ack`` are low. While ``rst_reg_n`` is low, ``reg_ack`` is low and
+no request is taken. A reset must be held low for at least 250 ns, and for at
+least nine ``clk_reg`` cycles plus nine ``clk_core`` cycles, so that no
+toggle or request of the handshake survives it (specification, section 3.2).
+The minimum for some pairs of rates is given below.
+
+=============  ============  =============
+``clk_core``   ``clk_reg``   Minimum reset
+=============  ============  =============
+155 MHz        50 MHz        250 ns
+25 MHz         50 MHz        540 ns
+155 MHz        25 MHz        419 ns
+25 MHz         25 MHz        720 ns
+=============  ============  =============
+
+6. Test
+=======
+
+6.1 Scan
+--------
+
+Every flop is a scan flop, and the 16 chains are stitched by location. Chain
+k runs from ``scan_in[k]`` to ``scan_out[k]`` and holds flops of one clock
+domain only. The lengths below are from the scan stage of the flow of commit
+c395508 (the scan stage's log), 10,443 flops in all.
+
+==========  ===========  ===========
+Chains      Clock        Flops each
+==========  ===========  ===========
+0 to 13     clk_core     691
+14          clk_core     686
+15          clk_reg      83
+==========  ===========  ===========
+
+In ``func`` mode ``scan_en`` and ``scan_mode`` must be held low. For shift
+both are high and ``rst_core_n`` and ``rst_reg_n`` must stay high, because in
+test mode the reset pins drive the flops directly. ``scan_en`` is the shift
+enable of every flop and the test enable of every clock gate, and has its own
+buffer tree. ``scan_mode`` is static. Both shift clocks must come from one
+source, as the ``clk_reg`` chain is timed against ``clk_core`` in
+``azdec_shift.sdc``.
+
+6.2 SRAM test pins
+------------------
+
+The twelve RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs are used with port A for
+reads and port B for writes, both on ``clk_core``. All their BIST inputs
+(A_BIST_* and B_BIST_*) are tied low inside the block, A_DLY and B_DLY are
+tied high, and the write mask is all ones. No block pin reaches the SRAMs'
+BIST ports, and the SRAMs are not part of the scan chains.
+
+7. Views
+========
+
+The views are written by ``make views`` from the routed database into
+build/flow/views/. The parasitics are extracted with the sign-off's extractor,
+and the view SPEFs equal those of run 011 line for line but for the date.
+The files are listed below, where CORNER is slow_1p08V_125C, typ_1p20V_25C
+or fast_1p32V_m40C.
+
+==================================  ==============================================
+File                                Contents
+==================================  ==============================================
+azdec.lef                           abstract: size, pins, supply straps,
+                                    obstructions
+azdec_CORNER.lib                    timing model, written from the ``func`` SDC
+                                    without its driving cells
+azdec.v                             routed netlist
+azdec_CORNER.spef                   parasitics
+azdec_func.sdc, azdec_shift.sdc     stand-alone SDC of each mode, with the port
+                                    budgets as numbers (doc/timing.rst,
+                                    section 4)
+==================================  ==============================================
+
+The view checks were run on these views for these notes. Their results are
+given below.
+
+=============================  =================================================
+Check                          Result
+=============================  =================================================
+``check-views-lef``            passed, with size, 251 pins, layers and boxes
+                               as in the final DEF
+``check-views-liberty``        passed, with every arc at 3 corners within 10 ps
+                               of flat timing
+``check-views-netlist``        passed, azdec.v proved equal to the final
+                               netlist
+``check-views-sdc``            passed, with worst slacks of both modes on the
+                               netlist view within 5 ps of the working SDCs
+``check-views-parasitics``     passed, with totals within 0.1% and worst slacks
+                               within 1 ps of run 011's parasitics
+=============================  =================================================
+
+The first four run as ``make check-views``. The last needs the parasitics of a
+sign-off run on the same layout, given as ``SIGNOFF_PARASITICS``
+(run 011's here). The timing of each mode and corner is
+summarized in doc/timing.rst.
+
+8. Open items
+=============
+
+- Output port slacks depend on the timer. With the hand-off SDC the router
+  gives output slacks up to 0.17 ns lower than the sign-off's open timer,
+  because the two derate the reference pin's clock the other way round
+  (doc/timing.rst, section 4). The chip's timer must be checked on one output
+  path against these figures.
+- The hand-off SDCs name reference pins inside the block, so they apply to
+  the netlist with its SPEF. The Liberty models are of ``func`` mode only:
+  ``scan_en`` and ``scan_mode`` have no arcs and ``scan_in`` has no hold arc.
+  Timing of ``shift`` mode at the chip needs the netlist view.
+- ``scan_en`` is a constant in both timed modes, so its buffer tree to the
+  scan enables and the clock gates is not timed, and neither is capture with
+  ``scan_mode`` high. The tester must leave time for ``scan_en`` to settle
+  before a capture edge.
+- The chain order is held only in the netlist. No scan description for test
+  generation is delivered with the views.
+- The SRAMs cannot be reached by a memory BIST from the block pins (section
+  6.2).
+- The LEF obstruction on TopMetal1 covers the supply straps too. Whether the
+  chip's router lands TopVia2 on a pin under an obstruction of its own layer
+  was not tried.

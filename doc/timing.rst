@@ -1,0 +1,220 @@
+..
+   ============================================================================
+   timing.rst  --  timing summary of the azdec hard macro
+   ============================================================================
+
+==========================================
+azdec: Timing Summary of the Hard Macro
+==========================================
+
+1. Layout and runs
+==================
+
+The figures are for the routed layout of commit c395508. Run 011 (commit
+31e70b0) is a sign-off run on the same layout, since the DEF it read has the
+same SHA-256 (6e3e4bb6...) as the one that ``make route`` builds at c395508.
+It ran the slack, clocks, electrical, routing, antenna and placement checks
+with the SDCs in constraints/, and all six passed. The whole sign-off of the
+same layout (run 012) gave the same worst slacks.
+
+The sign-off reports worst slacks, clock arrivals and port skew but no TNS and
+no slack per interface. Those figures come from a router session for each
+mode and corner on the same database (6_final.odb), with the
+hand-off SDC of that mode and run 011's extracted parasitics. The session
+stops if any driver with a load has no parasitics. The script is
+``checks/timing_summary.tcl`` and ``make timing-summary`` runs it.
+
+The runs are listed below.
+
+===================  ========  ==================================================
+Run                  Commit    Constraints and parasitics
+===================  ========  ==================================================
+run 011              31e70b0   constraints/azdec_MODE.sdc, its own extraction
+run 011, own timing  c395508   hand-off SDC of the mode (views/azdec_MODE.sdc),
+                               run 011's parasitics of the corner
+===================  ========  ==================================================
+
+Both modes are timed at every corner with 5% on-chip variation (derates of
+0.95 early and 1.05 late on cells and nets). The clocks are given below.
+
+=====  ==========  ===========  ==================  =================
+Mode   Clock       Period, ns   Setup uncertainty   Hold uncertainty
+=====  ==========  ===========  ==================  =================
+func   clk_core    6.45         0.194 ns            0.050 ns
+func   clk_reg     20.0         0.600 ns            0.050 ns
+shift  clk_core    40.0         1.200 ns            0.050 ns
+shift  clk_reg     40.0         1.200 ns            0.050 ns
+=====  ==========  ===========  ==================  =================
+
+2. Slack
+========
+
+The table gives the worst slack of run 011 and the total negative slack of
+run 011, own timing. Setup includes the recovery and output checks, and hold
+includes the removal and output checks. No endpoint fails in either run.
+
+=====  ===============  ===========  ==========  ==========  =========
+Mode   Corner           Setup WNS    Setup TNS   Hold WNS    Hold TNS
+=====  ===============  ===========  ==========  ==========  =========
+func   slow_1p08V_125C  +0.175 ns    0           +0.174 ns   0
+func   typ_1p20V_25C    +1.487 ns    0           +0.159 ns   0
+func   fast_1p32V_m40C  +2.040 ns    0           +0.074 ns   0
+shift  slow_1p08V_125C  +4.145 ns    0           +0.174 ns   0
+shift  typ_1p20V_25C    +5.043 ns    0           +0.159 ns   0
+shift  fast_1p32V_m40C  +5.548 ns    0           +0.074 ns   0
+=====  ===============  ===========  ==========  ==========  =========
+
+At the slow corner in ``func`` the worst setup slack is a recovery check, from
+``u_rst_core_sync.stage[1]`` to the reset pin of ``u_axis_in.out_user``. The
+worst register-to-register setup is +0.213 ns in the multiplier of
+``u_polyphase0``. At the typical and fast corners, and in ``shift`` at every
+corner, the worst setup path starts at ``m_axis_tready``. The worst hold path
+at the fast corner is a scan connection, from
+``u_seed.g_recursion[2].rr_second[10]`` to the SCD pin of
+``u_deramp0.control[3][0]``. The router session agrees with run 011 within
+4 ps on every worst slack.
+
+3. Clocks
+=========
+
+Latency is taken at each register clock pin midway between its early and late
+arrival, so the derates do not count as skew. Skew is the spread of that
+latency over the flops of the clock (10,360 on ``clk_core`` and 83 on
+``clk_reg``). The 24 SRAM clock pins are listed apart, because they are
+balanced to arrive ahead of their read-data registers. The clock trees are
+the same in both modes, and so are these figures.
+
+==========================  ===============  ===============  ===============
+Run 011, own timing         slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
+==========================  ===============  ===============  ===============
+clk_core flops, min         1.695 ns         1.070 ns         0.716 ns
+clk_core flops, mean        1.765 ns         1.126 ns         0.761 ns
+clk_core flops, max         1.865 ns         1.201 ns         0.818 ns
+clk_core flops, skew        0.170 ns         0.131 ns         0.102 ns
+clk_core SRAM pins, min     1.491 ns         0.951 ns         0.637 ns
+clk_core SRAM pins, max     1.610 ns         1.026 ns         0.692 ns
+clk_reg flops, min          1.718 ns         1.079 ns         0.735 ns
+clk_reg flops, mean         1.721 ns         1.081 ns         0.737 ns
+clk_reg flops, max          1.725 ns         1.083 ns         0.740 ns
+clk_reg flops, skew         0.007 ns         0.005 ns         0.005 ns
+==========================  ===============  ===============  ===============
+
+Run 011 gives the same mean arrivals (1.765, 1.125 and 0.761 ns for
+``clk_core``). Its skew over the registers that take or drive a port is given
+below, with a limit of 0.5 ns in ``func`` and 1.2 ns in ``shift`` for
+``clk_core``, and 0.6 ns and 1.2 ns for ``clk_reg``. The clock slew is at
+most 69.7 ps at the typical corner, against a limit of 150 ps.
+
+==========================  ===============  ===============  ===============
+Run 011, port skew          slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
+==========================  ===============  ===============  ===============
+func, clk_core (406 regs)   0.063 ns         0.043 ns         0.028 ns
+func, clk_reg (75 regs)     0.005 ns         0.003 ns         0.003 ns
+shift, clk_core (30 regs)   0.084 ns         0.053 ns         0.039 ns
+shift, clk_reg (2 regs)     0.002 ns         0.002 ns         0.002 ns
+==========================  ===============  ===============  ===============
+
+4. Port budgets
+===============
+
+The SDCs in constraints/ set each port delay as a share of the period,
+counted from the mean clock arrival at the registers. The hand-off SDCs hold
+the same budgets as numbers against a reference pin, the register whose
+arrival is nearest that mean at all three corners:
+``u_deramp0.q_sin[2][14]$_DFF_PP0_/CLK`` for ``clk_core`` and
+``u_reg_port.read_data[0]$_DFFE_PP0P_/CLK`` for ``clk_reg``. Every minimum
+delay is 0. Each input is driven by sg13g2_buf_4 and each port carries
+10 fF.
+
+The inputs of the input stream are ``s_axis_tdata``, ``s_axis_tvalid``,
+``s_axis_tlast`` and ``s_axis_tuser``, and its output is ``s_axis_tready``.
+The output stream has ``m_axis_tready`` as input and the other ``m_axis_*``
+ports as outputs. The register port takes ``reg_req``, ``reg_we``,
+``reg_addr`` and ``reg_wdata`` and drives ``reg_ack`` and ``reg_rdata``. The
+budgets and the worst slack of each interface in run 011, own timing are
+given below, as slow / typical / fast.
+
+=====  =================  ========  =============  ========================  =====================
+Mode   Interface          Clock     Max delay, ns  Setup slack, ns           Hold slack, ns
+=====  =================  ========  =============  ========================  =====================
+func   input stream in    clk_core  2.58 (40%)     1.311 / 2.219 / 2.737     0.367 / 0.212 / 0.111
+func   input stream out   clk_core  2.58 (40%)     2.985 / 3.252 / 3.399     0.417 / 0.235 / 0.135
+func   output stream in   clk_core  3.225 (50%)    0.504 / 1.488 / 2.040     0.384 / 0.216 / 0.117
+func   output stream out  clk_core  3.225 (50%)    1.929 / 2.365 / 2.612     0.315 / 0.176 / 0.098
+func   register port in   clk_reg   9.0 (45%)      8.487 / 9.272 / 9.706     0.462 / 0.260 / 0.144
+func   register port out  clk_reg   9.0 (45%)      8.885 / 9.502 / 9.853     0.498 / 0.284 / 0.163
+shift  scan_in            clk_core  20.0 (50%)     16.972 / 17.729 / 18.155  0.331 / 0.182 / 0.086
+shift  scan_out           clk_core  20.0 (50%)     14.970 / 16.570 / 17.458  1.347 / 0.716 / 0.417
+=====  =================  ========  =============  ========================  =====================
+
+Both shift budgets count from the ``clk_core`` reference pin, also for chain
+15, whose flops are on ``clk_reg``. This is correct because the tester drives
+both clock pins from one shift clock.
+
+The endpoint list of run 011 (timing/MODE/CORNER/sta.tsv), taken with the
+SDCs in constraints/, gives the same input slacks within 2 ps. Its output
+slacks are 0.005 to 0.17 ns higher. The difference lies in the timers and
+not in the SDCs. For an output check the router takes the reference pin's
+arrival early for setup and late for hold, with 55 ps of reconvergence
+credit. The sign-off's open timer takes it the other way round, with no
+credit. The open timer on run 011's database with the hand-off SDC gave
++2.051 ns for ``m_axis_tdata[51]`` at the slow corner, where the router gives
++1.929 ns. The tables give the lower figures of the router.
+
+5. Exceptions
+=============
+
+The exceptions of each mode are listed below with the reason that their SDC
+gives and, for a bound, its worst slack in run 011, own timing (slow /
+typical / fast). Neither mode sets a multicycle path, a clock group or a
+disabled arc.
+
+=====  ===========================  ===================  ====================================  =======================
+Mode   Objects                      Exception            Reason given in the SDC               Slack, ns
+=====  ===========================  ===================  ====================================  =======================
+func   scan_en, scan_mode           case analysis 0      scan shift and the reset bypass are
+                                                         off in functional mode
+func   from scan_in                 max delay 6.45 ns,   the chains shift only in shift mode,  4.780 / 5.463 / 5.855
+                                    no hold check        where the scan ports have their
+                                                         budgets, and no port is left untimed
+func   to scan_out                  max delay 6.45 ns,   as for scan_in                        2.815 / 4.353 / 5.198
+                                    no hold check
+func   from rst_core_n, rst_reg_n   max delay 6.45 ns,   the resets are asserted               4.988 / 5.562 / 5.876
+                                    no hold check        asynchronously, and their release
+                                                         is resynchronized by two-flop
+                                                         synchronizers in each domain
+func   clk_reg to clk_core          max delay 6.45 ns,   the register port toggles cross       0.924 / 3.117 / 4.352
+                                    no hold check        through two-flop synchronizers, and
+                                                         the held buses settle before the
+                                                         synchronized toggle is used
+func   clk_core to clk_reg          max delay 6.45 ns,   as above, and the clocks are          4.697 / 5.412 / 5.807
+                                    no hold check        asynchronous
+shift  scan_en, scan_mode           case analysis 1      every flop shifts and every clock
+                                                         gate is open
+shift  rst_core_n, rst_reg_n        case analysis 1      the reset pins drive the flops
+                                                         directly in test mode and must stay
+                                                         released while the chains shift
+shift  from stream and register     max delay 6.45 ns,   the streams and the register port     4.145 / 5.043 / 5.548
+       inputs                       no hold check        have no budget in shift mode, and no
+                                                         port is left untimed
+shift  to stream and register       max delay 6.45 ns,   as above                              4.946 / 5.558 / 5.906
+       outputs                      no hold check
+=====  ===========================  ===================  ====================================  =======================
+
+Every max delay is set with ``-ignore_clock_latency``. In ``shift`` the two
+clocks have no crossing bound, because the tester drives both clock pins from
+its one shift clock and the domains are timed as synchronous.
+
+6. Reproduction
+===============
+
+The router sessions of run 011, own timing were run as below. All six take
+about 10 s together. The self-test cuts the slow SPEF after 1,000 nets and
+passes only if the summary then stops.
+
+::
+
+    make timing-summary timing-summary-test SIGNOFF_PARASITICS=SIGNOFF_OUT/parasitics
+
+Each session writes MODE_CORNER.tsv with the figures above, and beside it the
+router's latency, skew, setup and hold reports.
