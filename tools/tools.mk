@@ -33,3 +33,6 @@ CHECK_PNR_CMD  = $(PNR_TOOL) -exit -threads 4
 # Equivalence of a layout netlist with the RTL, and of two netlists
 EQUIV_CMD      = tools/equiv.sh
 NETLIST_EQUIV_CMD = tools/equiv_netlists.sh
+
+# Proof of one mutant at its unit's outputs
+MUTANT_PROOF_CMD  = tools/mutant_proof.sh
