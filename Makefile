@@ -237,4 +237,14 @@ FORCE:
 include tb/reset.mk
 include flow/ir.mk
 include checks/timing_summary.mk
+
+# Proofs of the lost-reset mutants (about 18 minutes on four cores), and the
+# slow-clock run against a stuck reset synchronizer
+export MUTANT_PROOF_CMD
+.PHONY: mutant-proofs slow-core-check
+mutant-proofs:
+	checks/mutant_proofs/run_proofs.sh build/mutant_proofs
+
+slow-core-check:
+	checks/mutant_proofs/slow_core_bench.py --work build/mutant_proofs/slow_core
 include ci/ci.mk

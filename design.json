@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=short",
       "+test=stress +seed=1",
-      "+test=stress +seed=2",
+      "+test=slow_core +seed=11",
       "+test=bursts +seed=3",
       "+test=registers +seed=4",
       "+test=strip +seed=5",

@@ -76,20 +76,23 @@ edge of ``clk_core`` where valid and ready are both high. ``s_axis_tready`` and
 3.1 Clocks
 ----------
 
-The clocks of each mode are given below. Scan shift uses the functional clock
-pins.
+The clocks of each mode are given below. The block is timed at the periods of
+the ``func`` and ``shift`` columns. In ``func`` mode each clock may also run at
+any frequency of the range column, for example during bring-up and test. Scan
+shift uses the functional clock pins.
 
-==============  ==================  ============  =====================================
-Clock           ``func``            ``shift``     Domain
-==============  ==================  ============  =====================================
-``clk_core``    6.45 ns (155 MHz)   40 ns         datapath, SRAMs, register map
-``clk_reg``     20 ns (50 MHz)      40 ns         register port front end only
-==============  ==================  ============  =====================================
+==============  ==================  ==================  ============  =====================================
+Clock           ``func``            ``func`` range      ``shift``     Domain
+==============  ==================  ==================  ============  =====================================
+``clk_core``    6.45 ns (155 MHz)   25 MHz to 155 MHz   40 ns         datapath, SRAMs, register map
+``clk_reg``     20 ns (50 MHz)      up to 50 MHz        40 ns         register port front end only
+==============  ==================  ==================  ============  =====================================
 
-The two functional clocks are asynchronous to each other. ``clk_reg`` may run
-at any frequency up to 50 MHz, because the register port crosses by toggles
-whatever the ratio of the clocks. Setup uncertainty is 3% of each period and
-hold uncertainty is 50 ps.
+The two functional clocks are asynchronous to each other, and the register
+port crosses by toggles whatever the ratio of the clocks. Nothing in the design
+needs a minimum rate of ``clk_core``. The lower end of its range is the slowest
+rate that is verified. The stream rates scale with ``clk_core``. Setup
+uncertainty is 3% of each period and hold uncertainty is 50 ps.
 
 3.2 Resets
 ----------
@@ -97,8 +100,10 @@ hold uncertainty is 50 ps.
 Both resets are asserted asynchronously and released synchronously, each in
 its own domain through a two-flop reset synchronizer. Each reset is also
 synchronized into the other domain, where it clears that domain's end of the
-register port handshake. In test mode (``scan_mode`` high) the reset pins drive
-the flops directly.
+register port handshake. The flops of a domain leave reset at the second
+rising edge of its clock after the release (for an end of the handshake, after
+the later release of the two pins). In test mode (``scan_mode`` high) the
+reset pins drive the flops directly.
 
 While ``rst_core_n`` is low, ``s_axis_tready``, ``m_axis_tvalid`` and
 ``reg_ack`` are low. The register map returns to its reset values, every beat
@@ -106,11 +111,28 @@ in flight is lost, no set is armed or active, and the SRAM contents are left as
 they are. While ``rst_reg_n`` is low, ``reg_ack`` is low and no request is
 taken. The datapath and the register map carry on unchanged.
 
-Each reset must be held low for at least **250 ns** with ``clk_reg`` at
-50 MHz, and for at least 12 ``clk_reg`` cycles with a slower ``clk_reg``. This covers two cycles of
-each clock (53 ns), the reset synchronizers of both domains and one complete
-register access in flight (about 160 ns, section 6.1), so that no toggle or
-request of the handshake survives a reset.
+Each reset must be held low for at least **250 ns**, and for at least nine
+``clk_reg`` cycles plus nine ``clk_core`` cycles. With ``clk_core`` at
+155 MHz and ``clk_reg`` at 50 MHz the 250 ns decide (the cycles add up to
+about 238 ns). The cycles cover the reset synchronizers of both domains (two
+cycles of each clock), one complete register access in flight (six cycles of
+each clock, section 6.1) and one more cycle of each clock for the phase of the
+two crossings, so that no toggle or request of the handshake survives a
+reset. The minimum for some pairs of rates is given below.
+
+=============  ============  =================
+``clk_core``   ``clk_reg``   Minimum reset
+=============  ============  =================
+155 MHz        50 MHz        250 ns
+25 MHz         50 MHz        540 ns
+155 MHz        25 MHz        419 ns
+25 MHz         25 MHz        720 ns
+=============  ============  =================
+
+An access requested when both resets are released is acknowledged at the
+fourth rising edge of ``clk_reg`` after the eighth rising edge of ``clk_core``
+at the earliest: two edges for the reset synchronizer of the core end, and six
+for the crossing and the access.
 
 3.3 Modes
 ---------

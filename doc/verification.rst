@@ -49,8 +49,9 @@ slow_core, seed 11  ``clk_core`` at the slowest rate of the        pass    pass 
 
 The sustained input rate is 310.08 Msample/s on 512-bin and on 64-bin
 strips (run 012, runs workload and short), against 309 Msample/s. The
-sign-off allows a bench twelve runs at most. A second seed of the stress
-run was taken out of the list for the slow-clock run.
+sign-off allows a bench twelve runs at most. The stress run's second seed,
+which played the same case file as the first, gave its place to the
+slow-clock run.
 
 2. Other benches and checks
 ===========================
@@ -81,4 +82,9 @@ Each of these checks fails on a bad input in its negative test
 
 Run 012 reached 100% of the RTL's 1,723 lines and 1,305 branches over all
 bench runs. The sign-off's mutant check caught 30 of 30 mutants drawn over
-all modules and 20 of 20 in control logic (bars 85% and 70%).
+all modules and 20 of 20 in control logic (bars 85% and 70%). The three
+survivors of run 009 are settled in runs/010_mutants.rst: the slow-clock run
+catches the early release of the register handshake's core end
+(``make slow-core-check`` shows it on a copy of the RTL with the mutant),
+and the equivalence checker proves the two registers without reset equal at
+the outputs of their units (``make mutant-proofs``).

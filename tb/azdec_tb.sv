@@ -39,6 +39,11 @@ module azdec_tb;
   // before the design's flops sample it, even with a non-blocking assignment.
   localparam real DRIVE_DELAY    = 0.2;
 
+  // Slowest functional clk_core, and the shortest reset at it with clk_reg
+  // at 50 MHz: nine cycles of each clock
+  localparam real SLOW_CORE_NS   = 40.0;
+  localparam int  SLOW_RESET_NS  = 540;
+
   logic [127:0] commands [CMD_DEPTH];
   logic [127:0] expected [EXP_DEPTH];
 
@@ -56,6 +61,10 @@ module azdec_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+
+    // The sign-off adds the timed period to every run, so the slow run
+    // overrides it here.
+    if (test_name == "slow_core") period_ns = SLOW_CORE_NS;
   end
 
   // --------------------------------------------------------------------------
@@ -590,16 +599,174 @@ module azdec_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Resets and accesses at the slowest clk_core
+  // --------------------------------------------------------------------------
+
+  realtime earliest_ack = 0.0;
+
+  // The core end of the handshake leaves reset at the second clk_core edge
+  // after the release, and the access then takes six more clk_core edges and
+  // four clk_reg edges, so reg_ack cannot be raised before this time.
+  task automatic start_ack_bound();
+    earliest_ack = 1.0e9;
+    fork
+      begin
+        repeat (8) @(posedge clk_core);
+        repeat (4) @(posedge clk_reg);
+        earliest_ack = $realtime;
+      end
+    join_none
+  endtask
+
+  // An access requested together with the release of both resets
+  task automatic first_access(input logic [7:0] addr, input logic [31:0] wdata);
+    int      waited = 0;
+    realtime ack_edge;
+
+    reg_we    = 1'b1;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    reg_req   = 1'b1;
+    do begin
+      @(posedge clk_reg);
+      ack_edge = $realtime;
+      #DRIVE_DELAY;
+      waited++;
+    end while (reg_ack !== 1'b1 && waited <= REG_TIMEOUT);
+    if (reg_ack !== 1'b1) begin
+      abort($sformatf("no reg_ack for the first write of register 0x%02h", addr));
+      return;
+    end
+    if (ack_edge < earliest_ack)
+      report($sformatf("reg_ack of the first access after reset at %0.3f ns, before the fourth clk_reg edge after the eighth clk_core edge",
+                       ack_edge));
+    else
+      $display("first reg_ack after reset at %0.3f ns, none allowed before %0.3f ns", ack_edge, earliest_ack);
+
+    // lowered one edge later, as the register monitor expects
+    @(posedge clk_reg);
+    #DRIVE_DELAY;
+    reg_req = 1'b0;
+    waited  = 0;
+    do begin
+      @(posedge clk_reg);
+      #DRIVE_DELAY;
+      waited++;
+    end while (reg_ack !== 1'b0 && waited <= REG_TIMEOUT);
+    if (reg_ack !== 1'b0)
+      abort($sformatf("reg_ack stays high after the first write of register 0x%02h", addr));
+    reg_aligned = 1'b1;
+  endtask
+
+  // Reset of exactly the minimum length, some time after the call
+  task automatic pulse_reset(input bit core, input bit regp, input int delay_ns);
+    #(delay_ns + RESET_OFFSET);
+    in_reset = 1'b1;
+    if (core) rst_core_n = 1'b0;
+    if (regp) rst_reg_n = 1'b0;
+    #(SLOW_RESET_NS);
+    rst_core_n = 1'b1;
+    rst_reg_n  = 1'b1;
+    in_reset   = 1'b0;
+  endtask
+
+  task automatic read_expect(input logic [7:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] rdata;
+
+    reg_access(1'b0, addr, 32'h0, rdata);
+    reg_check(addr, 32'hFFFFFFFF, want, rdata, what);
+  endtask
+
+  task automatic run_slow_core();
+    logic [31:0] rdata;
+    realtime     core_edge;
+    realtime     reg_offset;
+
+    $display("azdec_tb: test %s, seed %0d, clk_core %0.3f ns", test_name, seed, period_ns);
+
+    #1;
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    checking   = 1'b1;
+
+    // Release halfway between a clk_core edge and the next clk_reg edge. The
+    // request toggle then reaches the core before its second edge, which is
+    // the case that shows an early release of the core end.
+    @(posedge clk_core);
+    core_edge = $realtime;
+    @(posedge clk_reg);
+    reg_offset = $realtime - core_edge;
+    if (reg_offset < 1.0 || reg_offset > SLOW_CORE_NS / 2.0 - 1.0) begin
+      abort($sformatf("clk_reg edge %0.3f ns after clk_core edge leaves no room for the release", reg_offset));
+      return;
+    end
+    #(SLOW_RESET_NS);
+    @(posedge clk_core);
+    #(reg_offset / 2.0);
+    rst_core_n = 1'b1;
+    rst_reg_n  = 1'b1;
+    start_ack_bound();
+    first_access(8'h04, 32'h5A3C_0F01);
+    read_expect(8'h04, 32'h5A3C_0F01, "K0 after the first write");
+    read_expect(8'h00, 32'h415A_4401, "ID");
+
+    // Core reset of minimum length with a write in flight. The request is
+    // still high at the release, so the write is done once after it.
+    fork
+      reg_access(1'b1, 8'h05, 32'hC0DE_0005, rdata);
+      pulse_reset(1'b1, 1'b0, 120);
+    join
+    if (s_axis_tready !== 1'b1)
+      report("s_axis_tready low after a core reset");
+    read_expect(8'h04, 32'h0000_0000, "K0 after a core reset");
+    read_expect(8'h05, 32'hC0DE_0005, "K1 written across a core reset");
+
+    // Register port reset alone. The map keeps its contents, and a write
+    // raised during the reset is taken after it.
+    reg_access(1'b1, 8'h06, 32'h0000_0011, rdata);
+    reg_aligned = 1'b0;
+    fork
+      pulse_reset(1'b0, 1'b1, 0);
+      begin
+        #(SLOW_RESET_NS / 2);
+        reg_access(1'b1, 8'h06, 32'h0000_0066, rdata);
+      end
+    join
+    read_expect(8'h05, 32'hC0DE_0005, "K1 after a register port reset");
+    read_expect(8'h06, 32'h0000_0066, "K2 written during a register port reset");
+
+    // Both resets with a write in flight
+    fork
+      reg_access(1'b1, 8'h08, 32'h0BAD_0008, rdata);
+      pulse_reset(1'b1, 1'b1, 120);
+    join
+    if (s_axis_tready !== 1'b1)
+      report("s_axis_tready low after both resets");
+    read_expect(8'h05, 32'h0000_0000, "K1 after both resets");
+    read_expect(8'h08, 32'h0BAD_0008, "T_START written across both resets");
+    repeat (20) @(posedge clk_core);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
 
   initial begin
+    #0;
+    if (test_name == "slow_core") begin
+      run_slow_core();
+      finish_run();
+    end else begin
+      run_case_files();
+    end
+  end
+
+  task automatic run_case_files();
     string cmd_file;
     string exp_file;
     int    fd;
     int    rand_state;
 
-    #0;
     cmd_file = {case_dir, "/", test_name, "_cmd.hex"};
     exp_file = {case_dir, "/", test_name, "_exp.hex"};
     foreach (commands[i]) commands[i] = '0;
@@ -637,7 +804,7 @@ module azdec_tb;
     if (exp_op(exp_index) !== OP_END)
       report($sformatf("expected output word %0d (op 0x%02h) never arrived", exp_index, exp_op(exp_index)));
     finish_run();
-  end
+  endtask
 
   function automatic int last_expected();
     int index = exp_index;
