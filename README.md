@@ -8,78 +8,78 @@ by four, restores the chirp at the output line's time and sends one line out
 for every four in. The partial sums live in twelve 256x32 two-port SRAMs
 (RM_IHPSG13_2P_256x32_c2_bm_bist). `LANES = 2`.
 
-![routed layout of commit 23060ee](runs/layout.png)
+![routed layout of commit c395508](runs/layout.png)
 
 ## Status
 
-The block is **not signed off**: no single sign-off run has given SIGNOFF
-PASS. The whole sign-off run of commit 23060ee from a clean checkout (run
-009) passed 27 checks and failed one: the RTL comparison (`rtl`) was killed
-for lack of memory, because its two Yosys reads of the RTL grew past 20 GB
-each while other checks ran. Run alone on the same layout it passed (7 of 7
-items, 34 minutes). Every other check passed in the whole run, including
-setup and hold in both modes at all corners, DRC, LVS, equivalence, gate
-simulation, power and IR drop. The project's own checks passed on the same
-layout.
+The block is **signed off**: the whole sign-off run of the layout of commit
+c395508 (run 012, `signoff run -j 10 --record` in the project's folder, lock
+judged) gave **SIGNOFF PASS** with all 29 checks passed, and the project's
+own checks passed on the same layout. The release run from a clean checkout
+is recorded in runs/ once it has run.
 
-- RTL freeze: the RTL of commit 29631ec is frozen (unchanged since). A later
-  RTL change needs a reason from a report, a review or a failing test,
-  recorded in runs/.
-- Outline: fixed at the freeze from the placed cell area at 66% utilization
-  (doc/floorplan.rst, section 1): die 2,869.92 x 1,443.96 um.
-- Open items are listed in [signoff/pending](signoff/pending) and below.
+- RTL freeze: the RTL was frozen at commit 29631ec. It has changed once
+  since: the phasor table became a case statement, one entry a line (commit
+  4ea6bc3), because the sign-off's RTL comparison ran out of memory reading
+  the old 17,408-bit constant (run 009; 15.8 GB against 1.0 GB bit-blasted,
+  run 011). The equivalence checker proved the new RTL equal to the frozen
+  RTL in both directions (run 011).
+- Outline: fixed at the freeze from the placed cell area at 66%
+  utilization (doc/floorplan.rst, section 1): die 2,869.92 x 1,443.96 um.
+  The locked limits hold it as a goal.
+- signoff/ has no pending row.
 
 ## Targets and results
 
-Figures are from run 009 (commit 23060ee, `signoff run` whole, and
-`make checks`) unless the row says otherwise.
+Figures are from run 012 (commit c395508, whole sign-off, and
+`make -k checks ir-estimate`) unless the row says otherwise.
 
 | Target (requirements) | Result | Source |
 |---|---|---|
-| Core clock 155 MHz at the slow corner (1.08 V, 125 C) | setup slack +0.140 ns at 6.45 ns, func; +3.870 ns shift | run 009, slack |
-| Hold, 50 ps uncertainty | +0.016 ns worst (fast corner) | run 009, slack |
-| clk_reg 50 MHz, scan shift 25 MHz | timed in the SDCs of both modes; no failing endpoint | run 009, sdc, slack |
-| Uncertainty 3% setup, 50 ps hold; 5% OCV | held by the SDCs | run 009, sdc |
-| Input stream 40%, output 50%, register port 45% | budgets from the mean clock arrival; port skew 0.086 ns | run 009, sdc, clocks |
-| Modes func and shift; full scan and clock gating | 16 chains (longest 691), 10,443 scan flops, 49+ clock gates | run 009, make checks |
-| Outline about 2:1, 66% utilization at RTL freeze | 1.99:1; 66.0% placed, 67.8% routed (cells over core less macros and halos) | run 009, check_floorplan, checks/timing |
-| Cells about 1.9 mm2 as placed | 1.755 mm2 routed, 127,951 placed cells | run 009, placement |
-| About 105,000 cells | 115,043 synthesized (108,938 without buffers and ties) | run 009, size |
-| Macros about 0.07 mm2 each; about 3.9 mm2 in total | 0.0963 mm2 each (the kit's macro); die 4.144 mm2 | run 009, placement; floorplan document |
-| Edges: input west, output east, register port, clocks and scan south | held | make checks (targets), check_floorplan |
-| Layers Metal1 to TopMetal1 | no TopMetal2 wire | run 009, routing |
-| Static IR drop 3% per rail | 0.086% (fed over all TopMetal1 pins, a lower bound) | run 009, ir |
-| Throughput 309 Msample/s, 512-bin and 64-bin strips | 310.08 and 310.08 | run 009, bench |
-| Bit-exact against the model | all 12 bench runs, RTL and both netlists | run 009, bench, gatesim |
-| DRC and LVS (no waiver) | 0 markers (kit's extra rules and density not run); LVS clean | run 009, drc, lvs |
-| Equivalence | routed netlist proved equal to the RTL | run 009, equiv; tools/equiv.sh |
-| RTL against the final netlist | killed for memory in the whole run; passed alone (2,214 of 35,126 points on random cycles) | run 009, rtl alone |
-| Power on the workload | 191.2 mW at the typical corner | run 009, power |
+| Core clock 155 MHz at the slow corner (1.08 V, 125 C) | setup slack +0.175 ns at 6.45 ns, func; +4.145 ns shift | run 012, slack |
+| Hold, 50 ps uncertainty | +0.074 ns worst (fast corner) | run 012, slack |
+| clk_reg 50 MHz, scan shift 25 MHz | timed in the SDCs of both modes; no failing endpoint | run 012, sdc, slack |
+| Uncertainty 3% setup, 50 ps hold; 5% OCV | held by the SDCs | run 012, sdc |
+| Input stream 40%, output 50%, register port 45% | budgets from the mean clock arrival; port skew 0.084 ns | run 012, sdc, clocks; doc/timing.rst |
+| Modes func and shift; full scan and clock gating | 16 chains (longest 691), 10,443 scan flops, clock gates per stage | run 012, make checks |
+| Outline about 2:1, 66% utilization at RTL freeze | 1.99:1; 67.9% placed, 69.6% routed (cells over core less macros and halos) | run 012, check_floorplan, checks/timing |
+| Cells about 1.9 mm2 as placed | 1.783 mm2 routed, 131,944 placed cells | run 012, placement |
+| About 105,000 cells | 116,981 synthesized (112,699 without buffers and ties) | run 012, size |
+| Macros about 0.07 mm2 each; about 3.9 mm2 in total | 0.0963 mm2 each (the kit's macro); die 4.144 mm2 | run 012, placement; doc/floorplan.rst |
+| Edges: input west, output east, register port, clocks and scan south | held | run 012, make checks (targets), check_floorplan |
+| Layers Metal1 to TopMetal1 | no TopMetal2 wire | run 012, routing |
+| Static IR drop 3% per rail | 0.116% with feeds only at TopMetal2 crossings every 200 um; own estimate 0.139% (VDD), 0.122% (VSS) | run 012, ir; make ir-estimate (an estimate) |
+| Throughput 309 Msample/s, 512-bin and 64-bin strips | 310.08 and 310.08 | run 012, bench |
+| Bit-exact against the model | all 12 bench runs, RTL and both netlists | run 012, bench, gatesim; doc/verification.rst |
+| Resets alone and together, every cycle of a transfer | 5,904 cases pass (each reset and both, 250 ns, every clk_reg and clk_core cycle of an access) | make reset-bench |
+| Coverage and mutants | 100% lines and branches; mutants 30 of 30 and 20 of 20; run 009's survivors caught or proved (runs/010_mutants.rst) | run 012, coverage, mutants; make slow-core-check, make mutant-proofs |
+| DRC and LVS (no waiver) | 0 markers (kit's extra rules and density not run); LVS clean | run 012, drc, lvs |
+| Equivalence | routed netlist proved equal to the synthesized netlist and to the RTL | run 012, equiv, rtl; tools/equiv.sh |
+| RTL against the final netlist | passed inside the whole run (988 s); 2,219 of 35,126 points on random cycles | run 012, rtl |
+| Power on the workload | 188.5 mW typical; 156.2 mW slow, 234.2 mW fast | run 012, power; run 011 power per corner (doc/integration.rst) |
+| Global routing without overflow | 2 tracks at one gcell (was 23); detailed route clean | run 011 (runs/011_table_and_gaps.rst) |
 
 ## Open items
 
-- `rtl`: the check was killed for lack of memory in the whole run 009 (see
-  Status) and passed when run alone. It stays in signoff/pending as a tool
-  row. The own equivalence proof of the routed netlist against the RTL
-  (`tools/equiv.sh`, EQUIVALENT on run 009's netlist) runs in CI.
-- The IR drop is computed with every TopMetal1 pin as a feed point. The chip
-  grid's real feeds are not modelled, so the 0.086% is a lower bound.
 - DRC ran without the kit's extra rules and density, as at a release of this
-  size.
-- Global routing keeps 23 tracks of overflow at the pin edge of the south
-  inner SRAM row; detailed routing is clean. Logic of `u_polyphase0` and
-  `u_deramp0` is split across the inner macro rows; placement regions would
-  shorten those nets.
-- Fast-corner hold margin is thin (+0.016 ns).
-- Three mutants survive (90% and 100% caught, bars 85% and 70%); for each an
-  argument that no output can show it is in runs/010_mutants.rst. These are
-  arguments, not proofs.
+  size. The SRAMs are black boxes in DRC and LVS.
+- 2,219 compare points of the RTL comparison (deramp multiplier products)
+  rest on random cycles. The own proof with the equivalence checker covers
+  the whole netlist (`make ci`, ci-equiv).
+- Global routing leaves 2 tracks of overflow in one gcell at the west corner
+  of the south inner macro row; the detailed route is clean there.
+- The IR figures treat the chip's TopMetal2 stripes as ideal supplies; the
+  chip grid's own drop comes on top (doc/ir_feeds.rst).
+- The Liberty views model `func` mode only; shift timing at the chip needs
+  the netlist and SPEF views. Output slacks with the hand-off SDC differ by
+  up to 0.17 ns between the router's timer and the open timer
+  (doc/integration.rst, section 8).
+- The reset bench keeps `clk_reg` at 50 MHz, so the reset minimum with a
+  slower `clk_reg` is not exercised there.
+- `LANES = 1` is stated in the specification and not implemented:
+  elaboration stops for any value but 2.
 - The tree-wide duplicate listing shows repeated instance wiring of the two
-  lanes and repeated clock-gate blocks in the RTL, left as they are at the
-  freeze.
-- `LANES = 1` is not implemented: elaboration stops for any value but 2.
-- The hand-off views (`make views`: LEF, Liberty at three corners, netlist,
-  SPEF, SDC) are built by the flow but were not checked against the layout.
+  lanes and repeated clock-gate blocks in the RTL, left as they are.
 
 ## Documents
 
@@ -88,9 +88,27 @@ Figures are from run 009 (commit 23060ee, `signoff run` whole, and
 | [doc/specification.rst](doc/specification.rst) | ports, clocks, resets, bit-exact formats, line and burst rules |
 | [doc/interface.rst](doc/interface.rst) | register map, status bits and the outcome of accesses that meet |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline and its derivation, macro strips, pins, clocking, scan and power grid |
+| [doc/timing.rst](doc/timing.rst) | setup and hold per mode and corner, clocks, port budgets, exceptions |
+| [doc/integration.rst](doc/integration.rst) | outline, pin map, supplies and chip grid, power, clocks and resets, scan, views |
+| [doc/ir_feeds.rst](doc/ir_feeds.rst) | TopMetal2 feeds that the chip must give, and the drop with them |
+| [doc/verification.rst](doc/verification.rst) | each bench run and its result on the RTL and both netlists |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and covering runs |
 | [runs/](runs/) | table of runs (runs.csv) and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the tools of the flow, their versions and which step each runs |
+
+## Hand-off views
+
+`make views` writes the views below from the routed database, and
+`make check-views check-views-test` checks them against the layout.
+
+| View | Make target | File |
+|---|---|---|
+| GDS | `make gds` | build/flow/azdec.gds |
+| LEF abstract | `make views` | build/flow/views/azdec.lef |
+| Liberty, slow, typical, fast | `make views` | build/flow/views/azdec_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib |
+| Netlist | `make views` | build/flow/views/azdec.v |
+| SPEF per corner | `make view-parasitics` (run by views) | build/flow/views/azdec_CORNER.spef |
+| SDC per mode, stand-alone | `make handoff-sdc` (run by views) | build/flow/views/azdec_{func,shift}.sdc |
 
 ## Building and testing
 
@@ -102,11 +120,14 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, bench, coverage and mutants, the flow through detailed routing, the early sign-off on the placed layout, floorplan and scan targets, routed-layout checks and equivalence; ends with `ci: N passed, N failed` |
+| `make ci` | the test command: model tests, case check, bench, coverage and mutants, the reset bench, the flow through detailed routing, the early sign-off on the placed layout, floorplan and scan targets, routed-layout checks, equivalence, and the views with their checks; ends with `ci: N passed, N failed` |
 | `make route gds` | synthesis, floorplan, scan, grid, placement, clock tree, routing and GDS in build/flow/ |
-| `make signoff` | the whole sign-off run, then the project's own checks (`make checks`) |
-| `make views` | LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/views/ |
+| `make signoff` | the whole sign-off run (`-j 10`), then the project's own checks (`make checks`) and the drop estimate |
+| `make signoff-release` | the same with the release bars, under which nothing may be open |
+| `make views` | the hand-off views in build/flow/views/ |
+| `make reset-bench` | the reset bench |
+| `make mutant-proofs`, `make slow-core-check` | the proofs and the run that settle run 009's mutant survivors |
 
 `make` restarts from the first stage whose inputs changed in content. The
-whole flow takes about 6 minutes on 8 threads, and a whole sign-off run about
-15 minutes with 10 cores and up to 40 GB of memory.
+whole flow took 4 min 15 s on 8 threads (run 011), and the whole sign-off
+16 min 45 s at 10 jobs, with 11.7 GB in its largest process (run 012).
