@@ -10,3 +10,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 009_signoff,23060ee,signoff (whole),0.140,0.000,0.016,23,0,1.755,127951,clean checkout; sign-off figures; 27 checks pass; rtl killed for lack of memory
 011_table_and_gaps,31e70b0,route,0.175,0.000,0.074,2,0,1.783,,case-form phasor table (RTL after freeze); 40 um macro gaps; sign-off routing antenna slack electrical clocks placement pass
 012_signoff,c395508,signoff (whole),0.175,0.000,0.074,2,0,1.783,131944,project folder with lock; SIGNOFF PASS 29 checks; rtl passed inside in 988 s; recorded
+013_release,5f5120f,signoff (whole; --release),0.175,0.000,0.074,2,0,1.783,131944,clean checkout with lock; SIGNOFF PASS 30 checks incl. record; views and view checks pass; release 1.0

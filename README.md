@@ -8,22 +8,25 @@ by four, restores the chirp at the output line's time and sends one line out
 for every four in. The partial sums live in twelve 256x32 two-port SRAMs
 (RM_IHPSG13_2P_256x32_c2_bm_bist). `LANES = 2`.
 
-![routed layout of commit c395508](runs/layout.png)
+![routed layout of release 1.0 (commit 5f5120f, same layout as c395508)](runs/layout.png)
 
 ## Status
 
-The block is **signed off**: the whole sign-off run of the layout of commit
-c395508 (run 012, `signoff run -j 10 --record` in the project's folder, lock
-judged) gave **SIGNOFF PASS** with all 29 checks passed, and the project's
-own checks passed on the same layout. The release run from a clean checkout
-is recorded in runs/ once it has run.
+**Release 1.0** comes from commit 5f5120f and is **signed off**: the release
+run from a clean checkout beside the locked limits (run 013,
+`make signoff-release`, that is `signoff run -j 10 --release`) gave
+**SIGNOFF PASS** with all 30 checks passed, the record among them. The
+project's own checks, the hand-off views and every view check passed on the
+same layout. The whole sign-off of the same layout in the project's folder
+(run 012, `--record`) gave the same figures.
 
 - RTL freeze: the RTL was frozen at commit 29631ec. It has changed once
   since: the phasor table became a case statement, one entry a line (commit
   4ea6bc3), because the sign-off's RTL comparison ran out of memory reading
   the old 17,408-bit constant (run 009; 15.8 GB against 1.0 GB bit-blasted,
-  run 011). The equivalence checker proved the new RTL equal to the frozen
-  RTL in both directions (run 011).
+  run 011). The equivalence checker proved the netlist synthesized from the
+  new RTL equal to the frozen RTL, and the netlist of the frozen RTL equal to
+  the new RTL (run 011).
 - Outline: fixed at the freeze from the placed cell area at 66%
   utilization (doc/floorplan.rst, section 1): die 2,869.92 x 1,443.96 um.
   The locked limits hold it as a goal.
@@ -31,8 +34,10 @@ is recorded in runs/ once it has run.
 
 ## Targets and results
 
-Figures are from run 012 (commit c395508, whole sign-off, and
-`make -k checks ir-estimate`) unless the row says otherwise.
+Figures are from run 013 (release 1.0, commit 5f5120f, clean checkout,
+`make signoff-release` with the project's own checks), which equal run 012's
+(commit c395508, same layout), unless the row says otherwise. "run 012" in a
+row stands for both runs.
 
 | Target (requirements) | Result | Source |
 |---|---|---|
@@ -51,7 +56,7 @@ Figures are from run 012 (commit c395508, whole sign-off, and
 | Static IR drop 3% per rail | 0.116% with feeds only at TopMetal2 crossings every 200 um; own estimate 0.139% (VDD), 0.122% (VSS) | run 012, ir; make ir-estimate (an estimate) |
 | Throughput 309 Msample/s, 512-bin and 64-bin strips | 310.08 and 310.08 | run 012, bench |
 | Bit-exact against the model | all 12 bench runs, RTL and both netlists | run 012, bench, gatesim; doc/verification.rst |
-| Resets alone and together, every cycle of a transfer | 5,904 cases pass (each reset and both, 250 ns, every clk_reg and clk_core cycle of an access) | make reset-bench |
+| Resets alone and together, every cycle of a transfer | 5,904 cases pass (each reset and both, 250 ns, every clk_reg and clk_core cycle of an access) | make reset-bench (commit fee1e94) |
 | Coverage and mutants | 100% lines and branches; mutants 30 of 30 and 20 of 20; run 009's survivors caught or proved (runs/010_mutants.rst) | run 012, coverage, mutants; make slow-core-check, make mutant-proofs |
 | DRC and LVS (no waiver) | 0 markers (kit's extra rules and density not run); LVS clean | run 012, drc, lvs |
 | Equivalence | routed netlist proved equal to the synthesized netlist and to the RTL | run 012, equiv, rtl; tools/equiv.sh |
@@ -99,7 +104,8 @@ Figures are from run 012 (commit c395508, whole sign-off, and
 ## Hand-off views
 
 `make views` writes the views below from the routed database, and
-`make check-views check-views-test` checks them against the layout.
+`make check-views check-views-test` checks them against the layout. In run
+013 every view check and self-test passed (runs/013_release/view_checks.txt).
 
 | View | Make target | File |
 |---|---|---|
