@@ -83,6 +83,11 @@ one gcell at the west corner of the south inner row (capacity 6, usage 8),
 and the detailed route left no violation there. Repair on the global routes
 took setup from -0.75 to +0.03 ns.
 
+A fourth layout, after the release run, added a 20 um placement keep-out
+beyond the west and east ends of both inner rows, to clear the corner that
+keeps the 2 tracks. Its first route overflowed by 7,464 tracks and its
+global route ended with 8 (setup -0.70 ns), so it was not kept.
+
 3. Layout of commit 31e70b0
 ===========================
 
