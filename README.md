@@ -84,7 +84,11 @@ row stands for both runs.
 - `LANES = 1` is stated in the specification and not implemented:
   elaboration stops for any value but 2.
 - The tree-wide duplicate listing shows repeated instance wiring of the two
-  lanes and repeated clock-gate blocks in the RTL, left as they are.
+  lanes and repeated clock-gate blocks in the RTL, left as they are. The
+  proof wrapper of the lost-reset mutant (checks/mutant_proofs/azdec_psum_tail.v)
+  repeats the top level's wiring of the partial sums, reramp and output
+  stage, so a change there must be carried into it; the reset bench repeats
+  the top-level bench's instance and SRAM model wiring.
 
 ## Documents
 
