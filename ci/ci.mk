@@ -37,9 +37,10 @@ ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1; \
 	    status=$$?; tail -n 25 $(CI_DIR)/function.log; exit $$status
 
-# Resets in every cycle of a register access, and the bench's negative test
+# Resets in every cycle of a register access at the four pairs of clock
+# rates of the specification, and the bench's negative test
 ci-reset:
-	$(MAKE) reset-bench reset-bench-test
+	$(MAKE) reset-bench-rates reset-bench-test
 
 # The flow at full size through detailed routing, and the GDS that the
 # sign-off configuration names

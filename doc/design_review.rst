@@ -111,15 +111,28 @@ The resets of findings 4 and R3 are covered by two benches. The runs
 ``test=reset_core``, ``test=reset_reg`` and ``test=reset_both`` of the
 top-level testbench reset the block during stream traffic and hold register
 accesses across resets at delays stepped by 20 ns. The reset testbench
-(``tb/azdec_reset_tb.sv``, ``make reset-bench``) asserts each reset alone and
-both together, for exactly 250 ns, in every ``clk_reg`` cycle and every
-``clk_core`` cycle from the raise of ``reg_req`` to the fall of ``reg_ack``.
-It does so for reads and writes at eight phases between the clocks, from a
-random two-state start, with random legal values loaded into every register
-and an output beat held by back-pressure. ``make reset-bench-test`` must see
-it fail on two copies of the register port, one whose core end is not
-cleared by ``rst_reg_n`` and one whose register end is not cleared by
-``rst_core_n``.
+(``tb/azdec_reset_tb.sv``) asserts each reset alone and both together, for
+exactly the minimum reset of the clock rates, in every ``clk_reg`` cycle and
+every ``clk_core`` cycle from the raise of ``reg_req`` to the fall of
+``reg_ack``. It does so for reads and writes at eight phases spread over the
+``clk_core`` period, from a random two-state start, with random legal values
+loaded into every register and an output beat held by back-pressure. The
+clock periods and the reset length are plusargs (``+core_period_ps``,
+``+reg_period_ps``, ``+reset_ns``). The reset defaults to the minimum of the
+periods, and a shorter one stops the bench with an error.
+
+``make reset-bench`` runs it at 155 MHz and 50 MHz. ``make reset-bench-rates``
+runs it at the four pairs of rates of the specification's reset table, each at
+the minimum that the rule of section 3.2 gives, rounded up to the next ns, and
+fails a pair whose minimum differs from the table. ``make reset-bench-test``
+must see the bench fail on three copies of the register port. One has a core
+end not cleared by ``rst_reg_n``, one a register end not cleared by
+``rst_core_n``, and one sends the request across as a one-cycle ``clk_reg``
+pulse instead of a toggle. The third runs at 25 MHz and 50 MHz, the only pair
+of the table at which ``clk_core`` can miss the pulse, and it passes the bench
+at the other three pairs. It is a crossing fault, caught by an access without
+reset. No reset fault was found that only a slower pair exposes, because
+either reset clears both ends of the handshake at its assertion.
 
 The table below gives the run that covers each reset case.
 
@@ -133,9 +146,9 @@ Datapath carries on through a register reset        ``test=reset_reg``,
 Reset longer than the minimum (300 to 400 ns)       ``test=reset_core``,
                                                     ``test=reset_reg``,
                                                     ``test=reset_both``
-Reset of 250 ns in every cycle of an access         reset testbench
-(``clk_reg`` cycles 0 to 9, ``clk_core`` cycles
-1 to 31, eight phases)
+Minimum reset in every cycle of an access, at       reset testbench, four pairs of
+``clk_core`` 25 and 155 MHz and ``clk_reg`` 25      rates (table below)
+and 50 MHz, eight phases
 ``reg_ack``, ``s_axis_tready`` and                  reset testbench (from the
 ``m_axis_tvalid`` low during the reset              assertion on), top-level runs
                                                     (from the second or third edge)
@@ -155,8 +168,22 @@ Last access or commit not repeated by a reset       ``test=reset_reg`` (W1C),
                                                     ``test=reset_core`` (commit)
 ==================================================  ==================================
 
-The reset testbench runs 5,904 cases (1,968 for each kind of reset) in about
-40 s. It keeps the input stream idle and ``clk_reg`` at 50 MHz, so the
-12-cycle minimum of a slower ``clk_reg`` is not exercised. The register map
-is loaded directly rather than through the port, and compared with the
-design's registers by their hierarchical names.
+The results of ``make reset-bench-rates`` with seed 1 are listed below. Every
+pair passes. The cycles are those of an access in which a reset is asserted,
+which change with the ratio of the clocks.
+
+=============  ============  =======  ======  ===============  ================  ========
+``clk_core``   ``clk_reg``   Reset    Cases   ``clk_reg``      ``clk_core``      Run time
+                                              cycles           cycles
+=============  ============  =======  ======  ===============  ================  ========
+155 MHz        50 MHz        250 ns   5,904   0 to 9           1 to 31           38 s
+25 MHz         50 MHz        540 ns   4,248   0 to 19          1 to 10           10 s
+155 MHz        25 MHz        419 ns   9,342   0 to 8           1 to 56           116 s
+25 MHz         25 MHz        720 ns   4,032   0 to 13          1 to 14           13 s
+=============  ============  =======  ======  ===============  ================  ========
+
+The four pairs take about 3 minutes in all, each at all eight phases. Rates
+between the pairs of the table, and a ``clk_reg`` slower than 25 MHz, are not
+run. The input stream stays idle throughout. The register map is loaded
+directly rather than through the port, and compared with the design's
+registers by their hierarchical names.

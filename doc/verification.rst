@@ -56,15 +56,16 @@ slow-clock run.
 2. Other benches and checks
 ===========================
 
-The project's own benches and checks are listed below with their results on
-the same layout.
+The project's own benches and checks are listed below with their results (the
+layout checks on the layout of run 012).
 
 ==============================  ==============================================  =================
-Bench or check                  Covers                                          Result (run 012)
+Bench or check                  Covers                                          Result
 ==============================  ==============================================  =================
-reset testbench                 each reset and both, 250 ns, in every           5,904 cases pass
-(``make reset-bench``)          ``clk_reg`` and ``clk_core`` cycle of an
-                                access, eight phases, random start
+reset testbench                 each reset and both at the minimum length, in   23,526 cases pass
+(``make reset-bench-rates``)    every ``clk_reg`` and ``clk_core`` cycle of an  (four pairs)
+                                access, eight phases, random start, at
+                                155/50, 25/50, 155/25 and 25/25 MHz
 scan shift (``check-scan``)     a pattern through each of the 16 chains of      pass
                                 the final netlist at its layout length
 four-state reset                no control output unknown after reset, RTL      pass

@@ -10,21 +10,45 @@ module azdec_reset_tb;
   // Settings
   // --------------------------------------------------------------------------
 
-  localparam int  CORE_PERIOD_PS = 6450;
-  localparam int  REG_HALF_PS    = 10000;
   localparam int  CORE_START_PS  = 500;
   localparam int  REG_START_PS   = 4213;
-  localparam real RESET_NS       = 250.0;
+  localparam real MIN_RESET_NS   = 250.0;
   localparam real POWER_ON_NS    = 300.0;
   localparam real DRIVE_DELAY    = 0.2;
   localparam int  REG_TIMEOUT    = 100;      // clk_reg cycles
   localparam int  MAX_ERRORS     = 5;
 
   // No clk_reg edge, reset edge or bus change falls on the 50 ps grid of the
-  // clk_core rising edges, so none shares a time step with one of them.
+  // clk_core rising edges, so none shares a time step with one of them. The
+  // phases are spread over the clk_core period, each at an offset of its own
+  // from that grid.
   localparam real ASSERT_DELAY   = 0.537;
   localparam int  PHASE_COUNT    = 8;
-  localparam int  PHASE_PS [PHASE_COUNT] = '{311, 1117, 1923, 2729, 3541, 4347, 5159, 5971};
+  localparam int  PHASE_OFFSET_PS [PHASE_COUNT] = '{311, 317, 323, 329, 341, 347, 359, 371};
+  localparam int  GRID_PS        = 50;
+
+  // Run settings, from plusargs
+  function automatic int plusarg_int(input string name, input int fallback);
+    int value;
+    return $value$plusargs({name, "=%d"}, value) ? value : fallback;
+  endfunction
+
+  function automatic real plusarg_real(input string name, input real fallback);
+    real value;
+    return $value$plusargs({name, "=%f"}, value) ? value : fallback;
+  endfunction
+
+  // Reset minimum of the specification, rounded up to the next ns
+  function automatic real minimum_reset_ns(input int core_ps, input int reg_ps);
+    longint cycles_ps = 9 * longint'(core_ps) + 9 * longint'(reg_ps);
+    real    cycles_ns = real'((cycles_ps + 999) / 1000);
+    return cycles_ns > MIN_RESET_NS ? cycles_ns : MIN_RESET_NS;
+  endfunction
+
+  int  core_period_ps = plusarg_int("core_period_ps", 6450);
+  int  reg_period_ps  = plusarg_int("reg_period_ps", 2 * plusarg_int("reg_half_ps", 10000));
+  int  reg_half_ps;
+  real reset_ns;
 
   localparam int  KIND_CORE = 0;
   localparam int  KIND_REG  = 1;
@@ -57,9 +81,9 @@ module azdec_reset_tb;
     #(CORE_START_PS / 1000.0);
     forever begin
       clk_core = 1'b1;
-      #(CORE_PERIOD_PS / 2000.0);
+      #(core_period_ps / 2000.0);
       clk_core = 1'b0;
-      #(CORE_PERIOD_PS / 2000.0);
+      #(core_period_ps / 2000.0);
     end
   end
 
@@ -69,9 +93,9 @@ module azdec_reset_tb;
     #(REG_START_PS / 1000.0);
     forever begin
       clk_reg = 1'b1;
-      #(REG_HALF_PS / 1000.0);
+      #(reg_half_ps / 1000.0);
       clk_reg = 1'b0;
-      #(REG_HALF_PS / 1000.0);
+      #(reg_half_ps / 1000.0);
       if (reg_stretch > 0.0) begin
         #(reg_stretch);
         reg_stretch = 0.0;
@@ -427,9 +451,9 @@ module azdec_reset_tb;
     longint edge_ps;
     longint stretch_ps;
     @(negedge clk_reg);
-    edge_ps    = longint'($realtime * 1000.0) + REG_HALF_PS;
-    stretch_ps = (longint'(CORE_START_PS) - phase_ps - edge_ps) % CORE_PERIOD_PS;
-    if (stretch_ps < 0) stretch_ps += CORE_PERIOD_PS;
+    edge_ps    = longint'($realtime * 1000.0) + reg_half_ps;
+    stretch_ps = (longint'(CORE_START_PS) - phase_ps - edge_ps) % core_period_ps;
+    if (stretch_ps < 0) stretch_ps += core_period_ps;
     reg_stretch = stretch_ps / 1000.0;
     @(posedge clk_reg);
     #DRIVE_DELAY;
@@ -466,9 +490,14 @@ module azdec_reset_tb;
     start_reg  = reg_edges;
     start_core = core_edges;
     raise_request(we, addr, random_data(addr, 1'b0));
+    // The timing branch is stopped when no acknowledge comes, so that the
+    // bench carries on to its error limit.
     fork
-      wait_acknowledge(rdata, done);
       begin
+        wait_acknowledge(rdata, done);
+        if (!done) disable timing;
+      end
+      begin : timing
         @(posedge clk_core);
         if (longint'(($realtime - start) * 1000.0) != phase_ps)
           report($sformatf("clock phase %0.3f ns, wanted %0.3f ns", $realtime - start, phase_ps / 1000.0));
@@ -500,7 +529,7 @@ module azdec_reset_tb;
       mirror_reset();
     end
     if (kind != KIND_CORE) rst_reg_n = 1'b0;
-    #(RESET_NS);
+    #(reset_ns);
     rst_core_n = 1'b1;
     rst_reg_n  = 1'b1;
   endtask
@@ -610,6 +639,27 @@ module azdec_reset_tb;
   // Main sequence
   // --------------------------------------------------------------------------
 
+  int phase_ps [PHASE_COUNT];
+
+  task automatic check_settings();
+    real minimum = minimum_reset_ns(core_period_ps, reg_period_ps);
+    if (core_period_ps <= 0 || core_period_ps % GRID_PS != 0)
+      report($sformatf("clk_core period of %0d ps is not a positive multiple of %0d ps", core_period_ps, GRID_PS));
+    if (reg_period_ps <= 0 || reg_period_ps % (2 * GRID_PS) != 0)
+      report($sformatf("clk_reg period of %0d ps is not a positive multiple of %0d ps", reg_period_ps, 2 * GRID_PS));
+    if (reset_ns < minimum)
+      report($sformatf("reset of %0.1f ns is shorter than the minimum of %0.0f ns", reset_ns, minimum));
+    if (errors > 0) finish_run();
+
+    // Phases spread evenly over the clk_core period
+    foreach (phase_ps[index]) begin
+      phase_ps[index] = index * core_period_ps / PHASE_COUNT / GRID_PS * GRID_PS + PHASE_OFFSET_PS[index];
+      if (phase_ps[index] >= core_period_ps)
+        report($sformatf("phase of %0d ps does not fit in the clk_core period", phase_ps[index]));
+    end
+    if (errors > 0) finish_run();
+  endtask
+
   initial begin
     int          seed;
     int          ack_first;
@@ -619,17 +669,24 @@ module azdec_reset_tb;
     ack_first = 0;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    $display("azdec_reset_tb: seed %0d, reset %0.0f ns", seed, RESET_NS);
+    reg_half_ps = reg_period_ps / 2;
+    reset_ns    = plusarg_real("reset_ns", minimum_reset_ns(core_period_ps, reg_period_ps));
+    $display("azdec_reset_tb: seed %0d, clk_core period %0d ps, clk_reg period %0d ps, reset %0.0f ns (minimum %0.0f ns)",
+             seed, core_period_ps, reg_period_ps, reset_ns, minimum_reset_ns(core_period_ps, reg_period_ps));
+    context_text = "settings";
+    check_settings();
+    context_text = "power-on";
 
     // Power-on reset of both domains from the random start. The pins stay
     // high until the reset synchronizers have filled with ones, so that their
     // outputs fall at the assertion. Without that fall a flop behind a gated
     // clock is never cleared in simulation.
     repeat (3) @(posedge clk_reg);
+    while (core_edges < 3) @(posedge clk_reg);
     #DRIVE_DELAY;
     rst_core_n = 1'b0;
     rst_reg_n  = 1'b0;
-    #(POWER_ON_NS);
+    #(reset_ns > POWER_ON_NS ? reset_ns : POWER_ON_NS);
     rst_core_n = 1'b1;
     rst_reg_n  = 1'b1;
     repeat (4) @(posedge clk_reg);
@@ -639,22 +696,22 @@ module azdec_reset_tb;
     port_access(1'b0, ADDR_ID, 32'd0, rdata);
 
     // A reset in every cycle of an access, at each phase
-    for (int phase = 0; phase < PHASE_COUNT; phase++) begin
+    foreach (phase_ps[phase]) begin
       for (int access = 0; access < 2; access++) begin
         bit we;
         we = access == 0;
-        context_text = $sformatf("access without reset, phase %0.3f ns", PHASE_PS[phase] / 1000.0);
-        measure_transfer(PHASE_PS[phase], we);
+        context_text = $sformatf("access without reset, phase %0.3f ns", phase_ps[phase] / 1000.0);
+        measure_transfer(phase_ps[phase], we);
         ack_first = ack_reg_cycles > ack_first ? ack_reg_cycles : ack_first;
         $display("phase %0.3f ns, %s: reg_ack rises at clk_reg edge %0d and falls at %0d, clk_core edge %0d",
-                 PHASE_PS[phase] / 1000.0, we ? "write" : "read ", ack_reg_cycles, done_reg_cycles,
+                 phase_ps[phase] / 1000.0, we ? "write" : "read ", ack_reg_cycles, done_reg_cycles,
                  done_core_cycles);
         for (int kind = 0; kind < 3; kind++) begin
           for (int after = 0; after < 3; after++) begin
             for (int index = 0; index < done_reg_cycles; index++)
-              run_case(kind, we, PHASE_PS[phase], 1'b0, index, after);
+              run_case(kind, we, phase_ps[phase], 1'b0, index, after);
             for (int index = 1; index <= done_core_cycles; index++)
-              run_case(kind, we, PHASE_PS[phase], 1'b1, index, after);
+              run_case(kind, we, phase_ps[phase], 1'b1, index, after);
           end
         end
       end
@@ -668,9 +725,14 @@ module azdec_reset_tb;
     finish_run();
   end
 
-  // Run-time limit
+  // Run-time limit. It grows with the square of the clk_reg period, because
+  // both the cycles of an access and the length of a case grow with it.
   initial begin
-    #20ms;
+    real reg_scale;
+    real core_scale;
+    reg_scale  = reg_period_ps > 20000 ? reg_period_ps / 20000.0 : 1.0;
+    core_scale = core_period_ps > 6450 ? core_period_ps / 6450.0 : 1.0;
+    #(20.0e6 * reg_scale * reg_scale * core_scale);
     report("run-time limit reached");
     finish_run();
   end

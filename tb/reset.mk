@@ -15,7 +15,7 @@ RESET_SIM     = $(subst {top},azdec_reset_tb,$(SIM_CMD)) \
                 $(subst {module},azdec,$(subst {seed},$(RESET_SEED),$(SIM_RANDOM))) +seed=$(RESET_SEED)
 export RESET_SIM RESET_MODELS
 
-.PHONY: reset-bench reset-bench-test
+.PHONY: reset-bench reset-bench-test reset-bench-rates
 
 # Every reset case on the RTL, from one random start
 reset-bench:
@@ -30,3 +30,51 @@ reset-bench:
 # Copies of the RTL with a reset fault in the register port must fail
 reset-bench-test:
 	tb/reset_negative.sh $(RESET_DIR)/negative $(RTL_FILES)
+
+# ----------------------------------------------------------------------------
+# Clock pairs of the specification
+# ----------------------------------------------------------------------------
+
+# Periods of clk_core and clk_reg (ps) and the minimum reset of the
+# specification's table (ns), for each pair named by its rates in MHz
+RESET_RATE_155_50 := 6450  20000 250
+RESET_RATE_25_50  := 40000 20000 540
+RESET_RATE_155_25 := 6450  40000 419
+RESET_RATE_25_25  := 40000 40000 720
+RESET_PAIRS       := 155_50 25_50 155_25 25_25
+
+# Every pair runs, even after a failure, and prints one line
+reset-bench-rates:
+	@failed=0; \
+	for pair in $(RESET_PAIRS); do \
+	    $(MAKE) --no-print-directory reset-rate-$$pair || failed=$$((failed + 1)); \
+	done; \
+	echo "reset bench rates: $$failed of $(words $(RESET_PAIRS)) pairs failed"; \
+	test $$failed -eq 0
+
+# One pair at exactly its minimum reset, max(250 ns, 9 clk_reg + 9 clk_core
+# cycles) rounded up to the next ns, which must match the table
+reset-rate-%:
+	@set -- $(RESET_RATE_$*); \
+	rates="$(subst _,/,$*) MHz"; \
+	folder=$(RESET_DIR)/rates_$*; \
+	if [ $$# -ne 3 ]; then echo "$$rates: FAIL, no clock periods for this pair"; exit 1; fi; \
+	minimum=$$(( (9 * $$1 + 9 * $$2 + 999) / 1000 )); \
+	if [ $$minimum -lt 250 ]; then minimum=250; fi; \
+	if [ $$minimum -ne $$3 ]; then \
+	    echo "$$rates: FAIL, the rule gives a minimum reset of $$minimum ns and the table $$3 ns"; exit 1; \
+	fi; \
+	mkdir -p $$folder; \
+	printf '%s\n' $(RESET_MODELS) $(abspath $(RTL_FILES) tb/azdec_reset_tb.sv) > $$folder/files.f; \
+	start=$$(date +%s); \
+	( cd $$folder && $(subst {files},files.f,$(RESET_SIM)) \
+	      +core_period_ps=$$1 +reg_period_ps=$$2 +reset_ns=$$minimum > sim.log 2>&1 ); \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	cases=$$(awk '/^cases:/ { print $$3 + $$5 + $$7 }' $$folder/sim.log); \
+	cycles=$$(sed -n 's/^cases:.*reset at \(clk_reg cycles [0-9]* to [0-9]*\) and \(clk_core cycles [0-9]* to [0-9]*\) .*/\1, \2/p' $$folder/sim.log); \
+	verdict=FAIL; \
+	if [ $$status -eq 0 ] && [ -n "$$cases" ] && grep -q '^RESET BENCH PASS' $$folder/sim.log; then verdict=PASS; fi; \
+	echo "$$rates: $$verdict, reset $$minimum ns, $${cases:-no} cases ($${cycles:-no cycle count}), $$seconds s, log $$folder/sim.log"; \
+	grep -m 1 '^ERROR' $$folder/sim.log; \
+	test $$verdict = PASS

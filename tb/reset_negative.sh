@@ -31,7 +31,7 @@ done
 faults=0
 caught=0
 
-# name, description, sed expression on azdec_reg_port.v
+# name, description, sed expression on azdec_reg_port.v, bench plusargs
 try_fault() {
     faults=$((faults + 1))
     folder=$work/$1
@@ -49,7 +49,7 @@ try_fault() {
     fi
 
     printf '%s\n' $RESET_MODELS $sources "$bench" > "$folder/files.f"
-    command=$(echo "$RESET_SIM" | sed 's/{files}/files.f/')
+    command="$(echo "$RESET_SIM" | sed 's/{files}/files.f/') ${4:-}"
     (cd "$folder" && sh -c "$command") > "$folder/sim.log" 2>&1
     status=$?
     first=$(grep -m 1 '^ERROR at' "$folder/sim.log")
@@ -66,6 +66,13 @@ try_fault core_end "core end not cleared by rst_reg_n" \
     '/u_back_rst_sync/,/);/ s/(both_rst_n)/(rst_core_n)/'
 try_fault reg_end "register end not cleared by rst_core_n" \
     '/u_front_rst_sync/,/);/ s/(both_rst_n)/(rst_reg_n)/'
+
+# A one-cycle launch pulse in place of the request toggle. clk_core samples
+# it at 155 MHz whatever clk_reg, and at 25 MHz with clk_reg at 25 MHz, so
+# only clk_core at 25 MHz with clk_reg at 50 MHz can miss it.
+try_fault launch_pulse "request crossing by a clk_reg pulse, at 25/50 MHz" \
+    '/u_request_sync/,/);/ s/(request_toggle)/(launch)/; s/request_delay_1 ^ request_delay_2/request_delay_1 \& ~request_delay_2/' \
+    '+core_period_ps=40000 +reg_period_ps=20000 +reset_ns=540'
 
 if [ $caught -eq $faults ]; then
     verdict PASS "all $faults faults caught"

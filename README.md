@@ -56,7 +56,7 @@ row stands for both runs.
 | Static IR drop 3% per rail | 0.116% with feeds only at TopMetal2 crossings every 200 um; own estimate 0.139% (VDD), 0.122% (VSS) | run 012, ir; make ir-estimate (an estimate) |
 | Throughput 309 Msample/s, 512-bin and 64-bin strips | 310.08 and 310.08 | run 012, bench |
 | Bit-exact against the model | all 12 bench runs, RTL and both netlists | run 012, bench, gatesim; doc/verification.rst |
-| Resets alone and together, every cycle of a transfer | 5,904 cases pass (each reset and both, 250 ns, every clk_reg and clk_core cycle of an access) | make reset-bench (commit fee1e94) |
+| Resets alone and together, every cycle of a transfer | each reset and both at the minimum length, in every clk_reg and clk_core cycle of an access, at 155/50, 25/50, 155/25 and 25/25 MHz: 5,904, 4,248, 9,342 and 4,032 cases pass | make reset-bench-rates |
 | Coverage and mutants | 100% lines and branches; mutants 30 of 30 and 20 of 20; run 009's survivors caught or proved (runs/010_mutants.rst) | run 012, coverage, mutants; make slow-core-check, make mutant-proofs |
 | DRC and LVS (no waiver) | 0 markers (kit's extra rules and density not run); LVS clean | run 012, drc, lvs |
 | Equivalence | routed netlist proved equal to the synthesized netlist and to the RTL | run 012, equiv, rtl; tools/equiv.sh |
@@ -79,8 +79,8 @@ row stands for both runs.
   the netlist and SPEF views. Output slacks with the hand-off SDC differ by
   up to 0.17 ns between the router's timer and the open timer
   (doc/integration.rst, section 8).
-- The reset bench keeps `clk_reg` at 50 MHz, so the reset minimum with a
-  slower `clk_reg` is not exercised there.
+- The reset bench runs the four pairs of clock rates of the specification's
+  table, not the rates between them or a `clk_reg` below 25 MHz.
 - `LANES = 1` is stated in the specification and not implemented:
   elaboration stops for any value but 2.
 - The tree-wide duplicate listing shows repeated instance wiring of the two
@@ -135,7 +135,7 @@ SIGNOFF PASS counts as signed off.
 | `make signoff` | the whole sign-off run (`-j 10`), then the project's own checks (`make checks`) and the drop estimate |
 | `make signoff-release` | the same with the release bars, under which nothing may be open |
 | `make views` | the hand-off views in build/flow/views/ |
-| `make reset-bench` | the reset bench |
+| `make reset-bench`, `make reset-bench-rates` | the reset bench at 155/50 MHz, and at the four pairs of clock rates |
 | `make mutant-proofs`, `make slow-core-check` | the proofs and the run that settle run 009's mutant survivors |
 
 `make` restarts from the first stage whose inputs changed in content. The
