@@ -141,3 +141,6 @@ SIGNOFF PASS counts as signed off.
 `make` restarts from the first stage whose inputs changed in content. The
 whole flow took 4 min 15 s on 8 threads (run 011), and the whole sign-off
 16 min 45 s at 10 jobs, with 11.7 GB in its largest process (run 012).
+`.ci/run` (`make ci`) passed from a clean clone with an empty HOME in 18 min
+on commit 176f968, before the reset bench took its four rate pairs (about 3
+minutes more).
