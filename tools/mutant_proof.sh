@@ -29,15 +29,18 @@ stop() {
     exit 5
 }
 
+# The RTL is rtl/ unless MUTANT_RTL names a patched copy
+rtl=$(realpath "${MUTANT_RTL:-$root/rtl}")
+
 # eqcheck refuses paths through links and inputs in its own folder
 rm -rf "$work"
 mkdir -p "$work/in"
 cd "$work"
 
 # Both sides of the RTL
-python3 "$root/checks/mutant_proofs/mutate.py" none "$root/rtl" rtl_golden > /dev/null \
+python3 "$root/checks/mutant_proofs/mutate.py" none "$rtl" rtl_golden > /dev/null \
     || stop "no copy of the RTL"
-python3 "$root/checks/mutant_proofs/mutate.py" "$mutant" "$root/rtl" rtl_mutant \
+python3 "$root/checks/mutant_proofs/mutate.py" "$mutant" "$rtl" rtl_mutant \
     || stop "mutant $mutant not applied"
 
 gatesyn ref --top "$unit" --lib "$cell_lib" --lib "$sram_lib" --blackbox "$sram" \
