@@ -247,4 +247,6 @@ mutant-proofs:
 
 slow-core-check:
 	checks/mutant_proofs/slow_core_bench.py --work build/mutant_proofs/slow_core
+
+include checks/route_markers.mk
 include ci/ci.mk

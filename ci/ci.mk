@@ -4,7 +4,7 @@
 
 CI_DIR     := build/ci
 SIGNOFF    := signoff run signoff/azdec.toml -j 8
-CI_STEPS   := ci-model ci-cases ci-function ci-reset ci-flow ci-early ci-floorplan ci-layout ci-equiv ci-views
+CI_STEPS   := ci-model ci-cases ci-function ci-reset ci-flow ci-early ci-floorplan ci-layout ci-markers ci-equiv ci-views
 
 .PHONY: ci $(CI_STEPS)
 
@@ -61,6 +61,10 @@ ci-floorplan:
 ci-layout:
 	$(SIGNOFF) --only macros,grid,routing,antenna,constrained,sdc,slack --out $(CI_DIR)/layout > $(CI_DIR)/layout.log 2>&1; \
 	    status=$$?; tail -n 20 $(CI_DIR)/layout.log; exit $$status
+
+# Router markers that signoff/pending doesn't list, and the check's self-test
+ci-markers:
+	$(MAKE) check-route-markers check-route-markers-test
 
 # The last netlist of the flow against the RTL
 ci-equiv:
