@@ -70,8 +70,6 @@ $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/5_cts.odb flow/route.tcl $(SCENE_FILES))
 $(FLOW_DIR)/stamps/gds: $(FLOW_DIR)/6_final.def FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_final.def flow/gds.py)
-$(FLOW_DIR)/stamps/views: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_final.odb flow/views.tcl $(SCENE_FILES))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -130,13 +128,6 @@ gds: $(FLOW_DIR)/azdec.gds
 $(FLOW_DIR)/azdec.gds: $(FLOW_DIR)/stamps/gds
 	$(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	    --cells $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) > $(FLOW_DIR)/logs/7_gds.log 2>&1
-
-views: $(FLOW_DIR)/views/azdec.lef handoff-sdc
-$(FLOW_DIR)/views/azdec.lef: $(FLOW_DIR)/stamps/views $(VIEW_SPEFS)
-	@mkdir -p $(FLOW_DIR)/views
-	for corner in $(CORNERS); do \
-	    VIEW_CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(FLOW_DIR)/logs/8_views_$$corner.log 2>&1 || exit 1; \
-	done
 
 # The sign-off command, then the project's own checks and the drop estimate
 # on the same layout. The whole sign-off took 17 minutes at 10 jobs (run 012),

@@ -17,7 +17,7 @@ $(SUMMARY_DIR)/%.tsv: FORCE
 	@mkdir -p $(SUMMARY_DIR)
 	mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
 	SUMMARY_MODE=$$mode SUMMARY_CORNER=$$corner SUMMARY_OUT=$@ \
-	SUMMARY_ODB=$(FLOW_DIR)/6_final.odb \
+	SUMMARY_ODB=$(VIEW_SOURCE_DIR)/6_final.odb \
 	SUMMARY_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
 	SUMMARY_SDC=$(VIEWS_DIR)/azdec_$$mode.sdc \
 	    $(CHECK_PNR_CMD) checks/timing_summary.tcl > $(SUMMARY_DIR)/$*.log 2>&1

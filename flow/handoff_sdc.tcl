@@ -6,7 +6,7 @@ source flow/settings.tcl
 
 set mode    $::env(HANDOFF_MODE)
 set sdc     [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
-set views   $::env(FLOW_DIR)/views
+set views   $::env(VIEW_SOURCE_DIR)/views
 set corners [dict create slow_1p08V_125C $slow_libs typ_1p20V_25C $typical_libs fast_1p32V_m40C $fast_libs]
 
 dict for {corner libs} $corners {
@@ -15,7 +15,7 @@ dict for {corner libs} $corners {
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_db $::env(FLOW_DIR)/6_final.odb
+read_db $::env(VIEW_SOURCE_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Clock arrival at every corner

@@ -2,31 +2,61 @@
 # views.mk  --  hand-off views of the macro and their checks
 # ============================================================================
 
-VIEWS_DIR          := $(FLOW_DIR)/views
+# The views are built from the routed folder VIEW_SOURCE_DIR (6_final.odb,
+# 6_final.def and 6_final.v) and written under it. A folder other than the
+# flow's own is taken as it stands, so no flow stage is started for it.
+VIEW_SOURCE_DIR    ?= $(FLOW_DIR)
+VIEWS_DIR          := $(VIEW_SOURCE_DIR)/views
+VIEW_WORK_DIR      := $(VIEW_SOURCE_DIR)/views_work
+VIEW_LOG_DIR       := $(VIEW_SOURCE_DIR)/logs
+VIEW_MODES         := func shift
 VIEW_SPEFS         := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/azdec_$(corner).spef)
-HANDOFF_SDCS       := $(VIEWS_DIR)/azdec_func.sdc $(VIEWS_DIR)/azdec_shift.sdc
-VIEW_CHECK_DIR      = $(CHECK_DIR)/views
+VIEW_LIBS          := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/azdec_$(mode)_$(corner).lib))
+VIEW_MODELS        := $(VIEW_LIBS) $(VIEWS_DIR)/azdec.lef $(VIEWS_DIR)/azdec.v
+HANDOFF_SDCS       := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/azdec_$(mode).sdc)
+VIEW_CHECK_DIR      = $(CHECK_DIR)/views$(if $(filter $(FLOW_DIR),$(VIEW_SOURCE_DIR)),,_$(notdir $(VIEW_SOURCE_DIR)))
 SIGNOFF_PARASITICS ?= build/signoff/azdec/parasitics
-export NETLIST_EQUIV_CMD
+export VIEW_SOURCE_DIR NETLIST_EQUIV_CMD
 
-.PHONY: view-parasitics handoff-sdc check-views check-views-test check-views-parasitics \
+.PHONY: views view-parasitics handoff-sdc check-views check-views-test check-views-parasitics \
         check-views-parasitics-test
+
+views: $(VIEW_MODELS) handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Parasitics and hand-off SDCs
 # ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/stamps/view_parasitics: $(FLOW_DIR)/6_final.def FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_final.def flow/views_parasitics.tcl flow/settings.tcl)
+$(VIEW_WORK_DIR)/stamps/view_parasitics: $(VIEW_SOURCE_DIR)/6_final.def FORCE
+	$(call stamp,$@,$(VIEW_SOURCE_DIR)/6_final.def flow/views_parasitics.tcl flow/settings.tcl)
 
 view-parasitics: $(VIEW_SPEFS)
-$(VIEW_SPEFS) &: $(FLOW_DIR)/stamps/view_parasitics
-	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
-	$(VIEW_CMD) flow/views_parasitics.tcl > $(FLOW_DIR)/logs/8_views_parasitics.log 2>&1
+$(VIEW_SPEFS) &: $(VIEW_WORK_DIR)/stamps/view_parasitics
+	@mkdir -p $(VIEWS_DIR) $(VIEW_LOG_DIR)
+	$(VIEW_CMD) flow/views_parasitics.tcl > $(VIEW_LOG_DIR)/8_views_parasitics.log 2>&1
 
 handoff-sdc: $(HANDOFF_SDCS)
 $(VIEWS_DIR)/azdec_%.sdc: constraints/azdec_%.sdc flow/handoff_sdc.tcl $(VIEW_SPEFS)
-	HANDOFF_MODE=$* $(PNR_CMD) flow/handoff_sdc.tcl > $(FLOW_DIR)/logs/8_handoff_$*.log 2>&1
+	HANDOFF_MODE=$* $(PNR_CMD) flow/handoff_sdc.tcl > $(VIEW_LOG_DIR)/8_handoff_$*.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Abstract, timing models and netlist
+# ----------------------------------------------------------------------------
+
+$(VIEW_WORK_DIR)/stamps/views: $(VIEW_SOURCE_DIR)/6_final.odb FORCE
+	$(call stamp,$@,$(VIEW_SOURCE_DIR)/6_final.odb flow/views.tcl $(SCENE_FILES))
+
+# One session for each mode and corner, one at a time. Models left by an
+# earlier naming are removed so that the folder holds only current views.
+$(VIEW_MODELS) &: $(VIEW_WORK_DIR)/stamps/views $(VIEW_SPEFS)
+	@mkdir -p $(VIEWS_DIR) $(VIEW_LOG_DIR)
+	rm -f $(VIEWS_DIR)/*.lib
+	for mode in $(VIEW_MODES); do \
+	    for corner in $(CORNERS); do \
+	        VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR_CMD) flow/views.tcl \
+	            > $(VIEW_LOG_DIR)/8_views_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    done; \
+	done
 
 # ----------------------------------------------------------------------------
 # View checks
@@ -40,38 +70,41 @@ check-views: $(VIEW_CHECKS)
 check-views-test: $(VIEW_CHECKS:%=%-test)
 
 check-views-lef:
-	checks/views/lef $(VIEWS_DIR)/azdec.lef $(FLOW_DIR)/6_final.def
+	checks/views/lef $(VIEWS_DIR)/azdec.lef $(VIEW_SOURCE_DIR)/6_final.def
 
 check-views-liberty:
-	checks/views/liberty --work $(VIEW_CHECK_DIR)/liberty $(VIEWS_DIR) $(FLOW_DIR)/6_final.odb \
-	    $(FLOW_DIR)/views_work/azdec_func_model.sdc
+	checks/views/liberty --work $(VIEW_CHECK_DIR)/liberty $(VIEWS_DIR) $(VIEW_SOURCE_DIR)/6_final.odb \
+	    $(VIEW_WORK_DIR)
 
 check-views-netlist:
-	checks/views/netlist --work $(VIEW_CHECK_DIR)/netlist $(VIEWS_DIR)/azdec.v $(FLOW_DIR)/6_final.v
+	checks/views/netlist --work $(VIEW_CHECK_DIR)/netlist $(VIEWS_DIR)/azdec.v $(VIEW_SOURCE_DIR)/6_final.v
 
 check-views-sdc:
-	checks/views/sdc --work $(VIEW_CHECK_DIR)/sdc $(VIEWS_DIR) $(FLOW_DIR)/6_final.odb
+	checks/views/sdc --work $(VIEW_CHECK_DIR)/sdc $(VIEWS_DIR) $(VIEW_SOURCE_DIR)/6_final.odb
 
-# A moved pin, a short setup arc, a changed gate and a misspelt port must fail
+# A moved pin, a short setup arc in each mode, a changed gate and a misspelt
+# port must fail
 check-views-lef-test:
-	checks/views/lef --self-test --work $(VIEW_CHECK_DIR)/lef_test $(VIEWS_DIR)/azdec.lef $(FLOW_DIR)/6_final.def
+	checks/views/lef --self-test --work $(VIEW_CHECK_DIR)/lef_test $(VIEWS_DIR)/azdec.lef \
+	    $(VIEW_SOURCE_DIR)/6_final.def
 
 check-views-liberty-test:
 	checks/views/liberty --self-test --work $(VIEW_CHECK_DIR)/liberty_test $(VIEWS_DIR) \
-	    $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/views_work/azdec_func_model.sdc
+	    $(VIEW_SOURCE_DIR)/6_final.odb $(VIEW_WORK_DIR)
 
 check-views-netlist-test:
-	checks/views/netlist --self-test --work $(VIEW_CHECK_DIR)/netlist_test $(VIEWS_DIR)/azdec.v $(FLOW_DIR)/6_final.v
+	checks/views/netlist --self-test --work $(VIEW_CHECK_DIR)/netlist_test $(VIEWS_DIR)/azdec.v \
+	    $(VIEW_SOURCE_DIR)/6_final.v
 
 check-views-sdc-test:
-	checks/views/sdc --self-test --work $(VIEW_CHECK_DIR)/sdc_test $(VIEWS_DIR) $(FLOW_DIR)/6_final.odb
+	checks/views/sdc --self-test --work $(VIEW_CHECK_DIR)/sdc_test $(VIEWS_DIR) $(VIEW_SOURCE_DIR)/6_final.odb
 
 # Needs the parasitics of a sign-off run on the same layout
 check-views-parasitics:
 	checks/views/parasitics --work $(VIEW_CHECK_DIR)/parasitics $(VIEWS_DIR) $(SIGNOFF_PARASITICS) \
-	    $(FLOW_DIR)/6_final.odb
+	    $(VIEW_SOURCE_DIR)/6_final.odb
 
 # The slow view at nominal capacitance must fail
 check-views-parasitics-test:
 	checks/views/parasitics --self-test --work $(VIEW_CHECK_DIR)/parasitics_test $(VIEWS_DIR) \
-	    $(SIGNOFF_PARASITICS) $(FLOW_DIR)/6_final.odb
+	    $(SIGNOFF_PARASITICS) $(VIEW_SOURCE_DIR)/6_final.odb

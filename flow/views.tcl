@@ -4,13 +4,16 @@
 
 source flow/settings.tcl
 
+set mode   $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-set views  $::env(FLOW_DIR)/views
-set work   $::env(FLOW_DIR)/views_work
+set views  $::env(VIEW_SOURCE_DIR)/views
+set work   $::env(VIEW_SOURCE_DIR)/views_work
 file mkdir $views $work
 
-# Each corner's model is written in a session that holds that corner alone,
-# because with several loaded the fast model took the slow clock-to-output.
+# Each model is written in a session that holds its mode and corner alone,
+# because with several corners loaded the fast model took the slow
+# clock-to-output.
+set sdc [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
 switch $corner {
     slow_1p08V_125C { set libs $slow_libs }
     typ_1p20V_25C   { set libs $typical_libs }
@@ -21,18 +24,18 @@ foreach lib $libs { read_liberty $lib }
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_db $::env(FLOW_DIR)/6_final.odb
+read_db $::env(VIEW_SOURCE_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
 # The model must not carry the driving cell of the ports into its arcs, so
-# the functional SDC is read without its set_driving_cell lines.
-set source [open $func_sdc]
+# the mode's SDC is read without its set_driving_cell lines.
+set source [open $sdc]
 set lines [split [read $source] \n]
 close $source
-set model_sdc $work/azdec_func_model.sdc
+set model_sdc $work/azdec_${mode}_model.sdc
 set sink [open $model_sdc w]
 puts $sink [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
 close $sink
@@ -47,12 +50,13 @@ read_sdc $model_sdc
 # Views
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name azdec_$corner -cell_name azdec $views/azdec_$corner.lib
+write_timing_model -library_name azdec_${mode}_$corner -cell_name azdec $views/azdec_${mode}_$corner.lib
 
-puts [format "%-16s setup WNS %8.3f  hold WNS %8.3f" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "%-5s %-16s setup WNS %8.3f  hold WNS %8.3f" $mode $corner \
+          [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Corner-free views come with the typical session
-if {$corner eq "typ_1p20V_25C"} {
+# Views free of mode and corner come with the typical func session
+if {$mode eq "func" && $corner eq "typ_1p20V_25C"} {
     write_abstract_lef -bloat_occupied_layers $views/azdec.lef
     write_verilog $views/azdec.v
 }

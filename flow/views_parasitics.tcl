@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 
-set views $::env(FLOW_DIR)/views
+set views $::env(VIEW_SOURCE_DIR)/views
 file mkdir $views
 
 # The open extractor reads the routed DEF as the sign-off does, because the
@@ -13,7 +13,7 @@ file mkdir $views
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_def $::env(FLOW_DIR)/6_final.def
+read_def $::env(VIEW_SOURCE_DIR)/6_final.def
 
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
