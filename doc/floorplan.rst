@@ -82,6 +82,73 @@ west edge around the centre line and output stream pins on the east edge,
 both on Metal3. The register port, clocks, resets and scan pins are on the
 south edge on Metal2, west of lane 1's strip.
 
+3.1 South edge
+--------------
+
+The 113 south pins form one group, held to the span of 20 to 360 um from
+the south-west corner. It runs from ``clk_core`` at x = 90.24 um to
+``scan_out[15]`` at 359.04 um, at a pitch of 2.40 um (five Metal2 tracks).
+The requirements put the clocks, resets, register port and scan on the
+south edge, where the layout leaves room for pins only beside the ends of
+lane 1's strip.
+
+The outer row of lane 1 (SRAMs 6 to 8) sits flush with the core's south
+edge from x = 340.32 to 2,529.45 um, and the macros and their 20 um halos
+block Metal1 to Metal4. Behind most of the south edge there are no rows,
+and a pin there could reach its logic only along the 11.34 um margin or
+over the macros on Metal5 and TopMetal1. The stretches of the edge are
+listed below.
+
+====================  ===================================  ======================
+South edge, x in um   Behind the edge                      Pins
+====================  ===================================  ======================
+10 to 320             west region, rows up to the strip    the whole group
+320 to 2,549          halos and SRAMs 6 to 8               none, but the last
+                                                           pins of the group
+2,549 to 2,860        east region, rows                    none
+====================  ===================================  ======================
+
+The group needs 269 um, which fits beside either end of the strip. The west
+end was chosen because the logic behind these pins lies there. The flops of
+the register port (the ``clk_reg`` front end, its synchronizers and the
+crossing) and the core reset synchronizer are placed 265 to 850 um from the
+corner, and the register map that the port loads has its centre at
+x = 820 um, between the port and the line control, phase generators and
+filters that it sets. The east region holds the reramp and the output
+buffer. The scan pins belong to the same pin group, so the whole group lies
+in one span. The pins from x = 340 um on lie under the strip's west end and
+jog west along the margin on Metal3.
+
+The cost is the clock's way across the die. ``clk_core`` enters at the
+south-west corner, and its tree reaches the flops of the east region about
+2.8 mm away. The figures at each corner are given below (Timing Summary,
+section 3).
+
+=====================================  ===============  ===============  ===============
+Figure                                 slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
+=====================================  ===============  ===============  ===============
+``clk_core`` latency, mean of flops    1.765 ns         1.126 ns         0.761 ns
+``clk_core`` skew over all flops       0.170 ns         0.131 ns         0.102 ns
+port skew, ``func`` (limit 0.5 ns)     0.063 ns         0.043 ns         0.028 ns
+port skew, ``shift`` (limit 1.2 ns)    0.084 ns         0.053 ns         0.039 ns
+=====================================  ===============  ===============  ===============
+
+In the routed tree at the slow corner, the trunk from the pin to the third
+buffer level near the die's centre, at (1,181, 537) um, takes 0.58 ns of
+late arrival. The corner therefore costs at most about 0.4 ns of the
+latency, the trunk less the first buffer stage that any pin needs. No
+south pin could meet the tree at its centre, because the strip covers the
+middle of the edge, so another place would save less. This is an estimate
+from the routed tree and not a layout run. Skew is
+what the port budgets pay, because they count from the mean clock arrival,
+and the port skew uses 13% of the ``func`` limit and 7% of the ``shift``
+limit. The chip balances its own clock against the whole insertion delay
+at the pin, which is 1.0 ns larger at the slow corner than at the fast
+corner.
+
+Release 1.0 keeps these pins as they are. Moving them would change its
+routed database, which stays as signed off.
+
 4. Clocking
 ===========
 
