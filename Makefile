@@ -3,6 +3,7 @@
 # ============================================================================
 
 FLOW_DIR  ?= build/flow
+ECO_DIR   ?= build/eco
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 # Technology and cell views are the router's platform copies, which the
@@ -129,16 +130,22 @@ $(FLOW_DIR)/azdec.gds: $(FLOW_DIR)/stamps/gds
 	$(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	    --cells $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) > $(FLOW_DIR)/logs/7_gds.log 2>&1
 
-# The sign-off command, then the project's own checks and the drop estimate
-# on the same layout. The whole sign-off took 17 minutes at 10 jobs (run 012),
-# its largest process held 11.7 GB and it fitted the 48 GB machine. SIGNOFF_FLAGS
-# takes --record after a change that moves the main figures, and
-# signoff-release applies the release bars, under which nothing may be open.
+# The sign-off command on release 1.0's layout and then on ECO 1's, each
+# followed by the project's own checks and the drop estimate on the same
+# layout. The whole sign-off of one layout took 17 minutes at 10 jobs (run
+# 012), its largest process held 11.7 GB and it fitted the 48 GB machine.
+# SIGNOFF_FLAGS takes --record after a change that moves the main figures,
+# and signoff-release applies the release bars, under which nothing may be
+# open.
 SIGNOFF_JOBS  ?= 10
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_DIR)/azdec.gds
-	signoff run signoff/azdec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
-	    $(MAKE) -k checks ir-estimate || status=1; exit $$status
+signoff: $(FLOW_DIR)/azdec.gds $(ECO_DIR)/azdec.gds
+	status=0; \
+	signoff run signoff/azdec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks ir-estimate || status=1; \
+	signoff run signoff/azdec_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
 
 signoff-release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -206,8 +213,10 @@ check-scan: $(CHECK_NETLIST)
 check-scan-test: $(CHECK_NETLIST)
 	checks/scan_shift --self-test 5 --work $(CHECK_DIR)/scan_shift_test $(CHECK_DEF) $(CHECK_NETLIST)
 
+# XPROP_ARGS names another design file, identifier and work folder
+XPROP_ARGS ?=
 check-xprop: $(CHECK_NETLIST)
-	checks/xprop --netlist $(CHECK_NETLIST)
+	checks/xprop --netlist $(CHECK_NETLIST) $(XPROP_ARGS)
 
 # An output register left without reset must show an unknown valid
 check-xprop-test:
@@ -239,5 +248,6 @@ mutant-proofs:
 slow-core-check:
 	checks/mutant_proofs/slow_core_bench.py --work build/mutant_proofs/slow_core
 
+include eco/eco.mk
 include checks/route_markers.mk
 include ci/ci.mk

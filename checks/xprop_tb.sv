@@ -17,7 +17,11 @@ module xprop_tb;
     localparam logic [7:0]  ADDR_ID        = 8'h00;
     localparam logic [7:0]  ADDR_CONTROL   = 8'h01;
     localparam logic [7:0]  ADDR_STRIP_LEN = 8'h0B;
-    localparam logic [31:0] ID_VALUE       = 32'h415A_4401;
+
+    // Identifier of the version under test, 0x415A4401 unless +id= gives it
+    logic [31:0] id_value = 32'h415A_4401;
+
+    initial void'($value$plusargs("id=%h", id_value));
 
     // ------------------------------------------------------------------------
     // Clocks and ports
@@ -195,9 +199,9 @@ module xprop_tb;
 
         // Register access
         reg_access(1'b0, ADDR_ID, 32'd0, rdata);
-        if (rdata !== ID_VALUE) begin
+        if (rdata !== id_value) begin
             errors++;
-            $display("ID read 0x%08h, expected 0x%08h", rdata, ID_VALUE);
+            $display("ID read 0x%08h, expected 0x%08h", rdata, id_value);
         end
         reg_access(1'b1, ADDR_STRIP_LEN, STRIP_LEN, rdata);
         reg_access(1'b0, ADDR_STRIP_LEN, 32'd0, rdata);

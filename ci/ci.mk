@@ -4,7 +4,9 @@
 
 CI_DIR     := build/ci
 SIGNOFF    := signoff run signoff/azdec.toml -j 8
-CI_STEPS   := ci-model ci-cases ci-function ci-reset ci-flow ci-early ci-floorplan ci-layout ci-markers ci-equiv ci-views
+SIGNOFF_ECO := signoff run signoff/azdec_eco1.toml -j 8
+CI_STEPS   := ci-model ci-cases ci-function ci-reset ci-flow ci-early ci-floorplan ci-layout ci-markers ci-equiv \
+              ci-views ci-eco-model ci-eco-function ci-eco-saturation ci-eco ci-eco-layout ci-eco-equiv
 
 .PHONY: ci $(CI_STEPS)
 
@@ -13,9 +15,10 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/passed $(CI_DIR)/failed
 	@for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
+	    echo "=== $$step"; start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then echo $$step >> $(CI_DIR)/passed; \
 	    else echo "FAILED: $$step"; echo $$step >> $(CI_DIR)/failed; fi; \
+	    echo "--- $$step: $$(( $$(date +%s) - start )) s"; \
 	done
 	@passed=$$(cat $(CI_DIR)/passed 2>/dev/null | wc -l); failed=$$(cat $(CI_DIR)/failed 2>/dev/null | wc -l); \
 	    echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
@@ -73,3 +76,40 @@ ci-equiv:
 # Hand-off views of the routed layout, their checks and the checks' self-tests
 ci-views:
 	$(MAKE) views check-views check-views-test
+
+# ----------------------------------------------------------------------------
+# ECO 1
+# ----------------------------------------------------------------------------
+
+# Model self-tests of the patched copy
+ci-eco-model:
+	$(MAKE) eco-src
+	cd $(ECO_SRC) && python3 model/test_model.py
+
+# Bench, coverage and mutants on the patched RTL
+ci-eco-function:
+	$(MAKE) eco-src
+	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_function > $(CI_DIR)/eco_function.log 2>&1; \
+	    status=$$?; tail -n 25 $(CI_DIR)/eco_function.log; exit $$status
+
+# The hold of the count at 0xFFFF on the patched RTL, and its negative test;
+# the new cases and the saturation bench on the frozen RTL, where they must
+# fail, and that check's negative test
+ci-eco-saturation:
+	$(MAKE) eco-saturation-bench eco-saturation-bench-test eco-bench-unchanged eco-bench-unchanged-test
+
+# The ECO stage through detailed routing on release 1.0's routed layout,
+# the GDS, and the router markers of the ECO's layout
+ci-eco:
+	$(MAKE) eco
+	$(MAKE) check-route-markers ROUTED_DIR=$(ECO_DIR) ROUTE_MARKER_NAME=azdec_eco1
+
+# Frozen layout, routing and slack of the ECO's layout
+ci-eco-layout:
+	$(SIGNOFF_ECO) --only frozen,macros,grid,routing,antenna,constrained,sdc,slack --out $(CI_DIR)/eco_layout \
+	    > $(CI_DIR)/eco_layout.log 2>&1; status=$$?; tail -n 20 $(CI_DIR)/eco_layout.log; exit $$status
+
+# The ECO's netlist against the patched RTL. The saturation bench on that
+# netlist takes over an hour and is left out of CI.
+ci-eco-equiv:
+	$(MAKE) eco-equiv

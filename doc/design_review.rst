@@ -187,3 +187,71 @@ between the pairs of the table, and a ``clk_reg`` slower than 25 MHz, are not
 run. The input stream stays idle throughout. The register map is loaded
 directly rather than through the port, and compared with the design's
 registers by their hierarchical names.
+
+6. ECO 1
+========
+
+ECO 1 adds the saturation count (interface document, section 3.7) as a
+functional ECO on the routed layout of release 1.0. Its plan was read against
+the requirements and the sign-off's rules for an ECO, which gave E1 to E5.
+The detailed plan (the new rows of the interface document and the steps of
+the ECO stage) was then reviewed once more by a reader who got only the
+requirements, the specification and that plan, which gave E6 to E15. The
+findings and their cover are listed below.
+
+====  ==========================================  ========  =====================================  ==============================
+No.   Failing case                                Severity  Fix                                    Covered by
+====  ==========================================  ========  =====================================  ==============================
+E1    The bench has twelve runs, the most that    high      The new cases go into existing runs.   ECO sign-off ``bench`` with
+      the sign-off allows, so new runs for                                                         its twelve runs
+      saturation, clears and the hold fail
+      ``bench``.
+E2    The hold at 0xFFFF needs at least 262,140   medium    A bench of the project's own makes     ``make eco-saturation-bench``
+      input beats, seven times all twelve runs             its stimulus, on the RTL and the       and its netlist and negative
+      together.                                            ECO's netlist, in CI.                  runs
+E3    A new flop on the nearest leaf can be the   high      Each new flop takes an ungated         ``electrical``, ``equiv``,
+      ninth sink of a leaf, or sit behind another          ``clk_core`` leaf with room, or a new  ``frozen``; scan shift and
+      stage's clock gate and miss counts while             leaf buffer; new flops join            targets checks; stress run
+      ``advance`` is low; the nearest chain can            ``clk_core`` chains only.              (transfer as tready rises)
+      mix clocks.
+E4    Resizing a start cell moves it, and         medium    Only new cells are placed, on fill     ``frozen`` (cells_moved 0)
+      ``[frozen]`` placement fails.                        sites; no start cell is resized.
+E5    Copying the whole read-data mux changes     medium    The released mux stays a kept net,     ECO log (nets rerouted),
+      725 nets, the tap nets among them.                   with the new bits chosen behind it.    ``equiv``
+E6    The new read level, chosen by address       high      Every new term is chosen only while    ``equiv``, ``crossings``,
+      without the access strobe, would change              ``access`` is high; ``rdata_q`` holds  registers run
+      ``rdata_q`` while its value crosses to               otherwise, as released.
+      ``clk_reg``.
+E7    The saturation flag depends on every bit    high      No net of the start layout carries     ECO log: 301 new cells, 462
+      of the value before rounding, so its cone            the per-sample flag, so the cone is    nets; goals set from that
+      reaches about 84 register outputs, over              copied in full and the goals were set  dry run before the first
+      the plan's goal of 150 nets and 250 cells.           from a dry run of the ECO stage.       sign-off run
+E8    A clock gate inferred by synthesis would    medium    Synthesis infers no clock gates; the   ECO stage stops on a new flop
+      hold an enable outside the copied                    ECO stage stops if a new flop is not   off ``clk_core``; ``equiv``
+      next-state cone.                                     clocked by ``clk_core`` itself.
+E9    New loads on ``scan_en``, clock leaves and  medium    Every new pin joins a tree net with    ECO stage (stops on a net over
+      reset nets can exceed the fanout limit of            room, else a buffer takes a load of    8 loads); ``electrical``
+      8; the reset hookup was not stated.                  the full net; resets come from the
+                                                           start's reset tree after the test
+                                                           bypass.
+E10   New shift paths get no hold repair in       medium    Repair times both modes at both        ``slack`` in shift mode; scan
+      shift mode, and a chain successor on a               corners; the chain is entered between  shift check on the ECO layout
+      gated leaf can be clocked late.                      two flops on ungated leaves, never at
+                                                           a synchronizer.
+E11   Removing and refilling every fill cell      medium    Fill is removed only under new cells   ECO log; ``frozen`` except
+      renames fill and spoils the counts.                  and refilled in the gaps; fill counts  list
+                                                           are kept apart from logic counts.
+E12   No antenna repair, stale parasitics on      medium    Antennas are checked after routing;    ``antenna``, ``slack``;
+      nets with new pins, and no new views.                repair runs on the ECO's extracted     views of release 1.1
+                                                           wires; views are rebuilt from the
+                                                           ECO's layout.
+E13   The count rule at 0xFFFF with a clear in    low       Next value: old value or 0 after a     saturation bench (clear at
+      the same cycle was ambiguous.                        write, plus 1 for a counted transfer,  0xFFFF), registers run
+                                                           holding at 0xFFFF (interface 3.7).
+E14   262,140 input beats cannot show the hold,   low       The bench runs past 65,535 saturated   ``make eco-saturation-bench``
+      since the count first reaches 0xFFFF                 beats and checks the count stays.
+      there.
+E15   No cases for the first access after each    low       Reset and rounding runs read the new   ``test=reset_core``,
+      reset, nor for the rounding ties at                  registers; the rounding run drives     ``test=reset_reg``,
+      +32767.5 and -32768.5.                               the ties on both lanes.                ``test=rounding``
+====  ==========================================  ========  =====================================  ==============================

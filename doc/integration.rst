@@ -225,22 +225,50 @@ BIST ports, and the SRAMs are not part of the scan chains.
 The views are written by ``make views`` from the routed database into
 build/flow/views/. The parasitics are extracted with the sign-off's extractor,
 and the view SPEFs equal those of run 011 line for line but for the date.
-The files are listed below, where CORNER is slow_1p08V_125C, typ_1p20V_25C
-or fast_1p32V_m40C.
+The files are listed below, where MODE is func or shift and CORNER is
+slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C.
 
 ==================================  ==============================================
 File                                Contents
 ==================================  ==============================================
 azdec.lef                           abstract: size, pins, supply straps,
                                     obstructions
-azdec_CORNER.lib                    timing model, written from the ``func`` SDC
-                                    without its driving cells
+azdec_MODE_CORNER.lib               timing model of one mode (library
+                                    azdec_MODE_CORNER, cell azdec), written from
+                                    that mode's SDC without its driving cells
 azdec.v                             routed netlist
 azdec_CORNER.spef                   parasitics
 azdec_func.sdc, azdec_shift.sdc     stand-alone SDC of each mode, with the port
                                     budgets as numbers (doc/timing.rst,
                                     section 4)
 ==================================  ==============================================
+
+Each model is written in a session of its own mode and corner, so the chip
+loads the ``func`` model in its functional scenes and the ``shift`` model in
+its scan shift scenes, together with the SDC of the same mode. Both models
+hold the same cell and pins. They differ in the checks that the two SDCs
+ask for, as listed below. An output arc is the delay from the clock pin to
+the output, and every arc has a rise and a fall table.
+
+=================================  ==========  ===================  ===================
+Pins                               Clock       ``func`` model       ``shift`` model
+=================================  ==========  ===================  ===================
+``s_axis_*`` inputs,               clk_core    setup, hold          setup
+``m_axis_tready``
+``reg_req``, ``reg_we``,           clk_reg     setup, hold          setup
+``reg_addr``, ``reg_wdata``
+``scan_in[0:14]``                  clk_core    setup                setup, hold
+``scan_in[15]``                    clk_reg     setup                setup, hold
+``rst_core_n``, ``rst_reg_n``      both        setup                none
+``scan_en``, ``scan_mode``         none        none                 none
+stream outputs, ``reg_ack``,       own clock   output arcs          output arcs
+``reg_rdata``, ``scan_out``
+=================================  ==========  ===================  ===================
+
+``make views VIEW_SOURCE_DIR=FOLDER`` builds the same views from another
+routed folder holding 6_final.odb, 6_final.def and 6_final.v, and writes them
+and their logs under that folder. No flow stage is run for it, and the view
+checks take the same variable.
 
 The view checks were run on these views for these notes. Their results are
 given below.
@@ -250,8 +278,8 @@ Check                          Result
 =============================  =================================================
 ``check-views-lef``            passed, with size, 251 pins, layers and boxes
                                as in the final DEF
-``check-views-liberty``        passed, with every arc at 3 corners within 10 ps
-                               of flat timing
+``check-views-liberty``        passed, with every arc of both modes at 3
+                               corners within 10 ps of flat timing
 ``check-views-netlist``        passed, azdec.v proved equal to the final
                                netlist
 ``check-views-sdc``            passed, with worst slacks of both modes on the
@@ -265,7 +293,37 @@ sign-off run on the same layout, given as ``SIGNOFF_PARASITICS``
 (run 011's here). The timing of each mode and corner is
 summarized in doc/timing.rst.
 
-8. Open items
+8. Version 2 (ECO 1)
+====================
+
+Version 2 of the block is made from the routed layout of release 1.0 by
+ECO 1, which adds the saturation count (interface document, section 3.7).
+The chip sees the changes below and no other. The figures are from the
+whole sign-off of the ECO's layout (run 017); the release run of a clean
+checkout (run 018) gave the same figures.
+
+==========================  ==============================================  =================
+Item                        Version 2                                       Source
+==========================  ==============================================  =================
+outline, pins, pin order,   unchanged from release 1.0                      run 017, frozen
+supplies, orientation
+register map                ID 0x415A4402, SAT_COUNT at 0x03, STATUS bit    interface 3.1,
+                            13 SATURATED                                    3.2, 3.7
+scan chains                 chain 4 holds 708 flops (17 more), chain 7      make eco-checks
+                            holds 696 (5 more), the others as released
+power, typical corner       187.1 mW                                        run 017, power
+static drop                 0.114%                                          run 017, ir
+clk_core latency, slow      1.766 ns mean, port skew 0.082 ns               run 017, clocks
+views                       built from the ECO's layout by ``make views     runs/018_release
+                            VIEW_SOURCE_DIR=build/eco`` into
+                            build/eco/views/, under the same names
+==========================  ==============================================  =================
+
+A chip that reads the version in ID can tell the two apart. Software written
+for version 1 sees 0 at 0x03 and in STATUS bit 13 of version 1, and the
+same map otherwise.
+
+9. Open items
 =============
 
 - Output port slacks depend on the timer. With the hand-off SDC the router
@@ -274,9 +332,12 @@ summarized in doc/timing.rst.
   (doc/timing.rst, section 4). The chip's timer must be checked on one output
   path against these figures.
 - The hand-off SDCs name reference pins inside the block, so they apply to
-  the netlist with its SPEF. The Liberty models are of ``func`` mode only:
-  ``scan_en`` and ``scan_mode`` have no arcs and ``scan_in`` has no hold arc.
-  Timing of ``shift`` mode at the chip needs the netlist view.
+  the netlist with its SPEF. With the Liberty models the chip gives its own
+  port budgets of each mode.
+- ``scan_en`` and ``scan_mode`` have no arcs in either model. The ``func``
+  models have no hold arc on ``scan_in``, and the ``shift`` models none on
+  the functional inputs and no arc of the resets, because the SDCs of the
+  two modes leave those checks out.
 - ``scan_en`` is a constant in both timed modes, so its buffer tree to the
   scan enables and the clock gates is not timed, and neither is capture with
   ``scan_mode`` high. The tester must leave time for ``scan_en`` to settle

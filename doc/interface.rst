@@ -45,14 +45,18 @@ m is fixed by the pipeline and is not part of this interface.
 
 Registers are 32-bit words at 8-bit word addresses. Unused bits read 0 and
 ignore writes. An address not listed reads 0 and ignores writes. The reset
-values are 0 unless the table gives another.
+values are 0 unless the table gives another. Version 2 of the block, made by
+ECO 1 on the layout of release 1.0, adds SAT_COUNT and STATUS bit 13
+(section 3.7). Version 1 reads 0x415A4401 at ID, 0 at 0x03 and 0 in STATUS
+bit 13.
 
 =========  ===============  ======  ===========  ==============================================
 Address    Name             Access  Reset        Contents
 =========  ===============  ======  ===========  ==============================================
-0x00       ID               RO      0x415A4401   block identifier and version 1
+0x00       ID               RO      0x415A4402   block identifier and version 2
 0x01       CONTROL          WO      0            bit 0 COMMIT: arm the shadow set; reads 0
 0x02       STATUS           RO/W1C  0            state and sticky error bits (3.2)
+0x03       SAT_COUNT        RO/WC   0            saturated output beats, bits 15:0 (3.7)
 0x04       K0               RW      0            rate constant, signed, 2^-16 cycle/s^2
 0x05       K1               RW      0            rate slope, signed, 2^-24 cycle/s^2/bin
 0x06       K2               RW      0            rate curvature, signed, 2^-32 cycle/s^2/bin^2
@@ -87,6 +91,7 @@ Bit    Name             Kind    Set when
 10     LONG_LINE        sticky  an excess beat was dropped
 11     BANK_LOCKED      sticky  a write to a tap register was refused
 12     DROPPED          sticky  a beat was dropped outside a burst
+13     SATURATED        sticky  a saturated output beat was transferred (3.7)
 =====  ===============  ======  ================================================
 
 3.3 Commit and activation
@@ -145,4 +150,41 @@ first access after ``rst_reg_n`` is released       taken in the first ``clk_reg`
 access in flight at a reset of either domain       performed or not, never acknowledged and
                                                    never repeated (specification, section 6.2)
 TUSER beat after a core reset before any commit    burst dropped, DROPPED set
+write of SAT_COUNT in the cycle in which a         the count is cleared and that transfer is
+saturated transfer is counted                      counted, so SAT_COUNT reads 1
+W1C of SATURATED in the cycle in which a           the bit stays set
+saturated transfer is counted
+W1C of STATUS bit 13                               SAT_COUNT keeps its value
+write of SAT_COUNT                                 SATURATED keeps its value
+read of SAT_COUNT or STATUS in the cycle in        returns the value before that count
+which a transfer is counted
+saturated beat held while ``m_axis_tready`` is     not counted while it waits, counted once for
+low                                                the edge at which it is transferred
+saturated beat transferred in the cycle in which   counted once
+``m_axis_tready`` rises
+saturated transfer with SAT_COUNT at 0xFFFF        SAT_COUNT stays 0xFFFF, SATURATED is set
+first access after ``rst_core_n`` is released      SAT_COUNT and SATURATED read 0; a beat that
+                                                   was in the output register is lost and never
+                                                   counted
+first access after ``rst_reg_n`` alone is          SAT_COUNT and SATURATED keep their values,
+released                                           because they are reset by ``rst_core_n`` only
 =================================================  ==============================================
+
+3.7 Saturation count
+--------------------
+
+A sample is saturated when its rounded value lies outside -32768 to 32767,
+so that the output stage gives 0x7FFF or 0x8000 in its place (specification,
+section 4.8). A rounded value of exactly 32767 or -32768 is not saturated. An
+output beat is saturated when at least one of its four samples (I and Q of
+both bins) is saturated, and it is transferred at a rising edge of
+``clk_core`` at which ``m_axis_tvalid`` and ``m_axis_tready`` are high.
+
+Each saturated transfer at an edge is counted at the next edge: SAT_COUNT
+bits 15:0 count up and hold at 0xFFFF, and STATUS bit 13 (SATURATED) is set.
+Bits 31:16 of SAT_COUNT read 0. A write of any value to SAT_COUNT clears it,
+and a write of 1 to STATUS bit 13 clears SATURATED. The next value of
+SAT_COUNT is its old value, or 0 in the cycle of a write, plus 1 where a
+transfer is counted, and it holds at 0xFFFF. A read returns the
+value in the ``clk_core`` cycle in which the access is performed, as for
+every register.

@@ -290,6 +290,10 @@ rounded and saturated:
 - oI = sat16(rhe(SI*c - SQ*s, 24))
 - oQ = sat16(rhe(SI*s + SQ*c, 24))
 
+From version 2 (ECO 1) each output beat carries a flag that is set when
+sat16 clipped any of its four samples, and the transfers of such beats are
+counted in SAT_COUNT and STATUS bit 13 (interface document, section 3.7).
+
 The scale from input to output is therefore the filter's gain:
 2^17 / 2^10 (deramp) times 2^-15 * 2^15 (taps) times 2^17 / 2^24 (reramp) = 1.
 
@@ -436,7 +440,8 @@ Unit                        Function
 ``azdec_polyphase``         four taps times sample and rounding (one per lane)
 ``azdec_psum``              read, add or start, and write-back over twelve SRAMs
 ``azdec_reramp``            completed sums times phasor (one per lane)
-``azdec_out``               rounding, saturation and output buffer
+``azdec_out``               rounding, saturation, saturation flag and output
+                            buffer
 ``azdec_regs``              register map (``clk_core``)
 ``azdec_reg_port``          request front end (``clk_reg``) and crossing
 ==========================  =====================================================

@@ -218,3 +218,38 @@ passes only if the summary then stops.
 
 Each session writes MODE_CORNER.tsv with the figures above, and beside it the
 router's latency, skew, setup and hold reports.
+
+7. Version 2 (ECO 1)
+====================
+
+ECO 1 adds 314 cells to the routed layout of release 1.0 and moves none
+(doc/integration.rst, section 8). The clocks, constraints and exceptions are
+those of release 1.0. The worst slacks of the whole sign-off of the ECO's
+layout (run 017) are listed below against the release's (run 011). No
+endpoint fails.
+
+=====  ===============  ===========  ===========  ==========  ==========
+Mode   Corner           Setup WNS,   Setup WNS,   Hold WNS,   Hold WNS,
+                        release 1.0  ECO 1        release     ECO 1
+                                                  1.0
+=====  ===============  ===========  ===========  ==========  ==========
+func   slow_1p08V_125C  +0.175 ns    +0.139 ns    +0.174 ns   +0.173 ns
+func   typ_1p20V_25C    +1.487 ns    +1.363 ns    +0.159 ns   +0.162 ns
+func   fast_1p32V_m40C  +2.040 ns    +1.970 ns    +0.074 ns   +0.075 ns
+shift  slow_1p08V_125C  +4.145 ns    +3.930 ns    +0.174 ns   +0.173 ns
+shift  typ_1p20V_25C    +5.043 ns    +4.919 ns    +0.159 ns   +0.162 ns
+shift  fast_1p32V_m40C  +5.548 ns    +5.477 ns    +0.074 ns   +0.075 ns
+=====  ===============  ===========  ===========  ==========  ==========
+
+The release run of a clean checkout (run 018) gave the same slacks on
+both layouts. Setup WNS here counts the recovery checks too: release 1.0's
++0.175 ns at the slow corner is the recovery of the core reset
+synchronizer's output, and its worst ``func`` setup path has +0.213 ns
+(run 018); on ECO 1 the worst is a setup path.
+
+The new worst setup path at the slow corner in ``func`` runs from the
+reramp's output registers through the copy of the round-half-even increment
+that decides saturation to ``u_out.head_saturated``. The read-data level
+added in front of ``rdata_q`` lies on the crossing bound of 6.45 ns from the
+register port's held address and was repaired on the ECO's extracted wires
+(runs/015_eco_stage.rst, run c).

@@ -89,3 +89,87 @@ catches the early release of the register handshake's core end
 (``make slow-core-check`` shows it on a copy of the RTL with the mutant),
 and the equivalence checker proves the two registers without reset equal at
 the outputs of their units (``make mutant-proofs``).
+
+4. ECO 1
+========
+
+ECO 1 changes the RTL, the model, the case generator and the bench by
+patches in eco/, which ``make eco-src`` applies to a copy of the frozen
+files. The copy's bench keeps its twelve runs, and the new cases are folded
+into them as listed below. The bench keeps its own count of saturated
+transfers, from the model's flag on each expected beat and the transfers
+that it sees, and checks every read of SAT_COUNT and STATUS bit 13 against
+the count before the request and after the acknowledge, exactly where the
+stream is at rest.
+
+==================  ==============================================================
+Run                 New cases
+==================  ==============================================================
+stress, seed 1      saturated beats under back-pressure, a saturated beat taken as
+                    ``m_axis_tready`` rises, reads and clears while the count moves
+bursts, seed 3      saturated bursts of both signs under back-pressure, SAT_COUNT
+                    and SATURATED cleared while they count
+registers, seed 4   ID version 2, SAT_COUNT and SATURATED cleared apart, bits 31:16
+                    read 0, reads as the count moves
+rounding, seed 7    the ties at +32767.5 and -32768.5 and their neighbours on each
+                    lane, in I and in Q (only +32767.5 and below -32768.5 saturate)
+reset_core, seed 8  saturated beats waiting at a core reset are lost, and the count
+                    starts again from 0
+reset_reg, seed 9   a register port reset leaves SAT_COUNT and SATURATED as they
+                    are, at rest and while saturated beats stream
+==================  ==============================================================
+
+The hold of SAT_COUNT at 0xFFFF needs more saturated beats than all twelve
+runs together, so it has a bench of its own (``tb/azdec_saturation_tb.sv`` in
+the patched copy, ``make eco-saturation-bench``). It makes its stimulus
+itself: taps and phase that saturate every output beat, then 264,338 input
+beats (66,076 saturated output beats), after which SAT_COUNT must read
+0xFFFF and stay there, SATURATED must be set, and a write must clear the
+count, which then counts again. It also sweeps a read and a clear across 25
+``clk_core`` edges around a transfer. ``make eco-saturation-bench-test``
+runs it on a copy of the RTL whose count wraps, which must fail at the
+limit.
+A second negative test stops the count at 0xF7FF, below the limit, which
+must fail too; the full-compare mutant of SAT_COUNT that the twelve runs
+leave alive is of that kind.
+
+Each new case is seen to fail on the design without the change.
+``make eco-bench-unchanged`` runs all twelve runs of the patched bench, and
+the saturation bench, on release 1.0's RTL. Each of the six runs that carry
+new cases must fail with an error on SAT_COUNT, SATURATED or the ID of
+version 2, and the saturation bench with an error on SAT_COUNT. On release
+1.0's RTL all six and the saturation bench fail so; of the other six runs,
+workload, short, strip and malformed pass, and slow_core and reset_both fail
+only on the ID, which they read after a reset. ``make
+eco-bench-unchanged-test`` gives the same check the patched RTL, on which
+every run passes and the check must fail. Both run in CI (ci-eco-saturation).
+
+Results on version 2, from the whole sign-off of the ECO's layout in the
+project's folder (run 017) and the release run of a clean checkout (run 018),
+which gave the same figures:
+
+=======================================  ==========================================
+Check                                    Result
+=======================================  ==========================================
+twelve bench runs on the patched RTL     pass (sign-off ``bench``, 16 of 16 items)
+the same on the synthesized and final    pass (sign-off ``gatesim``, 24 of 24
+netlists                                 items)
+coverage                                 100% of lines and branches
+mutants                                  above both bars; survivors: the
+                                         SAT_COUNT full compare (caught by the
+                                         0xF7FF negative test above) and the lost
+                                         reset of ``done_marks``, proved
+                                         unobservable on the patched RTL
+                                         (``make mutant-proofs
+                                         MUTANT_RTL=build/eco/src/rtl``, run 017)
+saturation bench, patched RTL            pass, runs 017 and 018; both negative
+                                         tests fail as they must
+new cases on release 1.0's RTL           the six runs with new cases and the
+                                         saturation bench fail on a new item
+                                         (``make eco-bench-unchanged``, run
+                                         019)
+saturation bench, ECO's final netlist    pass twice in run 017 (about an hour
+                                         each), not in CI or ``make signoff``
+reset bench on the patched copy          5,904 cases pass (``make eco-reset-bench``,
+                                         run 017)
+=======================================  ==========================================
