@@ -13,7 +13,7 @@ azdec: Integration Notes of the Hard Macro
 ``azdec`` is delivered as a flat hard macro (LEF class BLOCK) with its
 supplies on TopMetal1 straps and its signal pins on three die edges. The
 chip grid on TopMetal2 feeds the straps from above. These notes describe the
-routed layout of commit c395508. Run 011 (commit 31e70b0) ran the
+routed layout of commit 9c9c7bc. Run 011 (commit 31e70b0) ran the
 sign-off's slack, clocks, electrical, routing, antenna and placement checks
 on this layout, and all six passed, and the whole sign-off of the same
 layout (run 012) passed every check. Every figure names the run it comes
@@ -121,8 +121,8 @@ VSS    1.54 mV     0.117%, flop of ``u_deramp1`` at (18.18, 435.00) um
 The table gives the power of the routed netlist on the sign-off's workload
 (41.39 us at 6.45 ns on ``clk_core`` and 20 ns on ``clk_reg``) at each corner.
 The runs are "run 011, power at CORNER" (``signoff run --only power`` with the
-corner set in a copy of signoff/azdec.toml, on the layout of commit c395508). The bench in the working
-tree held one more test than at c395508 (``slow_core``), which the workload
+corner set in a copy of signoff/azdec.toml, on the layout of commit 9c9c7bc). The bench in the working
+tree held one more test than at 9c9c7bc (``slow_core``), which the workload
 does not run. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
@@ -192,7 +192,7 @@ The minimum for some pairs of rates is given below.
 Every flop is a scan flop, and the 16 chains are stitched by location. Chain
 k runs from ``scan_in[k]`` to ``scan_out[k]`` and holds flops of one clock
 domain only. The lengths below are from the scan stage of the flow of commit
-c395508 (the scan stage's log), 10,443 flops in all.
+9c9c7bc (the scan stage's log), 10,443 flops in all.
 
 ==========  ===========  ===========
 Chains      Clock        Flops each

@@ -10,9 +10,9 @@ azdec: Timing Summary of the Hard Macro
 1. Layout and runs
 ==================
 
-The figures are for the routed layout of commit c395508. Run 011 (commit
+The figures are for the routed layout of commit 9c9c7bc. Run 011 (commit
 31e70b0) is a sign-off run on the same layout, since the DEF it read has the
-same SHA-256 (6e3e4bb6...) as the one that ``make route`` builds at c395508.
+same SHA-256 (6e3e4bb6...) as the one that ``make route`` builds at 9c9c7bc.
 It ran the slack, clocks, electrical, routing, antenna and placement checks
 with the SDCs in constraints/, and all six passed. The whole sign-off of the
 same layout (run 012) gave the same worst slacks.
@@ -30,7 +30,7 @@ The runs are listed below.
 Run                  Commit    Constraints and parasitics
 ===================  ========  ==================================================
 run 011              31e70b0   constraints/azdec_MODE.sdc, its own extraction
-run 011, own timing  c395508   hand-off SDC of the mode (views/azdec_MODE.sdc),
+run 011, own timing  9c9c7bc   hand-off SDC of the mode (views/azdec_MODE.sdc),
                                run 011's parasitics of the corner
 ===================  ========  ==================================================
 

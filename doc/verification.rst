@@ -16,7 +16,7 @@ bit-exact model's (``tests/gen_cases.py`` writes both files). The sign-off
 runs each entry of the bench's plusargs on the RTL, and on the synthesized
 and the final netlist from three random start states and from all ones.
 The table gives each run, what it covers and its result in run 012
-(commit c395508).
+(commit 9c9c7bc).
 
 ==================  ============================================  ======  ===========  ===========
 Run                 Covers                                        RTL     Synthesized  Final

@@ -7,7 +7,7 @@
 Run 012: Whole sign-off with the RTL comparison in
 ===================================================
 
-The layout of run 011 (commit c395508, rebuilt by ``make route gds`` in
+The layout of run 011 (commit 9c9c7bc, rebuilt by ``make route gds`` in
 4 min 15 s) was signed off as a whole with ``signoff run signoff/azdec.toml
 -j 10 --record`` in the project's own folder, so the lock was judged. The
 run took 16 min 45 s, and its largest process held 11.7 GB. Every check

@@ -7,7 +7,7 @@
 Run 017: Whole sign-off of the ECO 1 layout
 ==================================================
 
-The layout of run 015 (commit 0f5d139, ECO stage unchanged since) was judged
+The layout of run 015 (ECO stage unchanged since, as committed in e48ceda) was judged
 by ``signoff run signoff/azdec_eco1.toml -j 8 --record`` in the project
 folder beside the locked limits. Every check passed, the lock, frozen and
 goals among them, and the main figures were written to runs/signoff.csv.

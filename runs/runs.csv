@@ -9,9 +9,9 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 008_port_buffers,uncommitted,route,0.108,0.000,0.028,23,0,1.721,125277,input ports keep their buffers; sign-off: 11 checks pass (setup +0.140 hold +0.016)
 009_signoff,23060ee,signoff (whole),0.140,0.000,0.016,23,0,1.755,127951,clean checkout; sign-off figures; 27 checks pass; rtl killed for lack of memory
 011_table_and_gaps,31e70b0,route,0.175,0.000,0.074,2,0,1.783,,case-form phasor table (RTL after freeze); 40 um macro gaps; sign-off routing antenna slack electrical clocks placement pass
-012_signoff,c395508,signoff (whole),0.175,0.000,0.074,2,0,1.783,131944,project folder with lock; SIGNOFF PASS 29 checks; rtl passed inside in 988 s; recorded
+012_signoff,9c9c7bc,signoff (whole),0.175,0.000,0.074,2,0,1.783,131944,project folder with lock; SIGNOFF PASS 29 checks; rtl passed inside in 988 s; recorded
 013_release,5f5120f,signoff (whole; --release),0.175,0.000,0.074,2,0,1.783,131944,clean checkout with lock; SIGNOFF PASS 30 checks incl. record; views and view checks pass; release 1.0
 014_route_marker,41cefbb,route (release 1.0 layout re-read),0.178,0.000,0.079,2,0,1.783,131944,the item left by the route is a loop of one net and no rule marker; route marker check added to CI
-015_eco_stage,9c176f8,ECO route (router's extraction),0.062,0.000,0.079,,0,,,ECO 1 stage runs a to f: fill-site placement; clustered tree joins; repair of new cells; 314 cells added; 0 moved
-016_eco_layout,0f5d139,signoff (ECO 1; logic timing layout decks; function),0.139,0.000,0.075,,0,1.787,,23 checks and the function group pass; frozen 314 added 0 moved; 876 nets rerouted; escaped names fixed
-017_eco_signoff,d4985ad,signoff (whole; ECO 1; --record),0.139,0.000,0.075,,0,1.787,,project folder with lock; SIGNOFF PASS azdec_eco1 30 checks incl. frozen and goals; own checks on the ECO layout pass
+015_eco_stage,before e48ceda,ECO route (router's extraction),0.062,0.000,0.079,,0,,,ECO 1 stage runs a to f: fill-site placement; clustered tree joins; repair of new cells; 314 cells added; 0 moved
+016_eco_layout,before e48ceda,signoff (ECO 1; logic timing layout decks; function),0.139,0.000,0.075,,0,1.787,,23 checks and the function group pass; frozen 314 added 0 moved; 876 nets rerouted; escaped names fixed
+017_eco_signoff,before e48ceda,signoff (whole; ECO 1; --record),0.139,0.000,0.075,,0,1.787,,project folder with lock; SIGNOFF PASS azdec_eco1 30 checks incl. frozen and goals; own checks on the ECO layout pass
