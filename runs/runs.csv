@@ -15,3 +15,5 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 015_eco_stage,before e48ceda,ECO route (router's extraction),0.062,0.000,0.079,,0,,,ECO 1 stage runs a to f: fill-site placement; clustered tree joins; repair of new cells; 314 cells added; 0 moved
 016_eco_layout,before e48ceda,signoff (ECO 1; logic timing layout decks; function),0.139,0.000,0.075,,0,1.787,,23 checks and the function group pass; frozen 314 added 0 moved; 876 nets rerouted; escaped names fixed
 017_eco_signoff,before e48ceda,signoff (whole; ECO 1; --record),0.139,0.000,0.075,,0,1.787,,project folder with lock; SIGNOFF PASS azdec_eco1 30 checks incl. frozen and goals; own checks on the ECO layout pass
+018_release,0909fce,signoff (whole; --release; both configurations),0.139,0.000,0.075,,0,1.787,,clean checkout with lock; SIGNOFF PASS azdec 30 and azdec_eco1 31 checks incl. record; release 1.0 DEF byte-equal to run 013; own checks and ECO view checks pass; 38 min alone; release 1.1
+019_ci,0909fce,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 17 passed 0 failed in 2031 s alone; new cases fail on release 1.0 RTL; DEFs equal to run 018
