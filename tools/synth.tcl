@@ -47,13 +47,18 @@ set_keep_hierarchy -all -across
 
 read_rtl -top $top -language 1364-2005 {*}$rtl
 link_design $top
-read_sdc -read_dir $sdc_dir $sdc
+foreach file $sdc {
+    read_sdc -read_dir $sdc_dir $file
+}
 
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize
+# The period is free, at 1% of period worth 1% of area: with the given
+# clock, a path out of reach made the whole clock relaxed (FLOW-042), and
+# the layout lost 0.4 ns on paths of every unit
+synthesize -tradeoff 1
 write_netlist -flat -paths $netlist
 
 report_results
