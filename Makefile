@@ -25,7 +25,12 @@ export FAST_CELL_LIB   := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export FAST_SRAM_LIB   := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 export RCX_RULES       := $(PLATFORM)/rcx_patterns.rules
 export RC_SCRIPT       := $(PLATFORM)/setRC.tcl
-export SYNTH_SDC       := constraints/azdec_func.sdc
+# The layout is built at the faster grade (175 MHz) and signed off at both
+export FUNC_SDC        := constraints/azdec_func_175mhz.sdc
+export SHIFT_SDC       := constraints/azdec_shift.sdc
+export LEAD_SDC        := constraints/azdec_sram_lead.sdc
+FUNC_SDC_FILES         := $(FUNC_SDC) constraints/azdec_func_common.sdc $(LEAD_SDC)
+export SYNTH_SDC       := $(FUNC_SDC) $(LEAD_SDC)
 export SIGNOFF_SDC_DIR := /opt/signoff
 export SYNTH_NETLIST   := $(FLOW_DIR)/synth/azdec.v
 export NETLIST         := $(SYNTH_NETLIST)
@@ -51,20 +56,20 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-SCENE_FILES = flow/settings.tcl flow/scenes.tcl $(PNR_HOOKS) constraints/azdec_func.sdc constraints/azdec_shift.sdc
+SCENE_FILES = flow/settings.tcl flow/scenes.tcl $(PNR_HOOKS) $(FUNC_SDC_FILES) $(SHIFT_SDC)
 
 $(FLOW_DIR)/stamps/synth: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+	$(call stamp,$@,$(RTL_FILES) $(FUNC_SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk)
 $(FLOW_DIR)/stamps/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/settings.tcl $(SYNTH_SDC))
+	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/settings.tcl $(FUNC_SDC_FILES))
 $(FLOW_DIR)/stamps/scan: $(FLOW_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/1_floorplan.odb flow/scan.tcl flow/settings.tcl)
 $(FLOW_DIR)/stamps/pdn: $(FLOW_DIR)/2_scan.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/2_scan.odb flow/pdn.tcl flow/settings.tcl)
 $(FLOW_DIR)/stamps/place: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/settings.tcl constraints/azdec_func.sdc)
+	$(call stamp,$@,$(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/settings.tcl $(FUNC_SDC_FILES))
 $(FLOW_DIR)/stamps/report: $(FLOW_DIR)/4_place.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/4_place.odb flow/report.tcl flow/settings.tcl constraints/azdec_func.sdc)
+	$(call stamp,$@,$(FLOW_DIR)/4_place.odb flow/report.tcl flow/settings.tcl $(FUNC_SDC_FILES))
 $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/4_place.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/4_place.odb flow/cts.tcl $(SCENE_FILES))
 $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/5_cts.odb FORCE
@@ -130,25 +135,56 @@ $(FLOW_DIR)/azdec.gds: $(FLOW_DIR)/stamps/gds
 	$(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	    --cells $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) > $(FLOW_DIR)/logs/7_gds.log 2>&1
 
-# The sign-off command on release 1.0's layout and then on ECO 1's, each
-# followed by the project's own checks and the drop estimate on the same
-# layout. The whole sign-off of one layout took 17 minutes at 10 jobs (run
-# 012), its largest process held 11.7 GB and it fitted the 48 GB machine.
+# Design file of the 175 MHz grade, whose clk_core period the sign-off
+# passes to every bench run
+GRADE_DESIGN := build/grades/design_175mhz.json
+grades: $(GRADE_DESIGN)
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/grade_design.py design.json 5.714 $@
+
+# The sign-off command on the one layout at both grades: azdec at 155 MHz
+# under the requirements' limits, azdec_175mhz at 175 MHz under its own.
+# Each is followed by the project's own checks and the drop estimate at
+# that grade, with the grade's SDC and the power of its sign-off run. A
+# whole sign-off of one configuration took 17 minutes at 10 jobs (run
+# 012); its largest process held 11.7 GB and it fitted the 48 GB machine.
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures,
 # and signoff-release applies the release bars, under which nothing may be
-# open.
+# open, and runs the saturation bench on the final netlist (about an hour).
 SIGNOFF_JOBS  ?= 10
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_DIR)/azdec.gds $(ECO_DIR)/azdec.gds
+GRADE_CHECKS_155 = CHECK_DIR=build/checks_155mhz CHECK_FUNC_SDC=constraints/azdec_func.sdc \
+                   IR_DIR=build/ir_155mhz IR_POWER=build/signoff/azdec/power/instances.tsv
+GRADE_CHECKS_175 = CHECK_DIR=build/checks_175mhz CHECK_FUNC_SDC=constraints/azdec_func_175mhz.sdc \
+                   IR_DIR=build/ir_175mhz IR_POWER=build/signoff/azdec_175mhz/power/instances.tsv
+
+.PHONY: grades signoff-155mhz signoff-175mhz
+signoff: signoff-155mhz signoff-175mhz
+
+signoff-155mhz: $(FLOW_DIR)/azdec.gds
 	status=0; \
 	signoff run signoff/azdec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks ir-estimate || status=1; \
-	signoff run signoff/azdec_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) -k checks ir-estimate $(GRADE_CHECKS_155) || status=1; \
 	exit $$status
 
-signoff-release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+signoff-175mhz: $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
+	status=0; \
+	signoff run signoff/azdec_175mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks ir-estimate $(GRADE_CHECKS_175) || status=1; \
+	exit $$status
+
+# The two configurations run one after the other, and the saturation bench
+# on the final netlist beside them
+signoff-release: $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
+	$(MAKE) -k -j 2 signoff-all-release saturation-bench-netlist
+
+.PHONY: signoff-all-release
+signoff-all-release:
+	status=0; \
+	$(MAKE) -k signoff-155mhz SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) -k signoff-175mhz SIGNOFF_FLAGS=--release || status=1; \
+	exit $$status
 
 report: $(FLOW_DIR)/reports/timing.rpt
 $(FLOW_DIR)/reports/timing.rpt: $(FLOW_DIR)/stamps/report
@@ -185,7 +221,7 @@ $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
 # The checks take the routed layout once it exists, else the placed one,
 # and never start a flow stage themselves. The placed layout has no netlist
 # of its own, so one is written from its database.
-CHECK_DIR       := build/checks
+CHECK_DIR       ?= build/checks
 CHECK_STAGE     ?= $(if $(wildcard $(FLOW_DIR)/6_final.odb),6_final,4_place)
 CHECK_DEF       := $(FLOW_DIR)/$(CHECK_STAGE).def
 ifeq ($(CHECK_STAGE),6_final)
@@ -222,8 +258,10 @@ check-xprop: $(CHECK_NETLIST)
 check-xprop-test:
 	checks/xprop --self-test --work $(CHECK_DIR)/xprop_test
 
+# CHECK_FUNC_SDC names the grade's functional SDC (default: the flow's)
+CHECK_FUNC_SDC ?= $(FUNC_SDC)
 check-timing:
-	checks/timing $(CHECK_SPEF) $(CHECK_DEF)
+	FUNC_SDC=$(CHECK_FUNC_SDC) checks/timing --work $(CHECK_DIR)/timing $(CHECK_SPEF) $(CHECK_DEF)
 
 # The floorplan check reads the placed layout, before fill
 check-targets:
@@ -249,5 +287,6 @@ slow-core-check:
 	checks/mutant_proofs/slow_core_bench.py --work build/mutant_proofs/slow_core
 
 include eco/eco.mk
+include tb/saturation.mk
 include checks/route_markers.mk
 include ci/ci.mk

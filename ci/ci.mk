@@ -3,10 +3,10 @@
 # ============================================================================
 
 CI_DIR     := build/ci
-SIGNOFF    := signoff run signoff/azdec.toml -j 8
-SIGNOFF_ECO := signoff run signoff/azdec_eco1.toml -j 8
-CI_STEPS   := ci-model ci-cases ci-function ci-reset ci-flow ci-early ci-floorplan ci-layout ci-markers ci-equiv \
-              ci-views ci-eco-model ci-eco-function ci-eco-saturation ci-eco ci-eco-layout ci-eco-equiv
+SIGNOFF     := signoff run signoff/azdec.toml -j 8
+SIGNOFF_175 := signoff run signoff/azdec_175mhz.toml -j 8
+CI_STEPS    := ci-model ci-cases ci-function ci-function-175mhz ci-saturation ci-reset ci-eco-stage \
+               ci-flow ci-early ci-floorplan ci-layout ci-layout-175mhz ci-markers ci-equiv ci-views
 
 .PHONY: ci $(CI_STEPS)
 
@@ -35,10 +35,26 @@ ci-cases:
 	python3 tests/gen_cases.py --out $(CI_DIR)/cases > $(CI_DIR)/cases.log
 	diff -r -q tests/cases $(CI_DIR)/cases
 
-# Bench, coverage and mutants on the RTL
+# Bench, coverage and mutants on the RTL at 155 MHz, and the bench at the
+# 175 MHz grade's period
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1; \
 	    status=$$?; tail -n 25 $(CI_DIR)/function.log; exit $$status
+
+ci-function-175mhz:
+	$(MAKE) grades
+	$(SIGNOFF_175) --only lock,design,bench --out $(CI_DIR)/function_175mhz > $(CI_DIR)/function_175mhz.log 2>&1; \
+	    status=$$?; tail -n 25 $(CI_DIR)/function_175mhz.log; exit $$status
+
+# The hold of SAT_COUNT at 0xFFFF on the RTL, and the bench's negative tests.
+# On the final netlist it takes about an hour and runs at a release.
+ci-saturation:
+	$(MAKE) saturation-bench saturation-bench-test
+
+# The ECO stage stops with a plain message while eco/ holds no patch
+ci-eco-stage:
+	! $(MAKE) eco > $(CI_DIR)/eco_stage.log 2>&1
+	grep -q 'eco/ holds no patch' $(CI_DIR)/eco_stage.log
 
 # Resets in every cycle of a register access at the four pairs of clock
 # rates of the specification, and the bench's negative test
@@ -50,20 +66,29 @@ ci-reset:
 ci-flow:
 	$(MAKE) route gds
 
-# Constraints in every mode and corner on the placed layout
+# Constraints in every mode and corner on the placed layout, at both grades
 ci-early:
-	$(SIGNOFF) --early $(FLOW_DIR)/4_place.def --out $(CI_DIR)/early > $(CI_DIR)/early.log 2>&1; \
-	    status=$$?; tail -n 12 $(CI_DIR)/early.log; exit $$status
+	$(MAKE) grades
+	status=0; \
+	$(SIGNOFF) --early $(FLOW_DIR)/4_place.def --out $(CI_DIR)/early > $(CI_DIR)/early.log 2>&1 || status=1; \
+	tail -n 12 $(CI_DIR)/early.log; \
+	$(SIGNOFF_175) --early $(FLOW_DIR)/4_place.def --out $(CI_DIR)/early_175mhz > $(CI_DIR)/early_175mhz.log 2>&1 || status=1; \
+	tail -n 12 $(CI_DIR)/early_175mhz.log; exit $$status
 
 # Floorplan and scan targets, and the check's own negative test
 ci-floorplan:
 	$(MAKE) check check-floorplan-test
 
-# Macros, supplies, routing and slack of the routed layout; misses listed in a
-# pending file leave the verdict open and pass here
+# Macros, supplies, routing and slack of the routed layout at each grade;
+# misses listed in a pending file leave the verdict open and pass here
 ci-layout:
 	$(SIGNOFF) --only macros,grid,routing,antenna,constrained,sdc,slack --out $(CI_DIR)/layout > $(CI_DIR)/layout.log 2>&1; \
 	    status=$$?; tail -n 20 $(CI_DIR)/layout.log; exit $$status
+
+ci-layout-175mhz:
+	$(MAKE) grades
+	$(SIGNOFF_175) --only constrained,sdc,slack --out $(CI_DIR)/layout_175mhz > $(CI_DIR)/layout_175mhz.log 2>&1; \
+	    status=$$?; tail -n 20 $(CI_DIR)/layout_175mhz.log; exit $$status
 
 # Router markers that signoff/pending doesn't list, and the check's self-test
 ci-markers:
@@ -76,40 +101,3 @@ ci-equiv:
 # Hand-off views of the routed layout, their checks and the checks' self-tests
 ci-views:
 	$(MAKE) views check-views check-views-test
-
-# ----------------------------------------------------------------------------
-# ECO 1
-# ----------------------------------------------------------------------------
-
-# Model self-tests of the patched copy
-ci-eco-model:
-	$(MAKE) eco-src
-	cd $(ECO_SRC) && python3 model/test_model.py
-
-# Bench, coverage and mutants on the patched RTL
-ci-eco-function:
-	$(MAKE) eco-src
-	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_function > $(CI_DIR)/eco_function.log 2>&1; \
-	    status=$$?; tail -n 25 $(CI_DIR)/eco_function.log; exit $$status
-
-# The hold of the count at 0xFFFF on the patched RTL, and its negative test;
-# the new cases and the saturation bench on the frozen RTL, where they must
-# fail, and that check's negative test
-ci-eco-saturation:
-	$(MAKE) eco-saturation-bench eco-saturation-bench-test eco-bench-unchanged eco-bench-unchanged-test
-
-# The ECO stage through detailed routing on release 1.0's routed layout,
-# the GDS, and the router markers of the ECO's layout
-ci-eco:
-	$(MAKE) eco
-	$(MAKE) check-route-markers ROUTED_DIR=$(ECO_DIR) ROUTE_MARKER_NAME=azdec_eco1
-
-# Frozen layout, routing and slack of the ECO's layout
-ci-eco-layout:
-	$(SIGNOFF_ECO) --only frozen,macros,grid,routing,antenna,constrained,sdc,slack --out $(CI_DIR)/eco_layout \
-	    > $(CI_DIR)/eco_layout.log 2>&1; status=$$?; tail -n 20 $(CI_DIR)/eco_layout.log; exit $$status
-
-# The ECO's netlist against the patched RTL. The saturation bench on that
-# netlist takes over an hour and is left out of CI.
-ci-eco-equiv:
-	$(MAKE) eco-equiv

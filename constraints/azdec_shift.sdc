@@ -70,13 +70,14 @@ set_output_delay {*}$core_outside -max [expr {0.50 * $shift_period}] $scan_out
 # ----------------------------------------------------------------------------
 
 # The streams and the register port have no budget in shift mode. They are
-# bounded by one core period so that no port is left untimed, and carry no
-# hold check.
+# bounded by one core period of the faster grade (5.714 ns at 175 MHz), so
+# that no port is left untimed under either grade's crossing bound, and carry
+# no hold check.
 set functional_in  [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser
                                m_axis_tready reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set functional_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast
                                m_axis_tuser reg_ack reg_rdata[*]}]
-set_max_delay -ignore_clock_latency 6.45 -from $functional_in
-set_max_delay -ignore_clock_latency 6.45 -to   $functional_out
+set_max_delay -ignore_clock_latency 5.714 -from $functional_in
+set_max_delay -ignore_clock_latency 5.714 -to   $functional_out
 set_false_path -hold                     -from $functional_in
 set_false_path -hold                     -to   $functional_out

@@ -16,7 +16,9 @@ bins, two bins per cycle, and removes the azimuth chirp of every bin (deramp).
 It then filters every bin across lines with a 16-tap polyphase filter that
 decimates by four, restores the chirp at the output line's time (reramp), and
 sends one line out for every four lines in. The core clock is 155 MHz at the
-slow corner (1.08 V, 125 C), so the input rate is 310 Msample/s.
+slow corner (1.08 V, 125 C), so the input rate is 310 Msample/s. From release
+2.0 the same layout is also signed off at a faster grade, 175 MHz at the slow
+corner (350 Msample/s); section 9 gives the grades.
 
 The partial sums of every bin pair live in twelve RM_IHPSG13_2P_256x32_c2_bm_bist
 two-port SRAMs. A register port on its own 50 MHz clock loads the rate
@@ -37,7 +39,7 @@ clock named in the table. ``SCAN_CHAINS`` is a top parameter (default 16).
 ======================  =====  ======  ==========  ========================================
 Port                    Dir    Width   Clock       Function
 ======================  =====  ======  ==========  ========================================
-``clk_core``            in     1                   core clock, 155 MHz
+``clk_core``            in     1                   core clock, 155 MHz (175 MHz grade)
 ``rst_core_n``          in     1       async       core reset, active low
 ``clk_reg``             in     1                   register port clock, 50 MHz
 ``rst_reg_n``           in     1       async       register port reset, active low
@@ -127,6 +129,8 @@ reset. The minimum for some pairs of rates is given below.
 25 MHz         50 MHz        540 ns
 155 MHz        25 MHz        419 ns
 25 MHz         25 MHz        720 ns
+175 MHz        50 MHz        250 ns
+175 MHz        25 MHz        412 ns
 =============  ============  =================
 
 An access requested when both resets are released is acknowledged at the
@@ -451,3 +455,98 @@ both on ``clk_core``, with A_DLY and B_DLY tied high, the write mask all ones
 and the BIST inputs inactive. The record of pair j is at address j. Lane 0's
 192 bits are in SRAMs 0 to 5 and lane 1's in SRAMs 6 to 11, in slot order.
 The read data goes straight into a register with no logic in front of it.
+
+9. Speed grades (release 2.0)
+=============================
+
+9.1 Grades
+----------
+
+One layout is signed off at two grades. Only the ``clk_core`` period, its
+setup uncertainty (3% of the period) and the bound on crossings and
+asynchronous inputs (one core period) differ:
+
+===========  ==========================  ===================  ==================
+Grade        ``clk_core`` (slow corner)  ``func`` range       Input rate
+===========  ==========================  ===================  ==================
+155 MHz      6.45 ns                     25 MHz to 155 MHz    310 Msample/s
+175 MHz      5.714 ns                    25 MHz to 175 MHz    350 Msample/s
+===========  ==========================  ===================  ==================
+
+``clk_reg`` (50 MHz), scan shift (25 MHz), hold uncertainty, derates, port
+budgets as shares of each clock's own period, the outline and the pin map are
+the same at both grades. The function is release 1.1's bit for bit,
+``SATURATED``, ``SAT_COUNT`` and ID version 2 included.
+
+9.2 Plan for 175 MHz
+--------------------
+
+The plan below was written from the first synthesis and placement of
+release 1.1's RTL at 5.714 ns, with scan flops, clock gates, 5% OCV and
+0.172 ns of setup uncertainty at the slow corner, before any change.
+
+Measured first. Placed with ideal clocks, release 1.1's netlist missed
+5.714 ns by 0.647 ns on the SRAM read paths and by up to 0.414 ns on paths
+of every datapath unit: the sum's start select (``azdec_polyphase`` to
+``azdec_psum``, 0.414 ns), the deramp products (0.369 ns), the phasor
+lookups (0.284 ns) and the polyphase products (0.278 ns); 565 endpoints
+failed. Each datapath unit synthesized on its own met 4.0 ns. The whole
+block missed because synthesis, with the clock given, found the SRAM read
+path out of reach (the macro's late-derated access alone is 5.67 ns) and
+then relaxed every other path to the same miss. With the SRAM clock lead of
+section 9.3 in the synthesis constraints and a free period traded at 1% of
+period for 1% of area, the same RTL placed at a worst slack of -0.063 ns
+(1.1% of the period) on 3 endpoints, in 1.1% more cell area.
+
+New stages by unit: none. The plan's extra stage in each multiplier, with
+round-half-even folded into its final adder, is not needed, because no path
+of a unit is longer than 4.0 ns of logic. The RTL of release 2.0 is release
+1.1's; what changes is synthesis (constraints and mode) and the clock tree.
+
+=========================  ==============================  ==================
+Item                       Release 2.0                     Release 1.1
+=========================  ==============================  ==================
+Flops                      10,465 (no new stage)           10,465
+Placed utilization         67.3% (first placement)         68.1%
+Read to write-back         at most 8 cycles (bound 16)     at most 8 cycles
+Next read of a record      at least 32 cycles later        the same
+Output buffer              head and 3 entries, threshold   the same
+                           3 (``advance`` low from 3
+                           held beats), 1 cycle of
+                           ``advance`` latency
+``m_axis_tready``          not registered; drives the      the same
+                           buffer's pointers and valid
+Phase loop                 one cycle; the loop registers   the same
+                           drive only the loop and their
+                           duplicates ``p_out``, ``d_out``
+SRAM clock lead            about 0.6 ns (section 9.3)      one tree level
+=========================  ==============================  ==================
+
+Because ``advance`` keeps its one cycle of latency, the beats in flight after
+it falls are unchanged and the output buffer keeps its depth and threshold
+(the buffer holds at most 4 beats with ``m_axis_tready`` held low, and the
+threshold stays above 2, so a steady fill with ``m_axis_tready`` high never
+stalls the input). If a later change adds a cycle of ``advance`` latency, it
+lowers the threshold or adds an entry.
+
+9.3 SRAM clock lead and input budgets
+-------------------------------------
+
+The read data of each SRAM goes straight into a record register. At the slow
+corner the macro's clock-to-output is 5.25 to 5.40 ns, 5.51 to 5.67 ns with
+the 5% late derate, and the record register (a scan flop) needs 0.29 to
+0.35 ns of setup. With 0.172 ns of uncertainty and up to 0.10 ns of wire,
+the SRAM clock pins must reach their edge at least
+5.67 + 0.10 + 0.35 + 0.172 - 5.714 = 0.58 ns before the record registers,
+counted with the late derate on the SRAM's own clock branch and the early
+derate on the registers'. The clock tree stage gives the SRAM clock pins a
+lead of about 0.6 ns by hanging them two tree levels above their leaf; the
+timing document gives the lead measured at each corner.
+
+The lead is taken from the SRAM inputs, which are launched at the registers'
+latency: of 5.714 - 0.172 - 0.6 = 4.94 ns, the enables (A_MEN, B_MEN, B_WEN)
+need 0.31 to 0.97 ns of setup, which leaves 3.97 ns from the launching
+register through the ``advance`` qualification to the pin; addresses and
+write data need less. The same lead adds to the SRAM inputs' hold at the fast
+corner.
+

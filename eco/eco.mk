@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk  --  ECO 1 on the routed database of release 1.0
+# eco.mk  --  the ECO stage: patches on the routed database
 # ============================================================================
 
 ECO_DIR      ?= build/eco
@@ -8,7 +8,21 @@ ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_COPIED   := design.json $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/*.py) \
                 $(wildcard tests/cases/*) $(wildcard model/*.py)
 
-.PHONY: eco eco-src eco-synth eco-route eco-gds eco-equiv eco-equiv-synth eco-checks eco-reset-bench
+.PHONY: eco eco-src eco-synth eco-route eco-gds eco-equiv eco-equiv-synth
+
+# An ECO is a set of numbered patches in eco/ on the RTL, model, cases and
+# benches of the routed release. ECO 1 (output saturation count) was made
+# this way on release 1.0 and is now part of the RTL; releases 1.0 and 1.1
+# build from commit 0909fce. The stage stays for the next ECO, which also
+# names its kept nets in ECO_KEPT.
+ECO_KEPT     ?=
+
+ifeq ($(ECO_PATCHES),)
+
+eco eco-src eco-synth eco-route eco-gds eco-equiv eco-equiv-synth:
+	@echo "eco: eco/ holds no patch, so there is no ECO to make"; exit 1
+
+else
 
 # ----------------------------------------------------------------------------
 # Patched copy of the frozen sources
@@ -16,9 +30,9 @@ ECO_COPIED   := design.json $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/*.py)
 
 # The frozen RTL, model, cases and benches are copied, the patches are
 # applied in the order of their numbers, and the cases are written again by
-# the patched generator. The copy's design file names the copy.
+# the patched generator.
 $(ECO_DIR)/stamps/src: FORCE
-	$(call stamp,$@,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py)
+	$(call stamp,$@,$(ECO_COPIED) $(ECO_PATCHES))
 
 eco-src: $(ECO_SRC)/design.json
 $(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src
@@ -30,7 +44,6 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src
 	done
 	rm -rf $(ECO_SRC)/tests/cases
 	cd $(ECO_SRC) && python3 tests/gen_cases.py --out tests/cases > ../cases.log
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC)
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -51,13 +64,9 @@ $(ECO_NETLIST): $(ECO_DIR)/stamps/synth
 # ECO stage
 # ----------------------------------------------------------------------------
 
-# The released read-data mux is kept as a net in the patched RTL, and bit i
-# of it equals the start net on rdata_q[i]'s D pin.
-ECO_KEPT := u_regs.rdata_released=u_regs.rdata_q
-
 $(ECO_DIR)/patch.tcl: $(ECO_NETLIST) $(FLOW_DIR)/6_final.v flow/eco_patch.py eco/eco.mk
 	python3 flow/eco_patch.py $(ECO_NETLIST) $(FLOW_DIR)/6_final.v --lef $(CELL_LEF) $(SRAM_LEF) \
-	    --kept $(ECO_KEPT) --tcl $@ > $(ECO_DIR)/logs/eco_patch.log
+	    $(addprefix --kept ,$(ECO_KEPT)) --tcl $@ > $(ECO_DIR)/logs/eco_patch.log
 	cat $(ECO_DIR)/logs/eco_patch.log
 
 $(ECO_DIR)/stamps/eco: $(ECO_DIR)/patch.tcl $(FLOW_DIR)/6_final.odb FORCE
@@ -90,27 +99,4 @@ eco-equiv: $(ECO_DIR)/6_final.v
 eco-equiv-synth: $(ECO_NETLIST)
 	$(EQUIV_CMD) $(ECO_NETLIST) build/eco_equiv/synth $(ECO_SRC)/rtl
 
-# The project's own checks, the drop estimate and the saturation bench on
-# the ECO's routed layout. The floorplan targets read release 1.0's placed
-# layout, which the ECO keeps, and the drop takes the power of the ECO's
-# sign-off run. The saturation bench runs here on the RTL; on the netlist it
-# takes over an hour and runs on its own (eco-saturation-bench-netlist).
-eco-checks: $(ECO_DIR)/6_final.v
-	status=0; \
-	$(MAKE) -k checks CHECK_DIR=build/eco_checks CHECK_DEF=$(ECO_DIR)/6_final.def \
-	    CHECK_NETLIST=$(ECO_DIR)/6_final.v \
-	    CHECK_SPEF="--spef-slow $(ECO_DIR)/6_final_slow.spef --spef-fast $(ECO_DIR)/6_final_fast.spef" \
-	    XPROP_ARGS="--design $(ECO_SRC)/design.json --id 415A4402 --work build/eco_checks/xprop" || status=1; \
-	$(MAKE) -k ir-estimate IR_DIR=build/eco_ir IR_DEF=$(ECO_DIR)/6_final.def IR_ODB=$(ECO_DIR)/6_final.odb \
-	    IR_POWER=build/signoff/azdec_eco1/power/instances.tsv || status=1; \
-	$(MAKE) eco-saturation-bench eco-saturation-bench-test || status=1; \
-	exit $$status
-
-include eco/saturation.mk
-
-# The reset bench on the patched copy at 155/50 MHz
-eco-reset-bench: $(ECO_SRC)/design.json
-	@mkdir -p build/eco_reset
-	printf '%s\n' $(RESET_MODELS) $(abspath $(ECO_RTL) $(ECO_SRC)/tb/azdec_reset_tb.sv) > build/eco_reset/files.f
-	cd build/eco_reset && $(subst {files},files.f,$(RESET_SIM)) > sim.log 2>&1; status=$$?; \
-	    grep -E '^(cases|ERROR|RESET BENCH)' sim.log; test $$status -eq 0 && grep -q '^RESET BENCH PASS' sim.log
+endif

@@ -187,8 +187,16 @@ def tap_product(d, h):
     return rhe(d * h, 15)
 
 
+def reramp_rounded(si, sq, c, s):
+    return rhe(si * c - sq * s, 24), rhe(si * s + sq * c, 24)
+
+
 def reramp(si, sq, c, s):
-    return sat16(rhe(si * c - sq * s, 24)), sat16(rhe(si * s + sq * c, 24))
+    return tuple(sat16(x) for x in reramp_rounded(si, sq, c, s))
+
+
+def saturates(x):
+    return x != sat16(x)
 
 
 # =============================================================================
@@ -198,6 +206,7 @@ def reramp(si, sq, c, s):
 ADDR_ID          = 0x00
 ADDR_CONTROL     = 0x01
 ADDR_STATUS      = 0x02
+ADDR_SAT_COUNT   = 0x03
 ADDR_K0          = 0x04
 ADDR_K1          = 0x05
 ADDR_K2          = 0x06
@@ -209,13 +218,15 @@ ADDR_BANK        = 0x0C
 ADDR_BANK0_TAP0  = 0x10
 ADDR_BANK1_TAP0  = 0x20
 
-ID_VALUE         = 0x415A4401
+ID_VALUE         = 0x415A4402
 STRIP_LEN_RESET  = 512
+SAT_COUNT_LIMIT  = 0xFFFF
 
 REGISTERS = {
     "ID":          ADDR_ID,
     "CONTROL":     ADDR_CONTROL,
     "STATUS":      ADDR_STATUS,
+    "SAT_COUNT":   ADDR_SAT_COUNT,
     "K0":          ADDR_K0,
     "K1":          ADDR_K1,
     "K2":          ADDR_K2,
@@ -237,8 +248,9 @@ SHORT_LINE       = 1 << 9
 LONG_LINE        = 1 << 10
 BANK_LOCKED      = 1 << 11
 DROPPED          = 1 << 12
+SATURATED        = 1 << 13
 
-STICKY_BITS = STRIP_LEN_ERR | SHORT_LINE | LONG_LINE | BANK_LOCKED | DROPPED
+STICKY_BITS = STRIP_LEN_ERR | SHORT_LINE | LONG_LINE | BANK_LOCKED | DROPPED | SATURATED
 TIMING_BITS = BUSY | DRAINING
 
 # write outcomes
@@ -314,6 +326,7 @@ class Azdec:
         self.bank = 0
         self.taps = [[0] * 16, [0] * 16]
         self.sticky = 0
+        self.sat_count = 0
         self.armed = None
         self.active = None
         self.burst = None
@@ -346,6 +359,8 @@ class Azdec:
         elif addr == ADDR_STATUS:
             value = self.status()
             mask &= ~TIMING_BITS
+        elif addr == ADDR_SAT_COUNT:
+            value = self.sat_count
         elif addr in self.shadow:
             value = self.shadow[addr]
         elif addr == ADDR_STRIP_LEN:
@@ -383,6 +398,8 @@ class Azdec:
                 self.commit()
         elif addr == ADDR_STATUS:
             self.sticky &= ~(data & STICKY_BITS)
+        elif addr == ADDR_SAT_COUNT:
+            self.sat_count = 0
         elif addr in self.shadow:
             self.shadow[addr] = data
         elif addr == ADDR_STRIP_LEN:
@@ -507,14 +524,25 @@ class Azdec:
 
         for j in range(pairs):
             bins = []
+            saturated = False
             for lane in range(2):
                 b = 2 * j + lane
                 c, s = phasor(phases[j][lane])
-                bins.append(reramp(sum_i[b], sum_q[b], c, s))
-            self.outputs.append((pack_beat(*bins), j == pairs - 1, first and j == 0))
+                rounded = reramp_rounded(sum_i[b], sum_q[b], c, s)
+                saturated |= any(saturates(x) for x in rounded)
+                bins.append(tuple(sat16(x) for x in rounded))
+            self.outputs.append((pack_beat(*bins), j == pairs - 1, first and j == 0, saturated))
+            self.count_output(saturated)
 
         burst.reramp_seeds.step()
         burst.output_line += 1
+
+    # The model counts a beat when it is emitted. The block counts it when it
+    # is transferred, so the two agree once every emitted beat has left.
+    def count_output(self, saturated):
+        if saturated:
+            self.sat_count = min(self.sat_count + 1, SAT_COUNT_LIMIT)
+            self.sticky |= SATURATED
 
     # -------------------------------------------------------------------------
     # Convenience

@@ -98,6 +98,7 @@ module azdec #(
     wire         evt_long_line;
     wire         evt_dropped;
     wire         advance;
+    wire         saturated_transfer;
     wire         commit;
     wire [31:0]  k0;
     wire [31:0]  k1;
@@ -127,6 +128,7 @@ module azdec #(
         .evt_long_line  (evt_long_line),
         .evt_dropped    (evt_dropped),
         .advance        (advance),
+        .saturated_transfer (saturated_transfer),
         .commit         (commit),
         .k0             (k0),
         .k1             (k1),
@@ -563,7 +565,8 @@ module azdec #(
         .m_axis_tvalid  (m_axis_tvalid),
         .m_axis_tready  (m_axis_tready),
         .m_axis_tlast   (m_axis_tlast),
-        .m_axis_tuser   (m_axis_tuser)
+        .m_axis_tuser   (m_axis_tuser),
+        .saturated_transfer (saturated_transfer)
     );
 
 endmodule

@@ -23,7 +23,9 @@ module azdec_out (
     output reg         m_axis_tvalid,
     input  wire        m_axis_tready,
     output reg         m_axis_tlast,
-    output reg         m_axis_tuser
+    output reg         m_axis_tuser,
+
+    output reg         saturated_transfer
 );
 
     // ------------------------------------------------------------------------
@@ -31,6 +33,7 @@ module azdec_out (
     // ------------------------------------------------------------------------
 
     reg  [63:0] result;
+    reg  [3:0]  clipped;
     reg  [19:0] rounded;
     integer     lane;
     integer     part;
@@ -45,12 +48,14 @@ module azdec_out (
                     rounded = {in_imag[19 * lane + 18], in_imag[19 * lane +: 19]}
                             + {19'd0, in_imag_half[lane] & (in_imag_sticky[lane] | in_imag[19 * lane])};
                 end
+                clipped[2 * lane + part] = 1'b1;
                 if (!rounded[19] && (rounded[18:15] != 4'b0000)) begin
                     result[32 * lane + 16 * part +: 16] = 16'h7fff;
                 end else if (rounded[19] && (rounded[18:15] != 4'b1111)) begin
                     result[32 * lane + 16 * part +: 16] = 16'h8000;
                 end else begin
                     result[32 * lane + 16 * part +: 16] = rounded[15:0];
+                    clipped[2 * lane + part] = 1'b0;
                 end
             end
         end
@@ -129,6 +134,58 @@ module azdec_out (
             waiting <= waiting + 2'd1;
         end else if (entry_read & ~entry_write) begin
             waiting <= waiting - 2'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Saturation flag of each beat
+    // ------------------------------------------------------------------------
+
+    // The flag travels beside its beat in registers of its own, so that the
+    // beat's registers keep their names and contents.
+    wire       beat_saturated = |clipped;
+    reg  [2:0] entry_saturated;
+    reg        head_saturated;
+
+    wire       head_entry_saturated = (read_pointer == 2'd2) ? entry_saturated[2] :
+                                      (read_pointer == 2'd1) ? entry_saturated[1] : entry_saturated[0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_saturated <= 3'd0;
+        end else if (entry_write) begin
+            if (write_pointer == 2'd0) begin
+                entry_saturated[0] <= beat_saturated;
+            end
+            if (write_pointer == 2'd1) begin
+                entry_saturated[1] <= beat_saturated;
+            end
+            if (write_pointer == 2'd2) begin
+                entry_saturated[2] <= beat_saturated;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_saturated <= 1'b0;
+        end else if (take) begin
+            if (waiting_any) begin
+                head_saturated <= head_entry_saturated;
+            end else if (push) begin
+                head_saturated <= beat_saturated;
+            end else begin
+                head_saturated <= 1'b0;
+            end
+        end
+    end
+
+    // A transfer of a saturated beat, one cycle later
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            saturated_transfer <= 1'b0;
+        end else begin
+            saturated_transfer <= m_axis_tvalid & m_axis_tready & head_saturated;
         end
     end
 

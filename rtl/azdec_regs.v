@@ -22,6 +22,7 @@ module azdec_regs (
     input  wire         evt_long_line,
     input  wire         evt_dropped,
     input  wire         advance,
+    input  wire         saturated_transfer,
 
     output wire         commit,
     output wire [31:0]  k0,
@@ -45,6 +46,7 @@ module azdec_regs (
     localparam [7:0] ADDR_ID          = 8'h00;
     localparam [7:0] ADDR_CONTROL     = 8'h01;
     localparam [7:0] ADDR_STATUS      = 8'h02;
+    localparam [7:0] ADDR_SAT_COUNT   = 8'h03;
     localparam [7:0] ADDR_K0          = 8'h04;
     localparam [7:0] ADDR_K1          = 8'h05;
     localparam [7:0] ADDR_K2          = 8'h06;
@@ -55,6 +57,7 @@ module azdec_regs (
     localparam [7:0] ADDR_BANK        = 8'h0C;
 
     localparam [31:0] ID_VALUE        = 32'h415A4401;
+    localparam [31:0] ID_VALUE_2      = 32'h415A4402;
     localparam [9:0]  STRIP_LEN_RESET = 10'd512;
 
     wire write = access & access_we;
@@ -238,6 +241,37 @@ module azdec_regs (
                                armed};
 
     // ------------------------------------------------------------------------
+    // Saturation count and status
+    // ------------------------------------------------------------------------
+
+    // A clearing write and a count in the same cycle leave a count of one,
+    // and the sticky bit stays set, as the other sticky bits do.
+    reg        saturated;
+    reg [15:0] sat_count;
+
+    wire saturated_clear = write && (access_addr == ADDR_STATUS) && access_wdata[13];
+    wire sat_count_clear = write && (access_addr == ADDR_SAT_COUNT);
+    wire sat_count_full  = (sat_count == 16'hffff);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            saturated <= 1'b0;
+        end else begin
+            saturated <= (saturated & ~saturated_clear) | saturated_transfer;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sat_count <= 16'd0;
+        end else if (sat_count_clear) begin
+            sat_count <= {15'd0, saturated_transfer};
+        end else if (saturated_transfer && !sat_count_full) begin
+            sat_count <= sat_count + 16'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------------
 
@@ -267,11 +301,33 @@ module azdec_regs (
         endcase
     end
 
+    // The released read-data mux and its enable stay a net of their own.
+    // Behind it only the bits that differ from the released map are chosen
+    // (version field, STATUS bit 13, SAT_COUNT in bits 15:0, where the
+    // released map reads 0), so that the layout's ECO adds only this level.
+    (* keep *)
+    wire [31:0] rdata_released = access ? read_value : rdata_q;
+
+    reg  [31:0] rdata_next;
+
+    always @(*) begin
+        rdata_next = rdata_released;
+        if (access && (access_addr == ADDR_ID)) begin
+            rdata_next[1:0] = ID_VALUE_2[1:0];
+        end
+        if (access && (access_addr == ADDR_STATUS)) begin
+            rdata_next[13] = saturated;
+        end
+        if (access && (access_addr == ADDR_SAT_COUNT)) begin
+            rdata_next[15:0] = sat_count;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata_q <= 32'd0;
-        end else if (access) begin
-            rdata_q <= read_value;
+        end else begin
+            rdata_q <= rdata_next;
         end
     end
 

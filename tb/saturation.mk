@@ -1,14 +1,16 @@
 # ============================================================================
-# saturation.mk  --  saturation count bench of ECO 1
+# saturation.mk  --  saturation count bench
 # ============================================================================
 
-# The bench and the RTL come from the patched copy of eco-src
-SATURATION_DIR     ?= $(ECO_DIR)/saturation
+# The hold of SAT_COUNT at 0xFFFF takes 264,338 input beats, too many for
+# the sign-off's bench runs. The bench runs on the RTL in CI and, because
+# it takes about an hour on a netlist, on the final netlist once at a
+# release (signoff-release).
+SATURATION_DIR     ?= build/saturation
 SATURATION_SEED    ?= 1
-SATURATION_SRC     ?= $(ECO_SRC)
-SATURATION_RTL      = $(sort $(wildcard $(SATURATION_SRC)/rtl/*.v))
-SATURATION_TB       = $(SATURATION_SRC)/tb/azdec_saturation_tb.sv
-SATURATION_NETLIST ?= $(ECO_DIR)/6_final.v
+SATURATION_RTL      = $(RTL_FILES)
+SATURATION_TB       = tb/azdec_saturation_tb.sv
+SATURATION_NETLIST ?= $(FLOW_DIR)/6_final.v
 
 # Cell, SRAM and clock gate models of the kit, as the reset bench takes them
 SATURATION_MODELS   = $(RESET_MODELS)
@@ -16,7 +18,7 @@ SATURATION_SIM      = $(subst {top},azdec_saturation_tb,$(SIM_CMD)) \
                       $(subst {module},azdec,$(subst {seed},$(SATURATION_SEED),$(SIM_RANDOM))) \
                       +seed=$(SATURATION_SEED)
 
-.PHONY: eco-saturation-bench eco-saturation-bench-netlist eco-saturation-bench-test
+.PHONY: saturation-bench saturation-bench-netlist saturation-bench-test
 
 # ----------------------------------------------------------------------------
 # One run
@@ -35,13 +37,13 @@ printf '%s\n' $(abspath $(SATURATION_MODELS) $(2) $(SATURATION_TB)) > $(1)/files
 endef
 
 # ----------------------------------------------------------------------------
-# Patched RTL and a netlist
+# The RTL and a netlist
 # ----------------------------------------------------------------------------
 
-eco-saturation-bench: $(SATURATION_SRC)/design.json
+saturation-bench:
 	@$(call saturation_run,$(SATURATION_DIR)/rtl,$(SATURATION_RTL))
 
-eco-saturation-bench-netlist: $(SATURATION_SRC)/design.json
+saturation-bench-netlist:
 	@test -f $(SATURATION_NETLIST) || { echo "saturation bench: no netlist $(SATURATION_NETLIST)"; exit 1; }
 	@$(call saturation_run,$(SATURATION_DIR)/netlist,$(SATURATION_NETLIST))
 
@@ -49,13 +51,13 @@ eco-saturation-bench-netlist: $(SATURATION_SRC)/design.json
 # Negative tests
 # ----------------------------------------------------------------------------
 
-# A shell command that puts the sed edit $(2) into a copy of the patched
+# A shell command that puts the sed edit $(2) into a copy of the
 # RTL in folder $(1) and runs the bench on it, which must fail with a line
 # that matches $(3); $(4) names the fault
 define saturation_fault
 rm -rf $(1) && mkdir -p $(1)/rtl && cp $(SATURATION_RTL) $(1)/rtl/ && \
 sed -i "$(2)" $(1)/rtl/azdec_regs.v && \
-if cmp -s $(SATURATION_SRC)/rtl/azdec_regs.v $(1)/rtl/azdec_regs.v; then \
+if cmp -s rtl/azdec_regs.v $(1)/rtl/azdec_regs.v; then \
     echo "FAIL: saturation bench test: $(4) could not be put into azdec_regs.v"; exit 1; \
 fi && \
 if $(call saturation_run,$(1)/run,$(addprefix $(1)/rtl/,$(notdir $(SATURATION_RTL)))); then \
@@ -70,42 +72,6 @@ endef
 # A count that wraps past 0xFFFF must fail at the limit, and a full count
 # compared with 0xF7FF, the sign-off mutant that the twelve runs cannot
 # reach, below it
-eco-saturation-bench-test: $(SATURATION_SRC)/design.json
+saturation-bench-test:
 	@$(call saturation_fault,$(SATURATION_DIR)/wrap,s/saturated_transfer \&\& !sat_count_full/saturated_transfer/,^ERROR.*SAT_COUNT.*expected 0x0000ffff,a count that wraps)
 	@$(call saturation_fault,$(SATURATION_DIR)/early,s/(sat_count == 16'hffff)/(sat_count == 16'hf7ff)/,^ERROR.*SAT_COUNT below the limit,a count that stops at 0xF7FF)
-
-# ----------------------------------------------------------------------------
-# The new cases without the change
-# ----------------------------------------------------------------------------
-
-# Every run of the patched copy's bench on the frozen RTL: each run that
-# carries new cases must fail on SAT_COUNT, SATURATED or the ID of version
-# 2, and the saturation bench must fail on SAT_COUNT. Its negative test
-# gives the bench check the patched RTL, on which it must fail.
-UNCHANGED_DIR  ?= $(ECO_DIR)/unchanged
-UNCHANGED_ARGS  = --sim "$(SIM_CMD)" --models $(RESET_MODELS) --src $(ECO_SRC)
-
-.PHONY: eco-bench-unchanged eco-bench-unchanged-test
-
-eco-bench-unchanged: $(SATURATION_SRC)/design.json
-	$(PYTHON) checks/eco_unchanged.py $(UNCHANGED_ARGS) --rtl rtl --work $(UNCHANGED_DIR)/frozen
-	@if $(call saturation_run,$(UNCHANGED_DIR)/saturation,$(RTL_FILES)); then \
-	    echo "FAIL: ECO bench without the change: the saturation bench passes on the frozen RTL"; exit 1; \
-	elif grep -q '^ERROR.*SAT_COUNT' $(UNCHANGED_DIR)/saturation/sim.log; then \
-	    echo "PASS: ECO bench without the change: the saturation bench fails on SAT_COUNT"; \
-	else \
-	    echo "FAIL: ECO bench without the change: the saturation bench fails, but not on SAT_COUNT"; exit 1; \
-	fi
-
-eco-bench-unchanged-test: $(SATURATION_SRC)/design.json
-	@if $(PYTHON) checks/eco_unchanged.py $(UNCHANGED_ARGS) --rtl $(ECO_SRC)/rtl \
-	        --work $(UNCHANGED_DIR)/patched > $(UNCHANGED_DIR).test.log 2>&1; then \
-	    cat $(UNCHANGED_DIR).test.log; \
-	    echo "FAIL: ECO bench without the change: self-test: the patched RTL passed the check"; exit 1; \
-	elif grep -q 'no error on a new item' $(UNCHANGED_DIR).test.log; then \
-	    cat $(UNCHANGED_DIR).test.log; \
-	    echo "PASS: ECO bench without the change: self-test: the patched RTL fails the check"; \
-	else \
-	    cat $(UNCHANGED_DIR).test.log; \
-	    echo "FAIL: ECO bench without the change: self-test: failed, but not as expected"; exit 1; \
-	fi

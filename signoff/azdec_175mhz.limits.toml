@@ -1,4 +1,4 @@
-# Specification limits of the azimuth deramp decimator after its first functional ECO (level azdec_eco1): the same as level azdec
+# Specification limits of the azimuth deramp decimator (level azdec), 175 MHz grade
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 210000                 # ceiling: twice the planned 105,000, since synthesis settings alone move the count by half
@@ -11,14 +11,14 @@ top_layer = "TopMetal1"        # TopMetal2 belongs to the chip grid
 top_supply_layer = "TopMetal1"
 
 [timing]
-max_delay_ns = 6.45            # longest bound on a crossing or asynchronous input: one core period
+max_delay_ns = 5.714           # longest bound on a crossing or asynchronous input: one core period
 
 # Clocks, functional mode
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 6.45               # 155 MHz at the slow corner
-uncertainty_ns = [0.05, 0.194] # hold 50 ps, setup 3% of the period
+period_ns = 5.714              # 175 MHz at the slow corner
+uncertainty_ns = [0.05, 0.172] # hold 50 ps, setup 3% of the period
 
 [[timing.clock]]
 name = "clk_reg"
@@ -81,14 +81,14 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Sustained-burst throughput: two bins per cycle at 155 MHz is 310 Msample/s
+# Sustained-burst throughput: two bins per cycle at 175 MHz is 350 Msample/s
 [[goal]]
 figure = "bench_in_msps"         # 512-bin strips
-min = 309.0
+min = 349.0
 
 [[goal]]
 figure = "bench_in_msps_short"   # 64-bin strips
-min = 309.0
+min = 349.0
 
 # Outline, fixed at RTL freeze: 66% utilization of the core less macros and
 # halos, about 2:1 (die 2,869.92 x 1,443.96 um)
