@@ -36,64 +36,109 @@ clock_tree_synthesis -sink_clustering_size $leaf_size {*}[pnr_cts_options]
 report_cts -out_file $reports/cts.rpt
 
 # ----------------------------------------------------------------------------
-# SRAM clock advance
+# SRAM clock lead
 # ----------------------------------------------------------------------------
 
-# Read data goes from each SRAM straight into its record registers, with
-# about 0.33 ns left for wire at the slow corner. Each SRAM clock pin is
-# moved from its leaf to the net above, so that the macro sees its edge one
-# buffer earlier than the record registers. A leaf left without loads is
-# removed with its buffer. Write data and addresses, launched at the
-# registers' latency, gain the same amount of hold.
-set block [ord::get_db_block]
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    foreach pin {A_CLK B_CLK} {
-        set iterm [$inst findITerm $pin]
-        dict lappend leaves [[$iterm getNet] getName] $iterm
-    }
-}
-
-set advanced 0
-dict for {leaf_name pins} $leaves {
-    set leaf   [$block findNet $leaf_name]
-    set buffer [[$leaf getFirstOutput] getInst]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-        puts "SRAM clock advance: $leaf_name is driven by [[$buffer getMaster] getName], left as it is"
-        continue
-    }
-    set parent ""
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
-    }
-    set leaf_loads   [expr {[llength [$leaf getITerms]] - 1}]
-    set parent_loads [expr {[llength [$parent getITerms]] - 1}]
-    set emptied      [expr {$leaf_loads == [llength $pins]}]
-    if {$parent_loads + [llength $pins] - $emptied > $leaf_size} {
-        puts "SRAM clock advance: [$parent getName] has no room, [llength $pins] pins stay on $leaf_name"
-        continue
-    }
-    foreach iterm $pins {
-        $iterm disconnect
-        $iterm connect $parent
-        incr advanced
-    }
-    if {$emptied} {
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $leaf
-    }
-}
-puts "SRAM clock advance: $advanced of [llength [concat {*}[dict values $leaves]]] clock pins moved up one level"
-
-# ----------------------------------------------------------------------------
-# Propagated timing
-# ----------------------------------------------------------------------------
-
+# Read data goes from each SRAM straight into its record registers, and at
+# 5.714 ns the macro's late-derated access leaves that path short unless the
+# SRAM clock pins lead the registers by about 0.6 ns (specification, section
+# 9.3). The tree builder balances the macros with the registers, so each
+# SRAM gets a buffer of its own beside its clock pins, fed from the lowest
+# net of its branch that is early enough for the lead. Write data,
+# addresses and enables, launched at the registers' latency, lose the lead in
+# setup and gain it in hold.
 set ::clock_tree_built 1
 read_sdc -mode func  $func_sdc
 read_sdc -mode shift $shift_sdc
 estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc clock_arrival {pin_name} {
+    return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc net_arrival {net} {
+    foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+
+proc record_arrival {index} {
+    set lane  [expr {$index / 6}]
+    set first [expr {32 * ($index % 6)}]
+    set arrivals {}
+    for {set bit $first} {$bit < $first + 32} {incr bit} {
+        foreach cell [get_cells "u_psum.g_lane\\\[$lane\\\].record\\\[$bit\\\]*"] {
+            lappend arrivals [clock_arrival [get_full_name $cell]/CLK]
+        }
+    }
+    if {[llength $arrivals] != 32} {
+        error "SRAM clock lead: [llength $arrivals] record registers found for SRAM $index, not 32"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / 32.0}]
+}
+
+proc driver_input_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} { return "" }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+set lead_buffers 0
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq $sram_master ? [$inst getName] : [continue]}}]] {
+    regexp {u_ram([0-9]+)} $inst -> index
+    set target [expr {[record_arrival $index] - $sram_clock_lead - $sram_lead_buffer_delay}]
+
+    # Lowest net of the branch whose driver is early enough for the lead
+    set macro  [$block findInst $inst]
+    set pins   [list [$macro findITerm A_CLK] [$macro findITerm B_CLK]]
+    set source [[lindex $pins 0] getNet]
+    while {[net_arrival $source] > $target} {
+        set above [driver_input_net $source]
+        if {$above eq "" || [$above getBTerms] ne ""} break
+        set source $above
+    }
+
+    # Own buffer beside the clock pins
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$box yMin] / double($dbu) - 8.0}]
+    if {[$macro getOrient] in {MX R180}} { set y [expr {[$box yMax] / double($dbu) + 8.0}] }
+    foreach iterm $pins {
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $source
+        if {[llength [$old getITerms]] == 1} {
+            set orphan [[$old getFirstOutput] getInst]
+            odb::dbInst_destroy $orphan
+            odb::dbNet_destroy $old
+        }
+    }
+    insert_buffer -buffer_cell $sram_lead_buffer -net [$source getName] \
+        -load_pins [list $inst/A_CLK $inst/B_CLK] -location [list $x $y] \
+        -buffer_name sram_lead_$index -net_name sram_lead_$index
+    incr lead_buffers
+}
+estimate_parasitics -placement
+
+# Lead of each SRAM over the mean of its record registers
+set worst_lead 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    regexp {u_ram([0-9]+)} [$inst getName] -> index
+    set lead [expr {[record_arrival $index] - [clock_arrival [$inst getName]/A_CLK]}]
+    set worst_lead [expr {min($worst_lead, $lead)}]
+    puts [format "SRAM clock lead: %-22s %.3f ns" [$inst getName] $lead]
+}
+puts [format "SRAM clock lead: %d buffers, least lead %.3f ns at the slow corner" $lead_buffers $worst_lead]
 
 # ----------------------------------------------------------------------------
 # clk_reg insertion delay

@@ -11,6 +11,7 @@ foreach lib $slow_libs { read_liberty $lib }
 read_verilog $::env(NETLIST)
 link_design azdec
 read_sdc $func_sdc
+read_sdc $lead_sdc
 
 # ----------------------------------------------------------------------------
 # Outline and rows

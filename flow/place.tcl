@@ -10,6 +10,7 @@ read_lef $sram_lef
 foreach lib $slow_libs { read_liberty $lib }
 read_db $::env(FLOW_DIR)/3_pdn.odb
 read_sdc $func_sdc
+read_sdc $lead_sdc
 source $::env(RC_SCRIPT)
 
 set_dont_use $dont_use

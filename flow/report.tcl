@@ -10,6 +10,7 @@ read_lef $sram_lef
 foreach lib $slow_libs { read_liberty $lib }
 read_db $::env(FLOW_DIR)/4_place.odb
 read_sdc $func_sdc
+read_sdc $lead_sdc
 source $::env(RC_SCRIPT)
 set_routing_layers -signal ${route_bottom}-${signal_top} -clock ${route_bottom}-${signal_top}
 estimate_parasitics -placement

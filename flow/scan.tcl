@@ -10,6 +10,7 @@ read_lef $sram_lef
 foreach lib $slow_libs { read_liberty $lib }
 read_db $::env(FLOW_DIR)/1_floorplan.odb
 read_sdc $func_sdc
+read_sdc $lead_sdc
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -13,8 +13,9 @@ set slow_libs     [list $::env(SLOW_CELL_LIB) $::env(SLOW_SRAM_LIB)]
 set fast_libs     [list $::env(FAST_CELL_LIB) $::env(FAST_SRAM_LIB)]
 set typical_libs  [list $::env(TYP_CELL_LIB) $::env(TYP_SRAM_LIB)]
 set rcx_rules     $::env(RCX_RULES)
-set func_sdc      constraints/azdec_func.sdc
-set shift_sdc     constraints/azdec_shift.sdc
+set func_sdc      $::env(FUNC_SDC)
+set shift_sdc     $::env(SHIFT_SDC)
+set lead_sdc      $::env(LEAD_SDC)
 
 set sram_master   RM_IHPSG13_2P_256x32_c2_bm_bist
 set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -57,6 +58,12 @@ set macro_width   702.83
 set macro_height  136.97
 set macro_gap     40.32
 set macro_halo    20.0
+
+# Clock lead of the SRAMs over their record registers at the slow corner,
+# and the buffer that gives it with its delay as planned
+set sram_clock_lead        0.60
+set sram_lead_buffer       sg13g2_buf_8
+set sram_lead_buffer_delay 0.30
 set channel       230.0
 
 # Instance number of each macro, west to east
