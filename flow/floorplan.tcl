@@ -104,31 +104,9 @@ foreach number [dict keys $srams] {
 # Pins
 # ----------------------------------------------------------------------------
 
-# Ports of each group in bus-bit order, least significant bit first
-proc ports_of {names} {
-    set ports {}
-    foreach name $names {
-        set bits {}
-        foreach port_name [lsort -unique [lmap port [get_ports $name] {get_name $port}]] {
-            set bit 0
-            regexp {\[([0-9]+)\]$} $port_name -> bit
-            lappend bits [list $bit $port_name]
-        }
-        if {![llength $bits]} { error "no port $name" }
-        foreach entry [lsort -integer -index 0 $bits] { lappend ports [lindex $entry 1] }
-    }
-    return $ports
-}
-
-set_io_pin_constraint -pin_names [ports_of $west_pins] -group -order \
-    -region left:[join $west_span -]
-set_io_pin_constraint -pin_names [ports_of $east_pins] -group -order \
-    -region right:[join $east_span -]
-set_io_pin_constraint -pin_names [ports_of $south_pins] -group -order \
-    -region bottom:[join $south_span -]
-
-place_pins -hor_layers $side_layer -ver_layers $south_layer -min_distance 2.0 \
-    -corner_avoidance 20.0
+# Every pin keeps its place in release 1.0, so that a chip can take either
+# grade. The places were written from release 1.0's routed layout.
+source flow/pin_map.tcl
 
 # ----------------------------------------------------------------------------
 # Save
