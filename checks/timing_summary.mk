@@ -6,7 +6,7 @@
 # sign-off run's parasitics on the same layout.
 
 SUMMARY_DIR   ?= $(CHECK_DIR)/timing_summary
-SUMMARY_MODES := func shift
+SUMMARY_MODES := func func_175mhz shift
 SUMMARY_FILES := $(foreach mode,$(SUMMARY_MODES),$(foreach corner,$(CORNERS),$(SUMMARY_DIR)/$(mode)_$(corner).tsv))
 
 .PHONY: timing-summary timing-summary-test
@@ -15,7 +15,7 @@ timing-summary: $(SUMMARY_FILES)
 
 $(SUMMARY_DIR)/%.tsv: FORCE
 	@mkdir -p $(SUMMARY_DIR)
-	mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
+	stem=$*; for name in $(CORNERS); do case $$stem in *_$$name) corner=$$name; mode=$${stem%_$$name};; esac; done; \
 	SUMMARY_MODE=$$mode SUMMARY_CORNER=$$corner SUMMARY_OUT=$@ \
 	SUMMARY_ODB=$(VIEW_SOURCE_DIR)/6_final.odb \
 	SUMMARY_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \

@@ -8,12 +8,6 @@
 # each clock's own period, and every crossing and asynchronous input is
 # bounded by one core period, so each grade is held to its own limits.
 
-foreach required {core_period core_setup_uncertainty} {
-    if {![info exists $required]} {
-        error "azdec_func_common.sdc: $required is not set; read a grade's SDC"
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 
 set mode    $::env(HANDOFF_MODE)
-set sdc     [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
+set sdc     constraints/azdec_$mode.sdc
 set views   $::env(VIEW_SOURCE_DIR)/views
 set corners [dict create slow_1p08V_125C $slow_libs typ_1p20V_25C $typical_libs fast_1p32V_m40C $fast_libs]
 
@@ -84,9 +84,8 @@ proc expand {text} {
 set values {}
 set output {}
 set command ""
-set source [open $sdc]
-set lines [split [string trimright [read $source]] \n]
-close $source
+source flow/sdc_text.tcl
+set lines [sdc_lines $sdc]
 
 # The working file's banner gives way to the hand-off banner
 if {![regexp {^# (\S+)\s+--\s+(.*\S)} [lindex $lines 1] -> name description]} {

@@ -9,7 +9,7 @@ VIEW_SOURCE_DIR    ?= $(FLOW_DIR)
 VIEWS_DIR          := $(VIEW_SOURCE_DIR)/views
 VIEW_WORK_DIR      := $(VIEW_SOURCE_DIR)/views_work
 VIEW_LOG_DIR       := $(VIEW_SOURCE_DIR)/logs
-VIEW_MODES         := func shift
+VIEW_MODES         := func func_175mhz shift
 VIEW_SPEFS         := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/azdec_$(corner).spef)
 VIEW_LIBS          := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/azdec_$(mode)_$(corner).lib))
 VIEW_MODELS        := $(VIEW_LIBS) $(VIEWS_DIR)/azdec.lef $(VIEWS_DIR)/azdec.v
@@ -36,7 +36,8 @@ $(VIEW_SPEFS) &: $(VIEW_WORK_DIR)/stamps/view_parasitics
 	$(VIEW_CMD) flow/views_parasitics.tcl > $(VIEW_LOG_DIR)/8_views_parasitics.log 2>&1
 
 handoff-sdc: $(HANDOFF_SDCS)
-$(VIEWS_DIR)/azdec_%.sdc: constraints/azdec_%.sdc flow/handoff_sdc.tcl $(VIEW_SPEFS)
+$(VIEWS_DIR)/azdec_%.sdc: constraints/azdec_%.sdc constraints/azdec_func_common.sdc flow/handoff_sdc.tcl \
+                          flow/sdc_text.tcl $(VIEW_SPEFS)
 	HANDOFF_MODE=$* $(PNR_CMD) flow/handoff_sdc.tcl > $(VIEW_LOG_DIR)/8_handoff_$*.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -44,7 +45,8 @@ $(VIEWS_DIR)/azdec_%.sdc: constraints/azdec_%.sdc flow/handoff_sdc.tcl $(VIEW_SP
 # ----------------------------------------------------------------------------
 
 $(VIEW_WORK_DIR)/stamps/views: $(VIEW_SOURCE_DIR)/6_final.odb FORCE
-	$(call stamp,$@,$(VIEW_SOURCE_DIR)/6_final.odb flow/views.tcl $(SCENE_FILES))
+	$(call stamp,$@,$(VIEW_SOURCE_DIR)/6_final.odb flow/views.tcl flow/sdc_text.tcl $(SCENE_FILES) \
+	    constraints/azdec_func.sdc)
 
 # One session for each mode and corner, one at a time. Models left by an
 # earlier naming are removed so that the folder holds only current views.

@@ -13,7 +13,7 @@ file mkdir $views $work
 # Each model is written in a session that holds its mode and corner alone,
 # because with several corners loaded the fast model took the slow
 # clock-to-output.
-set sdc [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
+set sdc constraints/azdec_$mode.sdc
 switch $corner {
     slow_1p08V_125C { set libs $slow_libs }
     typ_1p20V_25C   { set libs $typical_libs }
@@ -32,9 +32,8 @@ read_db $::env(VIEW_SOURCE_DIR)/6_final.odb
 
 # The model must not carry the driving cell of the ports into its arcs, so
 # the mode's SDC is read without its set_driving_cell lines.
-set source [open $sdc]
-set lines [split [read $source] \n]
-close $source
+source flow/sdc_text.tcl
+set lines [sdc_lines $sdc]
 set model_sdc $work/azdec_${mode}_model.sdc
 set sink [open $model_sdc w]
 puts $sink [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]

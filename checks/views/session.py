@@ -9,7 +9,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
-MODES = ["func", "shift"]
+MODES = ["func", "func_175mhz", "shift"]
 
 
 def verdict(check, passed, text):
