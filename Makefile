@@ -61,7 +61,7 @@ SCENE_FILES = flow/settings.tcl flow/scenes.tcl $(PNR_HOOKS) $(FUNC_SDC_FILES) $
 $(FLOW_DIR)/stamps/synth: FORCE
 	$(call stamp,$@,$(RTL_FILES) $(FUNC_SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk)
 $(FLOW_DIR)/stamps/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/settings.tcl $(FUNC_SDC_FILES))
+	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pin_map.tcl flow/settings.tcl $(FUNC_SDC_FILES))
 $(FLOW_DIR)/stamps/scan: $(FLOW_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/1_floorplan.odb flow/scan.tcl flow/settings.tcl)
 $(FLOW_DIR)/stamps/pdn: $(FLOW_DIR)/2_scan.odb FORCE
@@ -179,6 +179,23 @@ signoff-175mhz: $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
 signoff-release: $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
 	$(MAKE) -k -j 2 signoff-all-release saturation-bench-netlist
 
+# Power at each grade and corner: the sign-off's power check on a copy of
+# each grade's configuration with the corner set, then one table
+POWER_DIR     := build/power
+POWER_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+POWER_RUNS    := $(foreach grade,azdec azdec_175mhz,$(foreach corner,$(POWER_CORNERS),$(grade)@$(corner)))
+.PHONY: power-corners $(POWER_RUNS:%=power-%)
+power-corners: $(POWER_RUNS:%=power-%)
+	python3 scripts/power_table.py $(POWER_DIR) $(POWER_RUNS)
+
+$(POWER_RUNS:%=power-%): power-%: $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
+	@mkdir -p $(POWER_DIR)
+	run=$(subst @,_,$*); \
+	printf 'include = ["signoff/%s.toml"]\n\n[power]\ncorner = "%s"\n' \
+	    $(firstword $(subst @, ,$*)) $(lastword $(subst @, ,$*)) > $(POWER_DIR)/$$run.toml; \
+	signoff run $(POWER_DIR)/$$run.toml -j 2 --only power --out $(POWER_DIR)/$$run > $(POWER_DIR)/$$run.log 2>&1; \
+	status=$$?; tail -n 3 $(POWER_DIR)/$$run.log; exit $$status
+
 .PHONY: signoff-all-release
 signoff-all-release:
 	status=0; \
@@ -213,6 +230,18 @@ check-floorplan-test: $(FLOW_DIR)/4_place.def
 	python3 flow/check_floorplan.py --self-test $(FLOW_DIR)/4_place.def
 
 $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
+
+# Placement density of the macro channels and the other regions, against
+# the 80% that routed clean in release 1.0's channels; a bound of 10% must
+# fail
+CHANNEL_MAX := 80
+.PHONY: channel-density channel-density-test
+channel-density: $(FLOW_DIR)/4_place.def
+	python3 flow/channel_density.py --max $(CHANNEL_MAX) $(FLOW_DIR)/4_place.def
+
+channel-density-test: $(FLOW_DIR)/4_place.def
+	! python3 flow/channel_density.py --max 10 $(FLOW_DIR)/4_place.def > $(FLOW_DIR)/reports/channel_density_test.log
+	grep -q 'FAIL: channel density: .* channel at .* is over 10.0%' $(FLOW_DIR)/reports/channel_density_test.log
 
 # ----------------------------------------------------------------------------
 # Project checks

@@ -75,9 +75,10 @@ ci-early:
 	$(SIGNOFF_175) --early $(FLOW_DIR)/4_place.def --out $(CI_DIR)/early_175mhz > $(CI_DIR)/early_175mhz.log 2>&1 || status=1; \
 	tail -n 12 $(CI_DIR)/early_175mhz.log; exit $$status
 
-# Floorplan and scan targets, and the check's own negative test
+# Floorplan and scan targets, the channels' density, and the checks' own
+# negative tests
 ci-floorplan:
-	$(MAKE) check check-floorplan-test
+	$(MAKE) check check-floorplan-test channel-density channel-density-test
 
 # Macros, supplies, routing and slack of the routed layout at each grade;
 # misses listed in a pending file leave the verdict open and pass here

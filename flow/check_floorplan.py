@@ -22,7 +22,7 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 
 def settings():
     script = """
-        foreach name {TECH_LEF CELL_LEF SRAM_LEF SLOW_CELL_LIB SLOW_SRAM_LIB} { set ::env($name) - }
+        foreach name {TECH_LEF CELL_LEF SRAM_LEF SLOW_CELL_LIB SLOW_SRAM_LIB FUNC_SDC SHIFT_SDC LEAD_SDC} { set ::env($name) - }
         source flow/settings.tcl
         foreach name [lsort [info vars]] {
             if {[array exists $name] || $name in {argv argv0 argc env tcl_interactive}} continue

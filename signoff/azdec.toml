@@ -26,3 +26,8 @@ sdc  = ["constraints/azdec_shift.sdc"]
 top      = "azdec_saturation_tb"
 files    = ["tb/azdec_saturation_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Decks as at a release: the kit's extra rules run on one core and take
+# over an hour at this size
+[decks]
+extra_rules = false
