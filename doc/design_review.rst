@@ -206,7 +206,7 @@ E1    The bench has twelve runs, the most that    high      The new cases go int
       the sign-off allows, so new runs for                                                         its twelve runs
       saturation, clears and the hold fail
       ``bench``.
-E2    The hold at 0xFFFF needs at least 262,140   medium    A bench of the project's own makes     ``make eco-saturation-bench``
+E2    The hold at 0xFFFF needs at least 262,140   medium    A bench of the project's own makes     ``make saturation-bench``
       input beats, seven times all twelve runs             its stimulus, on the RTL and the       and its netlist and negative
       together.                                            ECO's netlist, in CI.                  runs
 E3    A new flop on the nearest leaf can be the   high      Each new flop takes an ungated         ``electrical``, ``equiv``,
@@ -248,10 +248,81 @@ E12   No antenna repair, stale parasitics on      medium    Antennas are checked
 E13   The count rule at 0xFFFF with a clear in    low       Next value: old value or 0 after a     saturation bench (clear at
       the same cycle was ambiguous.                        write, plus 1 for a counted transfer,  0xFFFF), registers run
                                                            holding at 0xFFFF (interface 3.7).
-E14   262,140 input beats cannot show the hold,   low       The bench runs past 65,535 saturated   ``make eco-saturation-bench``
+E14   262,140 input beats cannot show the hold,   low       The bench runs past 65,535 saturated   ``make saturation-bench``
       since the count first reaches 0xFFFF                 beats and checks the count stays.
       there.
 E15   No cases for the first access after each    low       Reset and rounding runs read the new   ``test=reset_core``,
       reset, nor for the rounding ties at                  registers; the rounding run drives     ``test=reset_reg``,
       +32767.5 and -32768.5.                               the ties on both lanes.                ``test=rounding``
 ====  ==========================================  ========  =====================================  ==============================
+
+8. Release 2.0 (175 MHz grade)
+==============================
+
+The plan for the 175 MHz grade (architecture plan, section 12) was reviewed
+before it was written down, and its findings G1 to G4 are in the plan. The
+detailed plan of the specification, section 9, was then reviewed once more
+against the requirements by one reader who was given only the
+requirements, the specification and that plan. Both sets of findings are
+listed below with their fix and the test or run that covers them.
+
+====  ==========================================  ========  =====================================  ==============================
+No.   Failing case                                Severity  Fix                                    Covered by
+====  ==========================================  ========  =====================================  ==============================
+G1    A 0.4 ns SRAM clock lead leaves the read    high      A written lead budget (specification,  SRAM lead of each SRAM printed
+      path 0.04 to 0.11 ns short after the                 9.3) of at least 0.64 ns nominal; the  by the clock tree stage;
+      late-derated access; the enables need                enables get a budget of their own      sign-off ``slack`` and
+      +0.31 to +0.97 ns of setup, not less.                (3.54 ns at the largest lead).         ``clocks`` at 175 MHz
+G2    One more stage per multiplier and a         medium    Flops counted by unit at the first     run 020 (no stage added,
+      separate round stage need 2,200 to 3,400             synthesis; utilization, channel        10,465 flops, 67.3% placed,
+      flops and crowd the polyphase channels.              density and overflow checked before    channels 65.9% and 67.4%);
+                                                           the outline is reused.                 ``make channel-density``
+G3    A registered ``m_axis_tready`` loses or     medium    ``m_axis_tready`` stays unregistered;  locked bench with random
+      repeats a beat.                                      its load is cut only if its path       output back-pressure;
+                                                           fails.                                 sign-off ``slack`` on the
+                                                                                                  output stream at 175 MHz
+G4    The output buffer's threshold must shrink,  low       Depth at least threshold plus beats    specification, 9.2 (no added
+      not grow, with each cycle of ``advance``             in flight; the threshold stays at 3    ``advance`` latency); locked
+      latency.                                             or more (S4).                          bench back-pressure runs
+S1    The claim that no stage is needed rests on  high      Slack, failing endpoints and overflow  runs 020 and 021 and the
+      one placement with ideal clocks, which               are recorded after the clock tree,     sign-off at 175 MHz; fallback
+      still failed by 0.063 ns on 3 endpoints.             global and detailed routing; the       and the three-attempt rule in
+                                                           fallback (a stage per multiplier and   the specification, 9.2
+                                                           at the polyphase to psum boundary)
+                                                           returns to review.
+S2    0.6 ns of nominal lead is short once the    high      The lead is sized from the placed      lead of each SRAM at the slow
+      derates take 5% of it and 10% of the                 miss and the derates: at least 0.64    corner after the tree (least
+      unshared SRAM branch; the first placement            ns nominal, built per SRAM from the     0.698 ns, run 021); sign-off
+      missed by 0.647 ns.                                  record registers' arrival.             ``slack`` on the 384 record
+                                                                                                  registers
+S3    The lead's cost to the SRAM inputs was      medium    The input budget counts the derated    sign-off ``slack`` on every
+      taken nominally, and ``advance`` reaches             lead; ``advance`` keeps one cycle and  SRAM input and clock-gate
+      the enables across the die.                          its loads get buffer trees in layout.  enable at 175 MHz
+S4    Lowering the threshold to 2 for a second    medium    Rule: entries (head included) =        specification, 9.2; locked
+      cycle of ``advance`` latency stalls a                threshold + latency, threshold at 3    bench (steady fill with
+      steady fill with ``m_axis_tready`` high.             or more; a new cycle adds an entry.    ``m_axis_tready`` high at
+                                                                                                  350.02 Msample/s)
+S5    Output port paths and the ``m_axis_tready`` medium    Port budgets are shares of the         sign-off ``constrained`` and
+      logic have no figure at 175 MHz.                     period; the paths are judged by the    ``slack`` at 175 MHz
+                                                           sign-off at 175 MHz.
+S6    The phase loop has no slack figure, and a   medium    Synthesis keeps every register         synthesis flop count (10,465,
+      synthesis mode that merges registers would           (register policy keep); no retiming.   run 020); phase loop report
+      undo ``p_out`` and ``d_out``.                                                               of the placed stage; ``equiv``
+S7    Read to write-back was counted in cycles,   low       Counted in ``advance`` steps: at most  specification, 8 and 9.2;
+      which a stall stretches without bound.               8 apart, next read at least 32 later.  locked bench with random
+                                                                                                  stalls (``test=stress``)
+S8    The lead takes hold from the read data      low       Both directions stated; the fast       sign-off ``slack`` (hold) at
+      into the record registers at the fast                access (about 1.9 ns) covers it.       the fast corner
+      corner.
+S9    No power or drop at 175 MHz.                medium    Power and drop at both grades, with    sign-off ``power`` and ``ir``
+                                                           each grade's sign-off power.           of both configurations; own
+                                                                                                  drop estimate at both grades
+S10   The sign-off of one layout at two grades    medium    One configuration per grade on one     ``make signoff`` and
+      was not described.                                   layout, each with its own SDC and      ``make signoff-release``
+                                                           design file.
+S11   No tests at the new reset rates or of       low       Reset bench at 175/50 and 175/25 MHz;  ``make reset-bench-rates``;
+      throughput at 350 Msample/s.                         throughput from the bench at 5.714 ns. ``bench`` of azdec_175mhz
+S12   Utilization figures disagreed (1.1% more    low       Utilization given at each stage from   run 020 (67.3% placed); run
+      cell area, lower utilization).                       the project's own report.              021
+====  ==========================================  ========  =====================================  ==============================
+

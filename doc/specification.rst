@@ -427,8 +427,8 @@ the pipeline with their valid bit low. Every beat carries its own control:
 the coefficient bank, r, the slot start and complete flags, and its first,
 last and burst-start marks. Both coefficient banks stay selectable at every
 stage. The read of a pair's record and its write-back are no more than 8
-cycles apart, and the next read of that record is at least 32 cycles later,
-because every line has at least 32 pairs. The units are listed below in
+``advance`` steps apart, and the next read of that record is at least 32
+steps later, because every line has at least 32 pairs. The units are listed below in
 data-flow order.
 
 ==========================  =====================================================
@@ -496,7 +496,8 @@ path out of reach (the macro's late-derated access alone is 5.67 ns) and
 then relaxed every other path to the same miss. With the SRAM clock lead of
 section 9.3 in the synthesis constraints and a free period traded at 1% of
 period for 1% of area, the same RTL placed at a worst slack of -0.063 ns
-(1.1% of the period) on 3 endpoints, in 1.1% more cell area.
+(1.1% of the period) on 3 endpoints. Synthesized cell area rose by 3.5%,
+and placed cell area fell by 1.2%, because placement had less to repair.
 
 New stages by unit: none. The plan's extra stage in each multiplier, with
 round-half-even folded into its final adder, is not needed, because no path
@@ -523,11 +524,30 @@ SRAM clock lead            about 0.6 ns (section 9.3)      one tree level
 =========================  ==============================  ==================
 
 Because ``advance`` keeps its one cycle of latency, the beats in flight after
-it falls are unchanged and the output buffer keeps its depth and threshold
-(the buffer holds at most 4 beats with ``m_axis_tready`` held low, and the
-threshold stays above 2, so a steady fill with ``m_axis_tready`` high never
-stalls the input). If a later change adds a cycle of ``advance`` latency, it
-lowers the threshold or adds an entry.
+it falls are unchanged, and the output buffer keeps its depth and threshold.
+With a threshold of h held beats and d cycles of ``advance`` latency the
+buffer must hold h + d beats (head included), and h must stay at 3 or more,
+since a steady fill with ``m_axis_tready`` high keeps 2 beats held and must
+never lower ``advance``. Today h = 3 and d = 1 fill the 4 places exactly. A
+later change that adds a cycle of ``advance`` latency must add an entry; a
+lower threshold would stall the input under a steady fill.
+
+Read, update and write-back of a record advance together under ``advance``,
+so their distance is counted in ``advance`` steps, not clock cycles: the
+read and the write-back of a record are at most 8 steps apart, and the next
+read of the same record comes at least 32 steps later, because every line
+has at least 32 pairs. While ``advance`` is low the read data waits in the
+record register, which is clocked only on an ``advance`` step after a read.
+
+Acceptance does not rest on the first placement. The slack, the count of
+failing endpoints and the global-route overflow are recorded after the
+clock tree, global routing and detailed routing with extracted wires, at
+both corners and in both modes. If the routed layout misses 5.714 ns, the
+fallback is one more stage in each multiplier (round-half-even folded into
+the final adder) and a register at the boundary between ``azdec_polyphase``
+and ``azdec_psum``; it changes the architecture and returns to review. If
+175 MHz is missed after three such attempts, release 2.0 is signed off at
+155 MHz from the best layout and the miss is listed.
 
 9.3 SRAM clock lead and input budgets
 -------------------------------------
@@ -539,14 +559,21 @@ the 5% late derate, and the record register (a scan flop) needs 0.29 to
 the SRAM clock pins must reach their edge at least
 5.67 + 0.10 + 0.35 + 0.172 - 5.714 = 0.58 ns before the record registers,
 counted with the late derate on the SRAM's own clock branch and the early
-derate on the registers'. The clock tree stage gives the SRAM clock pins a
-lead of about 0.6 ns by hanging them two tree levels above their leaf; the
-timing document gives the lead measured at each corner.
+derate on the registers'. Taken nominally, the derates cost 5% of the lead
+and 10% of the unshared SRAM branch (a new buffer and its wire, about
+0.3 ns), so the nominal lead must be at least (0.58 + 0.03) / 0.95 = 0.64 ns.
+The first placement, with no lead, missed the read path by 0.647 ns, which
+sets the same floor. The clock tree stage gives every SRAM a lead of 0.65 to
+0.95 ns at the slow corner: a buffer beside its clock pins, fed from the
+lowest net of its branch that is early enough. The timing document gives
+the lead of each SRAM at each corner.
 
 The lead is taken from the SRAM inputs, which are launched at the registers'
-latency: of 5.714 - 0.172 - 0.6 = 4.94 ns, the enables (A_MEN, B_MEN, B_WEN)
-need 0.31 to 0.97 ns of setup, which leaves 3.97 ns from the launching
-register through the ``advance`` qualification to the pin; addresses and
-write data need less. The same lead adds to the SRAM inputs' hold at the fast
-corner.
+latency. With the derates the lead costs them up to 1.05 x 0.95 + 0.03 =
+1.03 ns at the largest lead. Of 5.714 - 0.172 - 1.03 = 4.51 ns, the enables
+(A_MEN, B_MEN, B_WEN) need 0.31 to 0.97 ns of setup, which leaves 3.54 ns
+from the launching register through the ``advance`` qualification to the
+pin; addresses and write data need less. At the fast corner the lead adds to
+the hold of the SRAM inputs and takes from the hold of the read data into
+the record registers, whose fast-corner access (about 1.9 ns) covers it many times over.
 
