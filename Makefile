@@ -74,6 +74,8 @@ $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/4_place.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/4_place.odb flow/cts.tcl $(SCENE_FILES))
 $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/5_cts.odb flow/route.tcl $(SCENE_FILES))
+$(FLOW_DIR)/stamps/finish: $(FLOW_DIR)/6_route.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/finish.tcl $(SCENE_FILES))
 $(FLOW_DIR)/stamps/gds: $(FLOW_DIR)/6_final.def FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_final.def flow/gds.py)
 
@@ -113,8 +115,12 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/stamps/cts
 	$(PNR_CMD) flow/cts.tcl > $(FLOW_DIR)/logs/5_cts.log 2>&1
 
 route: $(FLOW_DIR)/6_final.odb
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/route
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/stamps/route
 	$(PNR_CMD) flow/route.tcl > $(FLOW_DIR)/logs/6_route.log 2>&1
+
+# The slew ECO on the routed database, fill and the final reports
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/finish
+	$(PNR_CMD) flow/finish.tcl > $(FLOW_DIR)/logs/6_finish.log 2>&1
 
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
 
@@ -262,9 +268,9 @@ CHECK_SPEF      :=
 endif
 export SIM_CMD CHECK_PNR_CMD
 
-.PHONY: checks check-scan check-scan-test check-xprop check-xprop-test check-timing check-targets
+.PHONY: checks check-scan check-scan-test check-xprop check-xprop-test check-timing check-timing-test check-targets
 
-checks: check-scan check-scan-test check-xprop check-xprop-test check-timing check-targets
+checks: check-scan check-scan-test check-xprop check-xprop-test check-timing check-timing-test check-targets
 
 $(CHECK_DIR)/%.v: FORCE
 	@mkdir -p $(CHECK_DIR)
@@ -291,6 +297,13 @@ check-xprop-test:
 CHECK_FUNC_SDC ?= $(FUNC_SDC)
 check-timing:
 	FUNC_SDC=$(CHECK_FUNC_SDC) checks/timing --work $(CHECK_DIR)/timing $(CHECK_SPEF) $(CHECK_DEF)
+
+# A bound of 5 ns on the SRAM clock lead must fail
+check-timing-test:
+	! FUNC_SDC=$(CHECK_FUNC_SDC) TIMING_SRAM_LEAD_MIN=5 checks/timing --work $(CHECK_DIR)/timing_test \
+	    $(CHECK_SPEF) $(CHECK_DEF) > $(CHECK_DIR)/timing_test.log 2>&1
+	grep -q 'FAIL: timing: SRAM clock lead under 5.0 ns' $(CHECK_DIR)/timing_test.log
+	@echo "PASS: timing self-test: a 5 ns bound on the SRAM lead fails"
 
 # The floorplan check reads the placed layout, before fill
 check-targets:

@@ -177,11 +177,13 @@ report_worst_slack -min
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired to 0.1 ns, which the SRAM inputs need at the fast corner
-set hold_margin 0.10
+# Hold is repaired to 0.1 ns, which the SRAM inputs need at the fast corner,
+# and setup keeps the placement's margin for the routes
+set hold_margin  0.10
+set setup_margin 0.25
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_inputs sg13g2_buf_4
 

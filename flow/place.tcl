@@ -37,8 +37,12 @@ report_tns
 
 # Setup is repaired once ahead of the clock tree. Long nets such as the
 # core reset, which reaches every flop across the die, otherwise keep the
-# slow repeater chains that design repair left on them.
-repair_timing -setup
+# slow repeater chains that design repair left on them. The margin is kept
+# for the routes: around the macro rows they cost the multipliers 0.2 to
+# 0.4 ns, and with no margin the routed layout missed 5.714 ns by 0.205 ns on
+# 25 endpoints, with it by 0.085 ns on 4 (runs 021 and 022).
+set setup_margin 0.25
+repair_timing -setup -setup_margin $setup_margin
 report_design_area
 
 # ----------------------------------------------------------------------------

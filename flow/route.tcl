@@ -86,64 +86,7 @@ detailed_route -output_drc $reports/route_drc.rpt {*}$route_layers -verbose 1
 pnr_routed_repair $rcx_rules $route_layers
 
 # ----------------------------------------------------------------------------
-# Fill and supplies
-# ----------------------------------------------------------------------------
-
-# Plain fill cells only, because the decap cells of this kit break M1.b
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-set antenna_count [check_antennas -report_file $reports/antenna.rpt]
-set drc_count     [pnr_finish_route]
-report_wire_length -summary -detailed_route > $reports/wire_length.rpt
-
-# ----------------------------------------------------------------------------
 # Save
 # ----------------------------------------------------------------------------
 
-# The router's patches are dropped by extraction, so the layout is written
-# first.
-write_db  $::env(FLOW_DIR)/6_final.odb
-write_def $::env(FLOW_DIR)/6_final.def
-write_verilog $::env(FLOW_DIR)/6_final.v
-write_sdc $::env(FLOW_DIR)/6_final.sdc
-
-# ----------------------------------------------------------------------------
-# Extracted timing
-# ----------------------------------------------------------------------------
-
-# The rules are nominal. Capacitance is scaled by 1.12 for the slow corner
-# and 0.88 for the fast one, the spread of the kit's other rule sets.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $::env(FLOW_DIR)/6_final.spef
-
-set source [open $::env(FLOW_DIR)/6_final.spef]
-set nominal [read $source]
-close $source
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set spef $::env(FLOW_DIR)/6_final_$corner.spef
-    set sink [open $spef w]
-    puts -nonewline $sink [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-    close $sink
-    read_spef -corner func_$corner  $spef
-    read_spef -corner shift_$corner $spef
-}
-unset nominal
-
-write_slack_summary $reports/route_summary.rpt $scenes
-set summary [open $reports/route_summary.rpt a]
-puts $summary ""
-puts $summary [format "%-22s %d" "antenna violations" $antenna_count]
-puts $summary [format "%-22s %s" "markers and loops left" $drc_count]
-close $summary
-
-report_clock_skew           >  $reports/route_clocks.rpt
-report_clock_skew -hold     >> $reports/route_clocks.rpt
-report_clock_latency        >> $reports/route_clocks.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
-    >  $reports/route_timing.rpt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 \
-    >> $reports/route_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/route_timing.rpt
-report_design_area
+write_db $::env(FLOW_DIR)/6_route.odb

@@ -1,0 +1,153 @@
+# ============================================================================
+# finish.tcl  --  slew ECO on the routed database, fill, final reports
+# ============================================================================
+
+source flow/settings.tcl
+
+foreach lib [concat $slow_libs $fast_libs] { read_liberty $lib }
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_db $::env(FLOW_DIR)/6_route.odb
+set ::clock_tree_built 1
+source flow/scenes.tcl
+
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Slew ECO
+# ----------------------------------------------------------------------------
+
+# Repair on extracted wires leaves a few late paths in the multipliers of
+# the south lane, each through one small gate that drives a net of about
+# 190 fF around the inner macro row (run 022). Every driver of such a net on
+# a path with less than eco_margin of setup slack at the slow corner gets a
+# buffer beside it, which takes all of its loads. Only the new buffers are
+# placed, and only the nets that they split are routed again.
+set eco_margin   0.10
+set eco_slew     0.50
+set eco_buffer   sg13g2_buf_8
+set route_layers [list -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top]
+
+# Slow-corner slack on the extracted wires, at the 1.12 capacitance scale of
+# the final reports
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $::env(FLOW_DIR)/6_route.spef
+set source [open $::env(FLOW_DIR)/6_route.spef]
+set sink   [open $::env(FLOW_DIR)/6_route_slow.spef w]
+puts -nonewline $sink [regsub {\*C_UNIT 1 PF} [read $source] "*C_UNIT 1.12 PF"]
+close $source
+close $sink
+read_spef -corner func_slow $::env(FLOW_DIR)/6_route_slow.spef
+
+set drivers [dict create]
+foreach path [find_timing_paths -path_group clk_core -sort_by_slack -group_path_count 500 \
+                  -endpoint_path_count 1 -slack_max $eco_margin -scene func_slow] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        if {[get_property $pin slew_max] < $eco_slew} continue
+        dict set drivers [get_full_name $pin] [get_property $pin slew_max]
+    }
+}
+puts "slew ECO: [dict size $drivers] drivers over $eco_slew ns on paths within $eco_margin ns"
+
+set placed_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend placed_cells $inst
+    }
+}
+global_route -start_incremental
+set count 0
+set split_nets {}
+dict for {pin_name slew} $drivers {
+    set pin  [get_pins $pin_name]
+    set net  [get_full_name [get_nets -of_objects $pin]]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $eco_buffer -net $net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_slew_$count -net_name eco_slew_$count
+    lappend split_nets $net eco_slew_$count
+    puts [format "slew ECO: %s (%.3f ns) drives %s through eco_slew_%d" $pin_name $slew $net $count]
+    incr count
+}
+detailed_placement
+foreach inst $placed_cells { $inst setPlacementStatus PLACED }
+foreach name $split_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+if {$count > 0} {
+    detailed_route -output_drc $reports/eco_drc.rpt {*}$route_layers -verbose 1
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+# Plain fill cells only, because the decap cells of this kit break M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+set antenna_count [check_antennas -report_file $reports/antenna.rpt]
+set drc_count     [pnr_finish_route]
+report_wire_length -summary -detailed_route > $reports/wire_length.rpt
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+# The router's patches are dropped by extraction, so the layout is written
+# first.
+write_db  $::env(FLOW_DIR)/6_final.odb
+write_def $::env(FLOW_DIR)/6_final.def
+write_verilog $::env(FLOW_DIR)/6_final.v
+write_sdc $::env(FLOW_DIR)/6_final.sdc
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# The rules are nominal. Capacitance is scaled by 1.12 for the slow corner
+# and 0.88 for the fast one, the spread of the kit's other rule sets.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $::env(FLOW_DIR)/6_final.spef
+
+set source [open $::env(FLOW_DIR)/6_final.spef]
+set nominal [read $source]
+close $source
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef $::env(FLOW_DIR)/6_final_$corner.spef
+    set sink [open $spef w]
+    puts -nonewline $sink [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    close $sink
+    read_spef -corner func_$corner  $spef
+    read_spef -corner shift_$corner $spef
+}
+unset nominal
+
+write_slack_summary $reports/route_summary.rpt $scenes
+set summary [open $reports/route_summary.rpt a]
+puts $summary ""
+puts $summary [format "%-22s %d" "antenna violations" $antenna_count]
+puts $summary [format "%-22s %s" "markers and loops left" $drc_count]
+close $summary
+
+report_clock_skew           >  $reports/route_clocks.rpt
+report_clock_skew -hold     >> $reports/route_clocks.rpt
+report_clock_latency        >> $reports/route_clocks.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    >  $reports/route_timing.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    >> $reports/route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/route_timing.rpt
+report_design_area
