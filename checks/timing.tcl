@@ -105,4 +105,41 @@ foreach {clock patterns} $port_groups {
     puts $out [format "port_registers %s %d %.4f %.4f %.4f" $clock [llength $latencies] $low $high [expr {$high - $low}]]
 }
 
+# ----------------------------------------------------------------------------
+# Core clock and SRAM lead
+# ----------------------------------------------------------------------------
+
+# Latency and skew over every clk_core flop, and the lead of each SRAM's
+# clock pin over the mean of its 32 record registers, midway between early
+# and late arrival
+proc mid_arrival {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+if {$mode eq "func" && $::clock_tree_built} {
+    set mids {}
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        if {[get_property [get_property $pin instance] ref_name] eq $sram_master} continue
+        lappend mids [mid_arrival $pin]
+    }
+    set low  [tcl::mathfunc::min {*}$mids]
+    set high [tcl::mathfunc::max {*}$mids]
+    puts $out [format "core_clock %d %.4f %.4f %.4f" [llength $mids] \
+        [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}] $low $high]
+
+    for {set index 0} {$index < 12} {incr index} {
+        set lane  [expr {$index / 6}]
+        set first [expr {32 * ($index % 6)}]
+        set records {}
+        for {set bit $first} {$bit < $first + 32} {incr bit} {
+            foreach cell [get_cells "u_psum.g_lane\\\[$lane\\\].record\\\[$bit\\\]*"] {
+                lappend records [mid_arrival [get_pins [get_full_name $cell]/CLK]]
+            }
+        }
+        if {[llength $records] != 32} { error "[llength $records] record registers for SRAM $index" }
+        set sram [mid_arrival [get_pins u_psum.u_ram$index.u_macro/A_CLK]]
+        puts $out [format "sram_lead u_ram%d %.4f" $index [expr {[tcl::mathop::+ {*}$records] / 32.0 - $sram}]]
+    }
+}
+
 close $out
