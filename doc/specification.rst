@@ -133,6 +133,9 @@ reset. The minimum for some pairs of rates is given below.
 175 MHz        25 MHz        412 ns
 =============  ============  =================
 
+The reset bench takes clock periods in steps of 50 ps, so it runs the
+175 MHz rows at 5.70 ns, which gives the same minimums.
+
 An access requested when both resets are released is acknowledged at the
 fourth rising edge of ``clk_reg`` after the eighth rising edge of ``clk_core``
 at the earliest: two edges for the reset synchronizer of the core end, and six

@@ -93,9 +93,11 @@ the outputs of their units (``make mutant-proofs``).
 4. ECO 1
 ========
 
-ECO 1 changes the RTL, the model, the case generator and the bench by
-patches in eco/, which ``make eco-src`` applies to a copy of the frozen
-files. The copy's bench keeps its twelve runs, and the new cases are folded
+ECO 1 changed the RTL, the model, the case generator and the bench by
+patches in eco/, which ``make eco-src`` applied to a copy of the frozen
+files (releases 1.0 and 1.1 build from commit 0909fce). From release 2.0 the
+patches are part of the RTL, model, generator and benches, which equal the
+locked copies. The bench keeps its twelve runs, and the new cases are folded
 into them as listed below. The bench keeps its own count of saturated
 transfers, from the model's flag on each expected beat and the transfers
 that it sees, and checks every read of SAT_COUNT and STATUS bit 13 against
@@ -120,29 +122,31 @@ reset_reg, seed 9   a register port reset leaves SAT_COUNT and SATURATED as they
 ==================  ==============================================================
 
 The hold of SAT_COUNT at 0xFFFF needs more saturated beats than all twelve
-runs together, so it has a bench of its own (``tb/azdec_saturation_tb.sv`` in
-the patched copy, ``make eco-saturation-bench``). It makes its stimulus
+runs together, so it has a bench of its own (``tb/azdec_saturation_tb.sv``,
+``make saturation-bench``), which both sign-off configurations also run as
+an extra bench. It makes its stimulus
 itself: taps and phase that saturate every output beat, then 264,338 input
 beats (66,076 saturated output beats), after which SAT_COUNT must read
 0xFFFF and stay there, SATURATED must be set, and a write must clear the
 count, which then counts again. It also sweeps a read and a clear across 25
-``clk_core`` edges around a transfer. ``make eco-saturation-bench-test``
+``clk_core`` edges around a transfer. ``make saturation-bench-test``
 runs it on a copy of the RTL whose count wraps, which must fail at the
 limit.
 A second negative test stops the count at 0xF7FF, below the limit, which
 must fail too; the full-compare mutant of SAT_COUNT that the twelve runs
 leave alive is of that kind.
 
-Each new case is seen to fail on the design without the change.
-``make eco-bench-unchanged`` runs all twelve runs of the patched bench, and
-the saturation bench, on release 1.0's RTL. Each of the six runs that carry
+Each new case was seen to fail on the design without the change. At commit
+0909fce, ``make eco-bench-unchanged`` runs all twelve runs of the patched
+bench, and the saturation bench, on release 1.0's RTL. Each of the six runs that carry
 new cases must fail with an error on SAT_COUNT, SATURATED or the ID of
 version 2, and the saturation bench with an error on SAT_COUNT. On release
 1.0's RTL all six and the saturation bench fail so; of the other six runs,
 workload, short, strip and malformed pass, and slow_core and reset_both fail
 only on the ID, which they read after a reset. ``make
 eco-bench-unchanged-test`` gives the same check the patched RTL, on which
-every run passes and the check must fail. Both run in CI (ci-eco-saturation).
+every run passes and the check must fail. Both ran in CI up to release 1.1
+(ci-eco-saturation, run 019); the check left main with the ECO's targets.
 
 Results on version 2, from the whole sign-off of the ECO's layout in the
 project's folder (run 017) and the release run of a clean checkout (run 018),

@@ -180,7 +180,7 @@ report_worst_slack -min
 # Hold is repaired to 0.1 ns, which the SRAM inputs need at the fast corner,
 # and setup keeps the placement's margin for the routes
 set hold_margin  0.10
-set setup_margin 0.25
+set setup_margin 0.35
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

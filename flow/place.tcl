@@ -41,7 +41,7 @@ report_tns
 # for the routes: around the macro rows they cost the multipliers 0.2 to
 # 0.4 ns, and with no margin the routed layout missed 5.714 ns by 0.205 ns on
 # 25 endpoints, with it by 0.085 ns on 4 (runs 021 and 022).
-set setup_margin 0.25
+set setup_margin 0.35
 repair_timing -setup -setup_margin $setup_margin
 report_design_area
 

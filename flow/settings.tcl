@@ -61,7 +61,7 @@ set macro_halo    20.0
 
 # Clock lead of the SRAMs over their record registers at the slow corner,
 # and the buffer that gives it with its delay as planned
-set sram_clock_lead        0.60
+set sram_clock_lead        0.75
 set sram_lead_buffer       sg13g2_buf_8
 set sram_lead_buffer_delay 0.30
 set channel       230.0

@@ -36,13 +36,15 @@ reset-bench-test:
 # ----------------------------------------------------------------------------
 
 # Periods of clk_core and clk_reg (ps) and the minimum reset of the
-# specification's table (ns), for each pair named by its rates in MHz
+# specification's table (ns), for each pair named by its rates in MHz. The
+# bench takes periods in steps of 50 ps, so the 175 MHz pairs run at
+# 5.70 ns (175.4 MHz), which gives the table's minimums too.
 RESET_RATE_155_50 := 6450  20000 250
 RESET_RATE_25_50  := 40000 20000 540
 RESET_RATE_155_25 := 6450  40000 419
 RESET_RATE_25_25  := 40000 40000 720
-RESET_RATE_175_50 := 5714  20000 250
-RESET_RATE_175_25 := 5714  40000 412
+RESET_RATE_175_50 := 5700  20000 250
+RESET_RATE_175_25 := 5700  40000 412
 RESET_PAIRS       := 155_50 25_50 155_25 25_25 175_50 175_25
 
 # Every pair runs, even after a failure, and prints one line
