@@ -18,8 +18,8 @@ module xprop_tb;
     localparam logic [7:0]  ADDR_CONTROL   = 8'h01;
     localparam logic [7:0]  ADDR_STRIP_LEN = 8'h0B;
 
-    // Identifier of the version under test, 0x415A4401 unless +id= gives it
-    logic [31:0] id_value = 32'h415A_4401;
+    // Identifier of the version under test, 0x415A4402 unless +id= gives it
+    logic [31:0] id_value = 32'h415A_4402;
 
     initial void'($value$plusargs("id=%h", id_value));
 

@@ -43,8 +43,9 @@ report_cts -out_file $reports/cts.rpt
 # 5.714 ns the macro's late-derated access leaves that path short unless the
 # SRAM clock pins lead the registers by about 0.6 ns (specification, section
 # 9.3). The tree builder balances the macros with the registers, so each
-# SRAM gets a buffer of its own beside its clock pins, fed from the lowest
-# net of its branch that is early enough for the lead. Write data,
+# SRAM gets a buffer of its own beside its clock pins, fed from the nearest
+# tree net that is early enough for the lead and has room under the fanout
+# limit. Write data,
 # addresses and enables, launched at the registers' latency, lose the lead in
 # setup and gain it in hold.
 set ::clock_tree_built 1
@@ -82,33 +83,52 @@ proc record_arrival {index} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / 32.0}]
 }
 
-proc driver_input_net {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} { return "" }
-    foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
-    }
-    return ""
-}
-
 set lead_buffers 0
 foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
         expr {[[$inst getMaster] getName] eq $sram_master ? [$inst getName] : [continue]}}]] {
     regexp {u_ram([0-9]+)} $inst -> index
     set target [expr {[record_arrival $index] - $sram_clock_lead - $sram_lead_buffer_delay}]
 
-    # Lowest net of the branch whose driver is early enough for the lead
+    # The source is the nearest net of the ungated tree whose driver is
+    # early enough for the lead, by no more than sram_lead_window, and that
+    # has room for one more load under the fanout limit
     set macro  [$block findInst $inst]
     set pins   [list [$macro findITerm A_CLK] [$macro findITerm B_CLK]]
-    set source [[lindex $pins 0] getNet]
-    while {[net_arrival $source] > $target} {
-        set above [driver_input_net $source]
-        if {$above eq "" || [$above getBTerms] ne ""} break
-        set source $above
+    set box    [[lindex $pins 0] getBBox]
+    set pin_x  [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y  [expr {([$box yMin] + [$box yMax]) / 2}]
+    set source ""
+    set best   1e30
+    foreach net [$block getNets] {
+        if {![string match clknet_*_clk_core [$net getName]] || [$net getFirstOutput] eq "NULL"} continue
+        if {[llength [$net getITerms]] - 1 >= $leaf_size} continue
+        set arrival [net_arrival $net]
+        if {$arrival > $target || $arrival < $target - $sram_lead_window} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best   $distance
+            set source $net
+        }
+    }
+    # Else the latest net with room that still gives the lead
+    if {$source eq ""} {
+        set latest -1e30
+        foreach net [$block getNets] {
+            if {![string match clknet_*_clk_core [$net getName]] || [$net getFirstOutput] eq "NULL"} continue
+            if {[llength [$net getITerms]] - 1 >= $leaf_size} continue
+            set arrival [net_arrival $net]
+            if {$arrival <= $target && $arrival > $latest} {
+                set latest $arrival
+                set source $net
+            }
+        }
+    }
+    if {$source eq ""} {
+        error "SRAM clock lead: no tree net with room and the lead for $inst"
     }
 
     # Own buffer beside the clock pins
-    set box [[lindex $pins 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {[$box yMin] / double($dbu) - 8.0}]
     if {[$macro getOrient] in {MX R180}} { set y [expr {[$box yMax] / double($dbu) + 8.0}] }

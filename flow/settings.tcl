@@ -60,10 +60,12 @@ set macro_gap     40.32
 set macro_halo    20.0
 
 # Clock lead of the SRAMs over their record registers at the slow corner,
-# and the buffer that gives it with its delay as planned
+# the buffer that gives it with its delay as planned, and how much earlier
+# than needed its source net may be
 set sram_clock_lead        0.75
 set sram_lead_buffer       sg13g2_buf_8
 set sram_lead_buffer_delay 0.30
+set sram_lead_window       0.30
 set channel       230.0
 
 # Instance number of each macro, west to east
