@@ -272,11 +272,11 @@ No.   Failing case                                Severity  Fix                 
 G1    A 0.4 ns SRAM clock lead leaves the read    high      A written lead budget (specification,  SRAM lead of each SRAM printed
       path 0.04 to 0.11 ns short after the                 9.3) of at least 0.64 ns nominal; the  by the clock tree stage;
       late-derated access; the enables need                enables get a budget of their own      sign-off ``slack`` and
-      +0.31 to +0.97 ns of setup, not less.                (3.54 ns at the largest lead).         ``clocks`` at 175 MHz
+      +0.31 to +0.97 ns of setup, not less.                (2.65 ns at a lead of 1.8 ns).         ``clocks`` at 175 MHz
 G2    One more stage per multiplier and a         medium    Flops counted by unit at the first     run 020 (no stage added,
-      separate round stage need 2,200 to 3,400             synthesis; utilization, channel        10,465 flops, 67.3% placed,
-      flops and crowd the polyphase channels.              density and overflow checked before    channels 65.9% and 67.4%);
-                                                           the outline is reused.                 ``make channel-density``
+      separate round stage need 2,200 to 3,400             synthesis; utilization, channel        10,465 flops); run 021 (67.7%
+      flops and crowd the polyphase channels.              density and overflow checked before    placed, channels 66.9% and
+                                                           the outline is reused.                 69.6%); channel-density check
 G3    A registered ``m_axis_tready`` loses or     medium    ``m_axis_tready`` stays unregistered;  locked bench with random
       repeats a beat.                                      its load is cut only if its path       output back-pressure;
                                                            fails.                                 sign-off ``slack`` on the
@@ -291,10 +291,10 @@ S1    The claim that no stage is needed rests on  high      Slack, failing endpo
                                                            at the polyphase to psum boundary)
                                                            returns to review.
 S2    0.6 ns of nominal lead is short once the    high      The lead is sized from the placed      lead of each SRAM at the slow
-      derates take 5% of it and 10% of the                 miss and the derates: at least 0.64    corner after the tree (least
-      unshared SRAM branch; the first placement            ns nominal, built per SRAM from the     0.698 ns, run 021); sign-off
-      missed by 0.647 ns.                                  record registers' arrival.             ``slack`` on the 384 record
-                                                                                                  registers
+      derates take 5% of it and 10% of the                 miss and the derates: at least 0.64    corner after routing, checked
+      unshared SRAM branch; the first placement            ns nominal, built per SRAM from the    by ``make check-timing``
+      missed by 0.647 ns.                                  record registers' arrival.             (run 022); sign-off ``slack``
+                                                                                                  on the 384 record registers
 S3    The lead's cost to the SRAM inputs was      medium    The input budget counts the derated    sign-off ``slack`` on every
       taken nominally, and ``advance`` reaches             lead; ``advance`` keeps one cycle and  SRAM input and clock-gate
       the enables across the die.                          its loads get buffer trees in layout.  enable at 175 MHz

@@ -77,9 +77,11 @@ filter into its channel was tried and overflowed the channels instead.
 3. Pins
 =======
 
-Pins are placed by script in bus-bit order. Input stream pins are on the
-west edge around the centre line and output stream pins on the east edge,
-both on Metal3. The register port, clocks, resets and scan pins are on the
+Pins were placed by script in bus-bit order for release 1.0. From release
+2.0 every pin takes release 1.0's place, layer and size from a pin map
+written from release 1.0's routed layout (flow/pin_map.tcl), so that a chip
+can take either grade. Input stream pins are on the west edge around the
+centre line and output stream pins on the east edge, both on Metal3. The register port, clocks, resets and scan pins are on the
 south edge on Metal2, west of lane 1's strip.
 
 3.1 South edge
@@ -153,11 +155,14 @@ routed database, which stays as signed off.
 ===========
 
 ``clk_core`` enters on the south edge. Its tree has leaves of at most 8 loads,
-because the library's fanout limit of 8 also binds clock nets. The SRAM clock
-pins are on the same tree and are balanced to arrive no later than their
-read-data registers, because the macro's clock-to-output at the slow corner
-(5.58 ns with the 5% derate) leaves about 0.33 ns for the wire to the read-data
-register and its setup. ``clk_reg`` has its own small tree for the register
+because the library's fanout limit of 8 also binds clock nets. In release 1.0
+the SRAM clock pins hung one tree level above their leaf and arrived no
+later than their read-data registers, because the macro's clock-to-output at
+the slow corner (5.58 ns with the 5% derate) left about 0.33 ns for the wire
+and setup at 6.45 ns. From release 2.0 each SRAM has a clock buffer of its
+own beside its clock pins, fed from the lowest net of its branch that gives
+a lead of at least 0.75 ns over the mean of its record registers at the
+slow corner (specification, section 9.3). ``clk_reg`` has its own small tree for the register
 port front end. Clock gates (``azdec_clock_gate`` on sg13g2_slgcp_1) gate each
 stage group by ``advance`` and the stage's valid bit, with ``scan_en`` as the
 test enable.
@@ -199,3 +204,33 @@ TopMetal1 strap current     about 7 mA       60 mA
 
 The sign-off command measures the static drop on the extracted grid at the
 workload's power. That figure replaces this estimate.
+
+7. Release 2.0 in the fixed outline
+===================================
+
+Release 2.0 keeps release 1.0's outline, macro places and pin map, and adds
+no flop (specification, section 9.2). The figures that decided that the
+outline could be reused are listed below; the channels are the strips'
+channels between their two macro rows, and density is cell area over the
+region less macros and halos (flow/channel_density.py, on the placed
+layout). Release 1.0's figures come from its placed layout as commit
+0909fce builds it.
+
+=====================================  ==============  ======================
+Figure                                 Release 1.0     Release 2.0
+=====================================  ==============  ======================
+flops                                  10,443          10,465 (ECO 1's 22)
+placed utilization                     67.9%           67.7%
+south channel density                  70.3%           66.9%
+north channel density                  70.2%           69.6%
+centre band density                    69.1%           66.4%
+global route over adjusted capacity    2 tracks        13 tracks on 12 gcell
+                                                       edges, none short of
+                                                       free tracks
+=====================================  ==============  ======================
+
+The tightest global-route area is at the east end of the south inner row
+and in its gaps, where lane 1's filter crosses the row (runs/021, section
+3). The detailed route is clean there, and the slew ECO buffers the few
+drivers whose nets go around the row.
+

@@ -566,17 +566,20 @@ derate on the registers'. Taken nominally, the derates cost 5% of the lead
 and 10% of the unshared SRAM branch (a new buffer and its wire, about
 0.3 ns), so the nominal lead must be at least (0.58 + 0.03) / 0.95 = 0.64 ns.
 The first placement, with no lead, missed the read path by 0.647 ns, which
-sets the same floor. The clock tree stage gives every SRAM a lead of 0.65 to
-0.95 ns at the slow corner: a buffer beside its clock pins, fed from the
-lowest net of its branch that is early enough. The timing document gives
-the lead of each SRAM at each corner.
+sets the same floor. The clock tree stage gives every SRAM a buffer beside
+its clock pins, fed from the nearest tree net with room under the fanout
+limit that gives a lead of at least 0.75 ns at the slow corner. Because the
+tree nets of the right arrival are often full, the leads come out between
+about 1.0 and 1.8 ns. The timing document gives the lead of each SRAM at
+each corner, and the project's timing check fails below 0.64 ns.
 
 The lead is taken from the SRAM inputs, which are launched at the registers'
-latency. With the derates the lead costs them up to 1.05 x 0.95 + 0.03 =
-1.03 ns at the largest lead. Of 5.714 - 0.172 - 1.03 = 4.51 ns, the enables
-(A_MEN, B_MEN, B_WEN) need 0.31 to 0.97 ns of setup, which leaves 3.54 ns
-from the launching register through the ``advance`` qualification to the
-pin; addresses and write data need less. At the fast corner the lead adds to
+latency. With the derates a lead of 1.8 ns costs them 1.05 x 1.8 + 0.03 =
+1.92 ns. Of 5.714 - 0.172 - 1.92 = 3.62 ns, the enables (A_MEN, B_MEN,
+B_WEN) need 0.31 to 0.97 ns of setup, which leaves 2.65 ns from the
+launching register through the ``advance`` qualification to the pin;
+addresses and write data need less. The sign-off's slack check times every
+SRAM input at both grades. At the fast corner the lead adds to
 the hold of the SRAM inputs and takes from the hold of the read data into
 the record registers, whose fast-corner access (about 1.9 ns) covers it many times over.
 

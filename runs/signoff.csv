@@ -1,33 +1,33 @@
 name,figure,value
-azdec,bench_cycles,6416
+azdec,bench_cycles,6486
 azdec,bench_in_msps,310.078
 azdec,bench_in_msps_short,310.078
-azdec,cell_area_um2,1.78319e+06
+azdec,cell_area_um2,1.78023e+06
 azdec,core_area_um2,4.05031e+06
 azdec,die_area_um2,4.14405e+06
-azdec,excepted_endpoints,2758
+azdec,excepted_endpoints,2802
 azdec,exceptions,20
-azdec,hold_slack_ns,0.073515
-azdec,max_delays_ns,6.45
+azdec,hold_slack_ns,0.052218
+azdec,max_delays_ns,12.164
 azdec,period_ns,6.45
-azdec,power_mw,188.498
-azdec,setup_slack_ns,0.174646
-azdec,synth_cells,116981
-azdec,timed_endpoints,53713
-azdec,wire_length_um,5.76429e+06
-azdec_eco1,bench_cycles,6486
-azdec_eco1,bench_in_msps,310.078
-azdec_eco1,bench_in_msps_short,310.078
-azdec_eco1,cell_area_um2,1.7871e+06
-azdec_eco1,core_area_um2,4.05031e+06
-azdec_eco1,die_area_um2,4.14405e+06
-azdec_eco1,excepted_endpoints,2802
-azdec_eco1,exceptions,20
-azdec_eco1,hold_slack_ns,0.075287
-azdec_eco1,max_delays_ns,6.45
-azdec_eco1,period_ns,6.45
-azdec_eco1,power_mw,187.115
-azdec_eco1,setup_slack_ns,0.138932
-azdec_eco1,synth_cells,117366
-azdec_eco1,timed_endpoints,53823
-azdec_eco1,wire_length_um,5.80524e+06
+azdec,power_mw,192.099
+azdec,setup_slack_ns,0.83424
+azdec,synth_cells,118027
+azdec,timed_endpoints,53823
+azdec,wire_length_um,6.67175e+06
+azdec_175mhz,bench_cycles,6636
+azdec_175mhz,bench_in_msps,350.018
+azdec_175mhz,bench_in_msps_short,350.018
+azdec_175mhz,cell_area_um2,1.78023e+06
+azdec_175mhz,core_area_um2,4.05031e+06
+azdec_175mhz,die_area_um2,4.14405e+06
+azdec_175mhz,excepted_endpoints,2802
+azdec_175mhz,exceptions,20
+azdec_175mhz,hold_slack_ns,0.052218
+azdec_175mhz,max_delays_ns,5.714
+azdec_175mhz,period_ns,5.714
+azdec_175mhz,power_mw,213.038
+azdec_175mhz,setup_slack_ns,0.128933
+azdec_175mhz,synth_cells,118027
+azdec_175mhz,timed_endpoints,53823
+azdec_175mhz,wire_length_um,6.67175e+06
