@@ -12,7 +12,7 @@ switch $corner {
     fast_1p32V_m40C { set libs $fast_libs }
     default         { error "unknown corner $corner" }
 }
-if {$mode ni {func shift}} { error "unknown mode $mode" }
+if {$mode ni {func func_175mhz shift}} { error "unknown mode $mode" }
 
 set database   $::env(SUMMARY_ODB)
 set parasitics $::env(SUMMARY_SPEF)
