@@ -154,6 +154,8 @@ TopVia2 down to the straps, and no other layer.
 
 ``clk_core`` runs at 155 MHz (6.45 ns) in ``func`` mode, and may run at any
 rate from 25 MHz to 155 MHz, the lower end being the slowest rate verified.
+At the faster grade of release 2.0 it runs at 175 MHz (5.714 ns) and from
+25 MHz up (section 9).
 ``clk_reg`` runs at up to 50 MHz (20 ns). The two clocks are asynchronous to
 each other, and the register port crosses by toggles through two-flop
 synchronizers whatever the ratio of the clocks. In ``shift`` mode both clock
@@ -181,6 +183,8 @@ The minimum for some pairs of rates is given below.
 25 MHz         50 MHz        540 ns
 155 MHz        25 MHz        419 ns
 25 MHz         25 MHz        720 ns
+175 MHz        50 MHz        250 ns
+175 MHz        25 MHz        412 ns
 =============  ============  =============
 
 6. Test
@@ -323,8 +327,56 @@ A chip that reads the version in ID can tell the two apart. Software written
 for version 1 sees 0 at 0x03 and in STATUS bit 13 of version 1, and the
 same map otherwise.
 
-9. Open items
-=============
+9. Grades (release 2.0)
+=======================
+
+Release 2.0 is one layout signed off at two grades: 155 MHz under the
+requirements' limits and 175 MHz (``clk_core`` at 5.714 ns, 3% setup
+uncertainty, crossings bounded by one core period). ``clk_reg``, scan
+shift, port budgets as shares of the period, pins, supplies and the register
+map (version 2, ID 0x415A4402) are the same at both grades, and the outline
+and pin map are release 1.0's, so a chip can take either grade without a
+change to its floorplan. The views hold a ``func`` model and hand-off SDC
+for each grade (``func`` at 155 MHz, ``func_175mhz``) and one ``shift`` set
+(section 7).
+
+No pipeline stage was added, so the latency of the stream in cycles and
+every handshake are release 1.1's. The clock insertion delay grew: the mean
+``clk_core`` latency to the flops is 2.314 ns at the slow corner and
+1.007 ns at the fast corner (release 1.0: 1.765 and 0.761 ns), which the
+chip's clock must balance (doc/timing.rst, section 7.2).
+
+The power of the routed netlist on the sign-off's workload at each grade and
+corner is given below (``make power-corners``, run 022's layout). The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+==========================  ========  ========  ========  ========  ========  ========
+Figure                      155 MHz   155 MHz   155 MHz   175 MHz   175 MHz   175 MHz
+                            slow      typical   fast      slow      typical   fast
+==========================  ========  ========  ========  ========  ========  ========
+total                       159.4 mW  192.1 mW  238.1 mW  176.8 mW  213.0 mW  264.0 mW
+internal                    125.8 mW  151.8 mW  190.3 mW  139.5 mW  168.3 mW  211.1 mW
+switching                   33.6 mW   40.3 mW   47.7 mW   37.2 mW   44.7 mW   52.9 mW
+leakage                     0.11 mW   0.02 mW   0.06 mW   0.11 mW   0.02 mW   0.06 mW
+clock network               19.3 mW   24.0 mW   29.6 mW   21.6 mW   26.8 mW   33.0 mW
+registers                   52.9 mW   63.5 mW   76.7 mW   59.0 mW   70.7 mW   85.4 mW
+combinational logic         26.5 mW   32.4 mW   39.4 mW   29.3 mW   35.8 mW   43.4 mW
+SRAMs (twelve)              60.6 mW   72.2 mW   92.5 mW   66.9 mW   79.7 mW   102.1 mW
+workload                    41.84 us  41.84 us  41.84 us  37.92 us  37.92 us  37.92 us
+workload energy             6,670 nJ  8,037 nJ  9,962 nJ  6,703 nJ  8,078 nJ  10,010 nJ
+==========================  ========  ========  ========  ========  ========  ========
+
+The runs are "run 022, power at CORNER" (``make power-corners``, whose table
+is runs/022_signoff/power_corners.tsv). The same workload takes the same
+energy at both grades within 1%; power rises with the clock.
+
+The sign-off's static drop with feeds at the TopMetal2 crossings every
+200 um is 0.125% at 155 MHz and 0.141% at 175 MHz (typical corner, run 022),
+against the 3% limit.
+
+10. Open items
+==============
 
 - Output port slacks depend on the timer. With the hand-off SDC the router
   gives output slacks up to 0.17 ns lower than the sign-off's open timer,

@@ -507,24 +507,26 @@ round-half-even folded into its final adder, is not needed, because no path
 of a unit is longer than 4.0 ns of logic. The RTL of release 2.0 is release
 1.1's; what changes is synthesis (constraints and mode) and the clock tree.
 
-=========================  ==============================  ==================
-Item                       Release 2.0                     Release 1.1
-=========================  ==============================  ==================
-Flops                      10,465 (no new stage)           10,465
-Placed utilization         67.3% (first placement)         68.1%
-Read to write-back         at most 8 cycles (bound 16)     at most 8 cycles
-Next read of a record      at least 32 cycles later        the same
-Output buffer              head and 3 entries, threshold   the same
-                           3 (``advance`` low from 3
-                           held beats), 1 cycle of
-                           ``advance`` latency
-``m_axis_tready``          not registered; drives the      the same
+=========================  ==================================  ==================
+Item                       Release 2.0                         Release 1.1
+=========================  ==================================  ==================
+Flops                      10,465 (no new stage)               10,465
+Placed utilization         67.7% (final layout, run 021)       67.9%
+Read to write-back         at most 8 ``advance`` steps         the same
+                           (bound 16)
+Next read of a record      at least 32 steps later             the same
+Output buffer              head and 3 entries, threshold 3     the same
+                           (``advance`` low from 3 held
+                           beats), 1 cycle of ``advance``
+                           latency
+``m_axis_tready``          not registered; drives the          the same
                            buffer's pointers and valid
-Phase loop                 one cycle; the loop registers   the same
+Phase loop                 one cycle; the loop registers       the same
                            drive only the loop and their
-                           duplicates ``p_out``, ``d_out``
-SRAM clock lead            about 0.6 ns (section 9.3)      one tree level
-=========================  ==============================  ==================
+                           duplicates ``p_out`` and ``d_out``
+SRAM clock lead            at least 0.75 ns at the tree        one tree level
+                           (section 9.3)
+=========================  ==================================  ==================
 
 Because ``advance`` keeps its one cycle of latency, the beats in flight after
 it falls are unchanged, and the output buffer keeps its depth and threshold.

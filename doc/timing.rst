@@ -10,6 +10,9 @@ azdec: Timing Summary of the Hard Macro
 1. Layout and runs
 ==================
 
+Sections 1 to 6 give release 1.0's layout at 155 MHz. Release 2.0's layout,
+signed off at 155 and 175 MHz, is in section 7.
+
 The figures are for the routed layout of commit 9c9c7bc. Run 011 (commit
 31e70b0) is a sign-off run on the same layout, since the DEF it read has the
 same SHA-256 (6e3e4bb6...) as the one that ``make route`` builds at 9c9c7bc.
@@ -253,3 +256,92 @@ that decides saturation to ``u_out.head_saturated``. The read-data level
 added in front of ``rdata_q`` lies on the crossing bound of 6.45 ns from the
 register port's held address and was repaired on the ECO's extracted wires
 (runs/015_eco_stage.rst, run c).
+
+7. Release 2.0 at both grades
+=============================
+
+7.1 Slack
+---------
+
+Release 2.0's layout (commit 55f21fd, rebuilt unchanged by later commits)
+was signed off at both grades in run 022. The worst slacks of the sign-off
+at each mode and corner are given below; ``func`` is timed with the grade's
+own SDC and ``shift`` with the common one. No endpoint fails.
+
+=====  ===============  ===========  ===========  ===========
+Mode   Corner           Setup,       Setup,       Hold (both
+                        155 MHz      175 MHz      grades)
+=====  ===============  ===========  ===========  ===========
+func   slow_1p08V_125C  +0.834 ns    +0.129 ns    +0.294 ns
+func   typ_1p20V_25C    +1.633 ns    +1.287 ns    +0.150 ns
+func   fast_1p32V_m40C  +2.094 ns    +1.748 ns    +0.052 ns
+shift  slow_1p08V_125C  +3.808 ns    +3.808 ns    +0.294 ns
+shift  typ_1p20V_25C    +4.537 ns    +4.537 ns    +0.150 ns
+shift  fast_1p32V_m40C  +4.955 ns    +4.955 ns    +0.052 ns
+=====  ===============  ===========  ===========  ===========
+
+The project's own timing check (``make check-timing``, the router's
+extraction with the capacitance scaled by 1.12 at the slow corner and 0.88
+at the fast) gives +0.154 ns of setup at 175 MHz and +0.868 ns at 155 MHz at
+the slow corner, and +0.093 ns of hold at the fast corner, with no failing
+endpoint in either mode.
+
+The timing summary of the router session (``make timing-summary``, the
+hand-off SDC of each mode and the sign-off's parasitics of run 022) is
+given below, with the worst setup slack of the stream ports (inputs of
+the input stream, ``m_axis_tready``, outputs of the output stream). Its worst
+slacks agree with the sign-off's within 5 ps.
+
+================  ===============  =========  =========  ========  ==========  ===========
+Mode              Corner           Setup WNS  Hold WNS   Inputs    Ready in    Outputs
+================  ===============  =========  =========  ========  ==========  ===========
+``func``          slow_1p08V_125C     +0.838     +0.294    +1.552      +0.838       +1.846
+``func``          typ_1p20V_25C       +1.634     +0.150    +2.396      +1.634       +2.340
+``func``          fast_1p32V_m40C     +2.095     +0.052    +2.856      +2.095       +2.605
+``func_175mhz``   slow_1p08V_125C     +0.128     +0.294    +1.133      +0.492       +1.500
+``func_175mhz``   typ_1p20V_25C       +1.288     +0.150    +1.976      +1.288       +1.994
+``func_175mhz``   fast_1p32V_m40C     +1.749     +0.052    +2.436      +1.749       +2.259
+``shift``         slow_1p08V_125C     +3.808     +0.294    +3.829      +3.808       +4.607
+``shift``         typ_1p20V_25C       +4.537     +0.150    +4.580      +4.537       +5.059
+``shift``         fast_1p32V_m40C     +4.955     +0.052    +4.997      +4.955       +5.303
+================  ===============  =========  =========  ========  ==========  ===========
+
+7.2 Clocks and SRAM lead
+------------------------
+
+The figures below come from the project's timing check at both grades
+(identical clocks), midway between early and late arrival. Skew is over all
+``clk_core`` flops; the lead is each SRAM's over the mean of its 32 record
+registers (specification, section 9.3, budget at least 0.64 ns at the slow
+corner). The typical corner is not extracted by the flow, and the
+sign-off's ``clocks`` check covers it.
+
+==========================  ===============  ===============
+Figure                      slow_1p08V_125C  fast_1p32V_m40C
+==========================  ===============  ===============
+clk_core flops              10,382           10,382
+clk_core latency, mean      2.314 ns         1.007 ns
+clk_core latency, min       2.211 ns         0.951 ns
+clk_core latency, max       2.455 ns         1.050 ns
+clk_core skew               0.244 ns         0.099 ns
+SRAM lead, least            0.954 ns         0.358 ns
+SRAM lead, greatest         1.760 ns         0.720 ns
+port skew, func clk_core    0.135 ns         0.068 ns
+port skew, shift clk_core   0.151 ns         0.058 ns
+==========================  ===============  ===============
+
+The latency is 0.55 ns above release 1.0's at the slow corner, because the
+tree now carries the margin repair and the SRAM lead buffers hang from its
+upper nets. Hold at the fast corner (+0.052 ns) stays above the 50 ps of
+uncertainty, and the SRAM read data into the record registers keeps its
+hold because the macro's fast-corner access (about 1.9 ns) exceeds the
+largest lead there (0.720 ns).
+
+7.3 Runs
+--------
+
+The runs behind these figures are run 022 (``make signoff
+SIGNOFF_FLAGS=--record``, both configurations and the project's own checks
+at both grades) and the release run of a clean checkout (run 024), which
+rebuilt the same layout.
+

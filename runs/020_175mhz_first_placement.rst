@@ -59,24 +59,24 @@ Flops and cells by unit at the first synthesis of the folded RTL are listed
 below (``units.rpt`` of the synthesis). The flop count is release 1.1's:
 no stage was added.
 
-==================  =======  =====  ========  ==========
-Unit                Cells    Flops  Buffers   Cell um2
-==================  =======  =====  ========  ==========
-u_seed              17,895   2,795  1,259     277,393
-u_polyphase0/1      17,490   935    1,483     215,917
-                    17,505   928    1,493     216,525
-u_reramp0/1         10,280   597    735       126,032
-                    10,199   590    737       125,121
-u_deramp0/1         7,153    746    482       100,619
-                    7,120    725    479       99,585
-u_psum              4,516    896    620       81,815
-u_regs              3,560    779    396       64,642
-four phasor ROMs    15,124   292    1,676     156,893
-two phase loops     4,359    530    96        60,278
-u_out               1,461    277    17        23,830
-others              1,365    375    153       27,652
-total               118,027  10,465 9,626     1,576,302
-==================  =======  =====  ========  ==========
+==================  =======  ======  =======  ==========
+Unit                Cells    Flops   Buffers  Cell um2
+==================  =======  ======  =======  ==========
+u_seed              17,895   2,795   1,259    277,393
+u_polyphase0/1      17,490   935     1,483    215,917
+                    17,505   928     1,493    216,525
+u_reramp0/1         10,280   597     735      126,032
+                    10,199   590     737      125,121
+u_deramp0/1         7,153    746     482      100,619
+                    7,120    725     479      99,585
+u_psum              4,516    896     620      81,815
+u_regs              3,560    779     396      64,642
+four phasor ROMs    15,124   292     1,676    156,893
+two phase loops     4,359    530     96       60,278
+u_out               1,461    277     17       23,830
+others              1,365    375     153      27,652
+total               118,027  10,465  9,626    1,576,302
+==================  =======  ======  =======  ==========
 
 Under a free period synthesis leaves buffer trees for the placer to rebuild,
 so 9,626 of the cells are buffers (3,378 in run a); without them the count

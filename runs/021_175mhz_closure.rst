@@ -24,7 +24,7 @@ was kept only where its cause was read from the paths or the congestion map.
 The attempts that decided something are listed below.
 
 ====  ==================================  ==========  ===========  ==================  ===========================
-Run   Change                              Tree        Flow, routed Sign-off (setup)    Outcome
+Run   Change                              Tree        Routed       Sign-off (setup)    Outcome
 ====  ==================================  ==========  ===========  ==================  ===========================
 a     SRAM lead by climbing the tree two  -0.695      --           --                  the tree hung the SRAMs
       levels                                                                           deep; they came 0.1 ns
@@ -33,7 +33,7 @@ b     own SRAM lead buffers (least lead   +0.069      -0.173       -0.098, 30 en
       0.698 ns at the tree)                                        recovery -0.053     polyphase multipliers
 c     synthesis trade-off 2 (faster       +0.079      -0.357       --                  dropped: more area, more
       logic)                                                                           congestion
-d     placement density 0.64             +0.058      -0.277       --                  dropped: the crowding is
+d     placement density 0.64              +0.058      -0.277       --                  dropped: the crowding is
                                                                                        at the row gaps, not in
                                                                                        the rows
 --    routability-driven placement;       --          --           --                  no effect: the same
@@ -102,7 +102,7 @@ the sign-off of both grades on it is run 022.
 Figure                                       Value
 ===========================================  ==================================
 placed utilization (``report.tcl``)          67.7% (release 1.0: 67.9%)
-placed setup WNS, ideal clocks, planned lead +0.039 ns
+placed setup WNS (ideal clocks, lead SDC)    +0.039 ns
 channel density, south / north               66.9% / 69.6% (release 1.0: 70.3% /
                                              70.2%)
 after the tree, func slow setup / fast hold  +0.316 / +0.098 ns

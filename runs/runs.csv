@@ -17,3 +17,8 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 017_eco_signoff,before e48ceda,signoff (whole; ECO 1; --record),0.139,0.000,0.075,,0,1.787,,project folder with lock; SIGNOFF PASS azdec_eco1 30 checks incl. frozen and goals; own checks on the ECO layout pass
 018_release,0909fce,signoff (whole; --release; both configurations),0.139,0.000,0.075,,0,1.787,,clean checkout with lock; SIGNOFF PASS azdec 30 and azdec_eco1 31 checks incl. record; release 1.0 DEF byte-equal to run 013; own checks and ECO view checks pass; 38 min alone; release 1.1
 019_ci,0909fce,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 17 passed 0 failed in 2031 s alone; new cases fail on release 1.0 RTL; DEFs equal to run 018
+020_175mhz_first_placement,50ad684,placement (5.714 ns),-0.063,-0.172,,,,1.725,,release 1.1 RTL; given clock synthesis -0.647 on 565 ends; free-period synthesis with planned SRAM lead -0.063 on 3 ends; 67.3% placed
+021_175mhz_closure,55f21fd,route (attempts a to j),0.154,0.000,0.099,24,0,,,SRAM lead buffers; margin 0.35 before routing; slew ECO; flow's extraction slow scaled 1.12; global route 24 tracks over adjusted capacity none short
+022_signoff_both_grades,55f21fd,signoff (whole; both configurations; --record),0.129,0.000,0.052,,0,1.780,132416,project folder; SIGNOFF PASS azdec 29 checks (setup +0.834 at 6.45) and azdec_175mhz 29 checks (setup +0.129 at 5.714); own checks pass at both grades
+023_extra_drc,55f21fd,drc with the kit's extra rules (one run),,,,,0,,,main and six extra decks 0 markers; 2994 s on one core; density not run; SRAMs black boxes
+025_ci,c21f849,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 15 passed 0 failed in about 2640 s with other runs beside it
