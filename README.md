@@ -110,7 +110,7 @@ says otherwise.
 | Resets alone and together, every cycle of an access | 155/50, 25/50, 155/25, 25/25 MHz: 5,904, 4,248, 9,342, 4,032 cases | 175/50, 175/25 MHz (run at 5.70 ns): 6,498 and 10,386 cases | make reset-bench-rates |
 | Coverage and mutants | 100% lines and branches; mutants 93.3% (all) and 100% (control) by the design's own bench; the one survivor, the lost reset of `done_marks`, was proved unobservable on this RTL (run 017, `make mutant-proofs`) | the same RTL | run 022, coverage, mutants |
 | DRC and LVS | 0 markers, LVS clean; the kit's extra rules: 0 markers (run 023) | the same layout | run 022, drc, lvs; runs/023 |
-| Equivalence, RTL against the final netlist | proved; rtl check passed | the same | run 022, equiv, rtl |
+| Equivalence with the RTL | synthesized and final netlists proved equal to the RTL by the equivalence checker; the sign-off's equiv and rtl checks pass | the same | run 022, equiv, rtl; runs/022_signoff/equiv_synth.txt; CI (ci-equiv) |
 | Power on the workload, typical corner | 192.1 mW | 213.0 mW | run 022, power; doc/integration.rst, section 9 |
 | Global routing | 24 tracks over the adjusted capacity on 23 gcell edges, none short of free tracks; detailed route clean | the same layout | runs/021 |
 
