@@ -23,3 +23,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 023_extra_drc,55f21fd,drc with the kit's extra rules (one run),,,,,0,,,main and six extra decks 0 markers; 2994 s on one core; density not run; SRAMs black boxes
 025_ci,c21f849,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 15 passed 0 failed in about 2640 s with other runs beside it
 024_release,d60ea52,signoff (whole; --release; both grades),0.129,0.000,0.052,,0,1.780,132416,clean checkout with lock; SIGNOFF PASS azdec 30 and azdec_175mhz 30 checks incl. record; DEF equal to run 022; own checks pass at both grades; saturation bench passes on the final netlist; 3253 s; release 2.0
+026_ci,dd8b33f,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 15 passed 0 failed in 2367 s alone

@@ -220,10 +220,11 @@ SIGNOFF PASS counts as signed off.
 `make` restarts from the first stage whose inputs changed in content. The
 whole flow took about 7 minutes on 8 threads (run 024), and the sign-off of
 one configuration 18 to 20 minutes at 10 jobs (run 022). `.ci/run`
-(`make ci`) passed 15 of 15 steps on commit c21f849 in 2,640 s with other
-runs beside it; the steps past five minutes were the reset bench (505 s),
-the flow (525 s) and the layout checks of the two grades (498 and 334 s)
-(runs/025_ci.rst). `make signoff-release` took 54 minutes from a clean
+(`make ci`) takes past 30 minutes: from a clean clone of commit dd8b33f with
+an empty HOME, alone on the machine, it passed (`ci: 15 passed, 0 failed`)
+in 2,367 s (run 026, runs/026_ci.rst, which gives each step's time). The
+steps past five minutes are the reset bench (397 s), the flow (441 s) and
+the layout checks of the two grades (494 and 327 s). `make signoff-release` took 54 minutes from a clean
 checkout, most of it the saturation bench on the final netlist beside the
 two sign-offs (run 024).
 
