@@ -63,7 +63,7 @@ $(FLOW_DIR)/stamps/synth: FORCE
 $(FLOW_DIR)/stamps/floorplan: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pin_map.tcl flow/settings.tcl $(FUNC_SDC_FILES))
 $(FLOW_DIR)/stamps/scan: $(FLOW_DIR)/1_floorplan.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/1_floorplan.odb flow/scan.tcl flow/settings.tcl)
+	$(call stamp,$@,$(FLOW_DIR)/1_floorplan.odb flow/scan.tcl flow/spares.tcl flow/settings.tcl)
 $(FLOW_DIR)/stamps/pdn: $(FLOW_DIR)/2_scan.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/2_scan.odb flow/pdn.tcl flow/settings.tcl)
 $(FLOW_DIR)/stamps/place: $(FLOW_DIR)/3_pdn.odb FORCE

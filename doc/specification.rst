@@ -3,9 +3,9 @@
    specification.rst  --  azdec block specification
    ============================================================================
 
-=========================================
+==========================================
 azdec: Azimuth Deramp Decimator, Datasheet
-=========================================
+==========================================
 
 1. Design
 =========
@@ -265,7 +265,7 @@ to 24 bits:
 - dQ = rhe(Q*c - I*s, 10)
 
 The results always fit 24-bit two's complement, because
-|I*c + Q*s| < 131072 * 46341, so no saturation is needed.
+``|I*c + Q*s| < 131072 * 46341``, so no saturation is needed.
 
 4.7 Polyphase filter and partial sums
 -------------------------------------
@@ -585,3 +585,175 @@ SRAM input at both grades. At the fast corner the lead adds to
 the hold of the SRAM inputs and takes from the hold of the read data into
 the record registers, whose fast-corner access (about 1.9 ns) covers it many times over.
 
+
+10. Spare cells (release 2.1)
+=============================
+
+Release 2.1 is a new base-layer revision of release 2.0 with spare cells in
+its layout. The spares serve later changes of function made in metal only:
+such a change keeps every cell, its master, its place and the fill (the
+base layers) and changes Metal1 to TopMetal1 and their vias. The RTL,
+function, benches, outline, pin map and ID (version 2) are release 2.0's.
+Because the spares are made before the chains are stitched and before the
+timing-driven placement, the chains, placement, clock tree and routes are
+built anew, and both grades are signed off again at both corners. If the
+spares cost 175 MHz and three different attempts miss it, release 2.1 is
+signed off at 155 MHz from the best layout and the miss is listed. The
+spares have no counterpart in the RTL, and the synthesized cell figures
+(118,027 cells, 10,465 flops) do not count them.
+
+10.1 Cluster
+------------
+
+The spares stand in clusters. A cluster holds 29 logic cells of types that
+the design already uses, chosen from what ECO 1 needed (22 flops and 279
+gates around the register file and the output stage), 2 antenna diodes and
+the tie cells that hold the inputs:
+
+===============================================  ========  ==========
+Cells                                            Count     Area (um2)
+===============================================  ========  ==========
+``sg13g2_sdfrbpq_1`` (the design's scan flop)    2         127.0
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``            4 + 4     58.1
+``sg13g2_nand3_1``, ``sg13g2_nor3_1``,           2 each    72.6
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+``sg13g2_xor2_1``, ``sg13g2_xnor2_1``            2 + 1     43.5
+``sg13g2_mux2_1``                                2         36.3
+``sg13g2_inv_2``, ``sg13g2_buf_4``               4 + 2     58.1
+``sg13g2_antennanp`` (diodes)                    2         10.9
+``sg13g2_tielo``, ``sg13g2_tiehi``               8 + 1     65.3
+Cluster                                          40        471.8
+===============================================  ========  ==========
+
+The 27 gates have 58 inputs and the flops 2 data inputs, 60 pins held low.
+At the library's fanout limit of 8 they need 8 tie-low cells; the 2 reset
+pins share one tie-high cell. The diodes are left open, for the repair of
+long wires in a later change, which cannot add a diode. A cluster is laid
+out as a block of four rows about 35 um wide, so its cells lie within
+about 20 um of its place (the mean of its cells' centres).
+
+10.2 Count and places
+---------------------
+
+The clusters stand on a grid found from the macro rows and the core, so that
+every standard-cell site lies within 250 um (Manhattan) of a cluster's
+place. The regions are the placeable areas, halos left out:
+
+==================  ====================  ===============  ===================
+Region              Placeable size (um)   Clusters         Greatest distance
+==================  ====================  ===============  ===================
+west, east (each)   310.2 x 1,421.3       2 columns of 5   77.6 + 142.1 = 220
+south, north        2,189.1 x 190.0       a row of 9       121.6 + 95.0 = 217
+channel (each)
+centre band         2,189.1 x 373.4       2 rows of 8      136.8 + 93.4 = 230
+==================  ====================  ===============  ===================
+
+A cluster stands at the centre of each equal cell of its region, and the
+greatest distance is half the cell's width plus half its height. One column
+in an end region gives 297 um and four rows 255 um. Eight clusters in a
+channel would give 232 um and seven in the centre band 249.8 um; the counts
+above keep at least 20 um for the legalization of the clusters and of the
+cells around them. That makes 54 clusters.
+
+The global route of release 2.0 is tightest in the south channel by the
+east macro of the south inner row. There the channel's row of 9 spans only
+up to the west edge of the channel's last 250 um, and its last cluster
+stands on that edge. The bound for the sites east of it is 350 um; most of
+them are nearer to the east region's clusters.
+
+A register-map change reaches ``u_regs`` and an output change ``u_out``.
+Each of these units has a zone, the places within 300 um (Manhattan) of the
+mean place of its cells, which must hold at least 12 spare flops and 120
+spare gates (the 27 gates of a cluster count, flops, diodes and ties do
+not). That is 6 clusters a zone. The scan stage adds clusters around the
+unit's mean place after its rough placement, on a square spiral of 60 um
+steps at least 120 um from every other cluster, until the zone holds 6:
+4 for ``u_regs`` (mean place 881, 645 um) and 3 for ``u_out`` (2,792,
+681 um). The design has 61 clusters: 2,440 cells, 122 spare flops, 1,647
+spare gates and 28,780 um2, 1.6% of the 1.78 mm2 of cell area.
+
+The units move in the timing-driven placement that follows. The figures of
+the final layout, measured from every tenth site and both ends of each row
+segment (140,380 sites) to the nearest cluster's place, are given below:
+
+===========================  =========  ==============================
+Item                         Bound      Release 2.1 (final layout)
+===========================  =========  ==============================
+west, east region            250 um     220.2, 227.6 um
+south, north channel         250 um     207.7, 212.6 um
+south channel, last 250 um   350 um     261.0 um
+centre band                  250 um     230.1 um
+``u_regs`` zone              12, 120    8 clusters, 16 flops, 216
+                                        gates, around 1,024, 619 um
+``u_out`` zone               12, 120    7 clusters, 14 flops, 189
+                                        gates, around 2,794, 727 um
+===========================  =========  ==============================
+
+10.3 Wiring
+-----------
+
+The wiring rule differs by kind:
+
+==========  ==================================================================
+Kind        Rule
+==========  ==================================================================
+gates       every input on a tie-low cell of its cluster, output unloaded,
+            ``dont_touch``
+ties        at most 8 pins, all in the cluster, ``dont_touch``
+diodes      pin open, ``dont_touch``
+flops       D low and RESET_B high from the cluster's ties, CLK on a leaf of
+            the ungated ``clk_core`` tree, SCE on the ``scan_en`` tree, SCD
+            and Q only in a scan chain; not ``dont_touch``, because the tree
+            builder must take the clock pin
+==========  ==================================================================
+
+The two flops of the cluster nearest the ``clk_reg`` registers take
+``clk_reg`` leaves and the ``clk_reg`` chain instead. Repair, resizing and
+buffering never use or move a ``dont_touch`` cell, but legalization after
+the clock tree and repair may shift any spare by a few sites. A change that
+uses a spare flop needs no clock edit and finds the flop already in a chain.
+
+10.4 Stage and cost
+-------------------
+
+The scan stage makes the clusters after its rough global placement and
+before the chains are stitched. The spare flops join the domain of the
+clock on which they were made and are stitched by location with the rest,
+so the 15 ``clk_core`` chains grow from at most 693 to 701 flops and the
+``clk_reg`` chain from 83 to 85. The clusters stay fixed at their grid
+points through the timing-driven global placement and are legalized with
+the rest. The clock tree takes the spare flops as sinks of the ungated
+tree. The cost in the placed layout is given below; utilization is cell
+area over the core less macros and halos, and density cell area over each
+region less macros and halos:
+
+=====================  ===========  ===========
+Figure                 Release 2.0  Release 2.1
+=====================  ===========  ===========
+placed utilization     67.7%        68.5%
+south channel          66.9%        67.1%
+north channel          69.6%        68.8%
+centre band            66.4%        68.9%
+west region            66.5%        66.3%
+east region            64.1%        64.6%
+=====================  ===========  ===========
+
+The spares' inputs are constant and their outputs unloaded, so power rises
+only by the clock load of 122 flops. The sign-off's equivalence check
+compares the outputs and registers that the RTL has, and the spare flops
+have no counterpart there.
+
+10.5 Limits of the spare set
+----------------------------
+
+The spare set has no delay cell, no clock gate and no flop with a set pin:
+a hold repair uses buffers, a register with a reset value of 1 takes an
+inverter on each side, and a gated register takes a mux. A spare flop's
+RESET_B is tied high; a register that needs the core reset moves it to a
+leaf of the reset tree with room under the fanout limit. Only two spare
+flops are on ``clk_reg``. ECO 1 needed 17 flops in ``u_regs``, more than
+its zone holds, so a change of that size also takes clusters farther away.
+A diode helps only near the gate that it protects; a long new wire is
+repaired first by a change of layer. The ID constant is folded into the
+register read logic, so a metal-only change that raises the version adds
+the ID address decode from spare gates to the read data bits that change.

@@ -49,6 +49,12 @@ report_design_area
 # Legalization
 # ----------------------------------------------------------------------------
 
+# The spare clusters stood fixed at their grid points through global
+# placement, and are legalized with the rest
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -67,6 +67,19 @@ foreach {plain scan} $scan_swaps {
 global_placement -density $scan_density -overflow 0.3
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set dbu [$block getDbUnitsPerMicron]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+source flow/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Chains by clock domain
 # ----------------------------------------------------------------------------
 
@@ -76,9 +89,15 @@ set domains {}
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     foreach cell [all_registers -clock $clock -cells] {
         set inst [$block findInst [get_full_name $cell]]
-        if {[[$inst getMaster] getName] ni $scan_masters} continue
+        if {[[$inst getMaster] getName] ni $scan_masters || [string match spare_* [$inst getName]]} continue
         dict lappend domains $clock $inst
     }
+}
+# The timer has not seen the new spare flops yet; they join the domain of
+# the clock on which they were made
+foreach {clock inst} $spare_flops {
+    if {![dict exists $domains $clock]} { error "scan: no domain $clock for [$inst getName]" }
+    dict lappend domains $clock $inst
 }
 set total 0
 dict for {clock insts} $domains { incr total [llength $insts] }
@@ -108,11 +127,6 @@ dict for {clock count} $chain_counts {
     }
 }
 
-proc center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # A flop whose Q feeds only one flop's D may be the first stage of a
 # synchronizer. A chain never ends on one, because the scan output would
 # load the first stage.
@@ -129,7 +143,6 @@ proc single_load {inst} {
 
 # Order a domain's flops into vertical slices of equal count, one slice
 # to a chain, and snake through bands of each slice.
-set dbu  [$block getDbUnitsPerMicron]
 set band [expr {40.0 * $dbu}]
 set chains {}
 dict for {clock insts} $domains {

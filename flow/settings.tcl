@@ -123,6 +123,62 @@ set scan_swaps    {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
                    sg13g2_dfrbp_2  sg13g2_sdfrbp_2}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One cluster: logic cells of types the design uses, with the ties that
+# hold their inputs (specification, section 10)
+set spare_mix {
+    sg13g2_sdfrbpq_1  2
+    sg13g2_nand2_1    4
+    sg13g2_nor2_1     4
+    sg13g2_nand3_1    2
+    sg13g2_nor3_1     2
+    sg13g2_a21oi_1    2
+    sg13g2_o21ai_1    2
+    sg13g2_xor2_1     2
+    sg13g2_xnor2_1    1
+    sg13g2_mux2_1     2
+    sg13g2_inv_2      4
+    sg13g2_buf_4      2
+    sg13g2_antennanp  2
+}
+set spare_flop        sg13g2_sdfrbpq_1
+set spare_diode       sg13g2_antennanp
+set spare_tie_low     sg13g2_tielo
+set spare_tie_high    sg13g2_tiehi
+set spare_tie_fanout  8
+set spare_cluster_rows 4
+
+# Clusters per region, columns by rows, at the centres of equal cells
+set spare_grid {
+    west          {2 5}
+    east          {2 5}
+    south_channel {9 1}
+    north_channel {9 1}
+    centre        {8 2}
+}
+
+# Greatest Manhattan distance from a site to its nearest cluster. The
+# south channel's last cluster stands at the west edge of the channel's
+# last 250 um, beside the east end of the south inner row, where the
+# global route is tightest; the bound there is 350 um.
+set spare_bound        250.0
+set spare_tight_length 250.0
+set spare_tight_bound  350.0
+
+# Units that register-map and output changes reach get extra clusters
+# near their placed cells
+set spare_zone_units   {u_regs u_out}
+set spare_zone_radius  300.0
+set spare_zone_flops   12
+set spare_zone_gates   120
+set spare_zone_step    60.0
+
+# 54 on the grid and the zones' extra clusters of the placed layout
+set spare_clusters     61
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
