@@ -228,14 +228,25 @@ $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/6_final.def flow/final_image.tcl
 	@mkdir -p $(FLOW_DIR)/reports
 	$(VIEW_CMD) flow/final_image.tcl > $(FLOW_DIR)/logs/final_image.log 2>&1
 
-check: $(FLOW_DIR)/4_place.def
-	python3 flow/check_floorplan.py $(FLOW_DIR)/4_place.def
+check: $(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.dont_touch
+	python3 flow/check_floorplan.py --dont-touch $(FLOW_DIR)/4_place.dont_touch $(FLOW_DIR)/4_place.def
 
-# A DEF with one macro turned must fail the check
-check-floorplan-test: $(FLOW_DIR)/4_place.def
-	python3 flow/check_floorplan.py --self-test $(FLOW_DIR)/4_place.def
+# A turned macro, a zone short of spare clusters, a miswired spare gate and
+# a spare gate without dont_touch must each fail the check
+check-floorplan-test: $(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.dont_touch
+	python3 flow/check_floorplan.py --self-test --dont-touch $(FLOW_DIR)/4_place.dont_touch $(FLOW_DIR)/4_place.def
+
+# The same check after the clock tree, where the spare flops hang on leaves
+.PHONY: check-final
+check-final: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.dont_touch
+	python3 flow/check_floorplan.py --routed --dont-touch $(FLOW_DIR)/6_final.dont_touch $(FLOW_DIR)/6_final.def
 
 $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
+
+# The DEF does not carry dont_touch, so the flagged instances are listed
+# from the database
+$(FLOW_DIR)/%.dont_touch: $(FLOW_DIR)/%.odb flow/dont_touch.tcl
+	DONT_TOUCH_ODB=$< DONT_TOUCH_LIST=$@ $(PNR_CMD) flow/dont_touch.tcl > $(FLOW_DIR)/logs/$*_dont_touch.log 2>&1
 
 # Placement density of the macro channels and the other regions, against
 # the 80% that routed clean in release 1.0's channels; a bound of 10% must
@@ -306,8 +317,8 @@ check-timing-test:
 	@echo "PASS: timing self-test: a 5 ns bound on the SRAM lead fails"
 
 # The floorplan check reads the placed layout, before fill
-check-targets:
-	checks/targets --placed $(FLOW_DIR)/4_place.def $(CHECK_DEF)
+check-targets: $(FLOW_DIR)/4_place.dont_touch
+	checks/targets --placed $(FLOW_DIR)/4_place.def --dont-touch $(FLOW_DIR)/4_place.dont_touch $(CHECK_DEF)
 
 clean:
 	rm -rf $(FLOW_DIR)
