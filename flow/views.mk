@@ -14,6 +14,7 @@ VIEW_SPEFS         := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/azdec_$(corner).s
 VIEW_LIBS          := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/azdec_$(mode)_$(corner).lib))
 VIEW_MODELS        := $(VIEW_LIBS) $(VIEWS_DIR)/azdec.lef $(VIEWS_DIR)/azdec.v
 HANDOFF_SDCS       := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/azdec_$(mode).sdc)
+VIEW_SPARES        := $(VIEWS_DIR)/azdec_spares.txt
 VIEW_CHECK_DIR      = $(CHECK_DIR)/views$(if $(filter $(FLOW_DIR),$(VIEW_SOURCE_DIR)),,_$(notdir $(VIEW_SOURCE_DIR)))
 SIGNOFF_PARASITICS ?= build/signoff/azdec/parasitics
 export VIEW_SOURCE_DIR NETLIST_EQUIV_CMD
@@ -21,7 +22,7 @@ export VIEW_SOURCE_DIR NETLIST_EQUIV_CMD
 .PHONY: views view-parasitics handoff-sdc check-views check-views-test check-views-parasitics \
         check-views-parasitics-test
 
-views: $(VIEW_MODELS) handoff-sdc
+views: $(VIEW_MODELS) handoff-sdc $(VIEW_SPARES)
 
 # ----------------------------------------------------------------------------
 # Parasitics and hand-off SDCs
@@ -61,11 +62,19 @@ $(VIEW_MODELS) &: $(VIEW_WORK_DIR)/stamps/views $(VIEW_SPEFS)
 	done
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+$(VIEW_SPARES): $(VIEW_SOURCE_DIR)/6_final.def flow/spare_list.py
+	@mkdir -p $(VIEWS_DIR)
+	python3 flow/spare_list.py --out $@ $(VIEW_SOURCE_DIR)/6_final.def
+
+# ----------------------------------------------------------------------------
 # View checks
 # ----------------------------------------------------------------------------
 
 # The checks read the views that exist and never build them
-VIEW_CHECKS := check-views-lef check-views-liberty check-views-netlist check-views-sdc
+VIEW_CHECKS := check-views-lef check-views-liberty check-views-netlist check-views-sdc check-views-spares
 .PHONY: $(VIEW_CHECKS) $(VIEW_CHECKS:%=%-test)
 
 check-views: $(VIEW_CHECKS)
@@ -84,8 +93,11 @@ check-views-netlist:
 check-views-sdc:
 	checks/views/sdc --work $(VIEW_CHECK_DIR)/sdc $(VIEWS_DIR) $(VIEW_SOURCE_DIR)/6_final.odb
 
-# A moved pin, a short setup arc in each mode, a changed gate and a misspelt
-# port must fail
+check-views-spares:
+	checks/views/spares $(VIEW_SPARES) $(VIEW_SOURCE_DIR)/6_final.def
+
+# A moved pin, a short setup arc in each mode, a changed gate, a misspelt
+# port, and a moved or a dropped spare cell must fail
 check-views-lef-test:
 	checks/views/lef --self-test --work $(VIEW_CHECK_DIR)/lef_test $(VIEWS_DIR)/azdec.lef \
 	    $(VIEW_SOURCE_DIR)/6_final.def
@@ -100,6 +112,10 @@ check-views-netlist-test:
 
 check-views-sdc-test:
 	checks/views/sdc --self-test --work $(VIEW_CHECK_DIR)/sdc_test $(VIEWS_DIR) $(VIEW_SOURCE_DIR)/6_final.odb
+
+check-views-spares-test:
+	checks/views/spares --self-test --work $(VIEW_CHECK_DIR)/spares_test $(VIEW_SPARES) \
+	    $(VIEW_SOURCE_DIR)/6_final.def
 
 # Needs the parasitics of a sign-off run on the same layout
 check-views-parasitics:
