@@ -38,7 +38,7 @@ export NETLIST         := $(SYNTH_NETLIST)
 include tools/tools.mk
 export SYNTH_THREADS
 
-.PHONY: all synth floorplan scan pdn place report cts route gds views signoff signoff-release images check \
+.PHONY: all synth floorplan scan pdn place report cts route gds views signoff signoff-release images check spare-find-test \
         check-floorplan-test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -140,6 +140,12 @@ gds: $(FLOW_DIR)/azdec.gds
 $(FLOW_DIR)/azdec.gds: $(FLOW_DIR)/stamps/gds
 	$(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	    --cells $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) > $(FLOW_DIR)/logs/7_gds.log 2>&1
+
+# The ECO stage's search for a free spare of each master, on the routed
+# layout: each is found, and once taken, another is found
+spare-find-test: $(FLOW_DIR)/6_final.odb
+	$(PNR_CMD) flow/spare_find_test.tcl > $(FLOW_DIR)/reports/spare_find_test.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|spare search: [0-9])' $(FLOW_DIR)/reports/spare_find_test.log; exit $$status
 
 # Design file of the 175 MHz grade, whose clk_core period the sign-off
 # passes to every bench run

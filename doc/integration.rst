@@ -245,6 +245,8 @@ azdec_CORNER.spef                   parasitics
 azdec_func.sdc, azdec_shift.sdc     stand-alone SDC of each mode, with the port
                                     budgets as numbers (doc/timing.rst,
                                     section 4)
+azdec_spares.txt                    spare cells: instance, master, place,
+                                    orientation and cluster (section 10)
 ==================================  ==============================================
 
 Each model is written in a session of its own mode and corner, so the chip
@@ -290,9 +292,11 @@ Check                          Result
                                netlist view within 5 ps of the working SDCs
 ``check-views-parasitics``     passed, with totals within 0.1% and worst slacks
                                within 1 ps of run 011's parasitics
+``check-views-spares``         spare list against the final DEF: every spare
+                               with its master, place and orientation
 =============================  =================================================
 
-The first four run as ``make check-views``. The last needs the parasitics of a
+All but the parasitics check run as ``make check-views``. The last needs the parasitics of a
 sign-off run on the same layout, given as ``SIGNOFF_PARASITICS``
 (run 011's here). The timing of each mode and corner is
 summarized in doc/timing.rst.
@@ -375,7 +379,51 @@ The sign-off's static drop with feeds at the TopMetal2 crossings every
 200 um is 0.125% at 155 MHz and 0.141% at 175 MHz (typical corner, run 022),
 against the 3% limit.
 
-10. Open items
+10. Spare cells and metal-only changes (release 2.1)
+====================================================
+
+Release 2.1 holds 61 clusters of spare cells, 2,440 cells in all, for later
+changes of function in metal only (specification, section 10). Each cluster
+has 2 scan flops (``sg13g2_sdfrbpq_1``), 27 gates (nand2, nor2, nand3,
+nor3, a21oi, o21ai, xor2, xnor2, mux2, inv_2, buf_4), 2 antenna diodes and
+9 tie cells. The list of every spare with its master, place and cluster is
+build/flow/views/azdec_spares.txt. Spares are named
+``spare_NN_MASTER_K`` (cluster NN, master without its ``sg13g2_`` prefix),
+and their tie nets ``spare_NN_low_K`` and ``spare_NN_high``.
+
+A metal-only change may change Metal1, Metal2, Metal3, Metal4, Metal5 and
+TopMetal1 and the vias between them (Via1 to TopVia1). Everything below
+Metal1 stays as released: every cell with its master, place and
+orientation, the fill, the contacts, the wells and the diffusion. TopMetal2
+belongs to the chip. The sign-off's ``frozen`` table of the change judges
+the placement against release 2.1.
+
+The ECO stage takes a spare in four steps:
+
+1. ``nearest_spare BLOCK MASTER X Y`` (flow/spare_find.tcl) returns the
+   free spare of that master nearest (Manhattan) to X Y in um, or NULL. A
+   spare is free while it is wired as it was made: a gate with every input
+   on a tie net of its cluster and no load, a flop with D on its tie net, a
+   diode with its pin open.
+2. ``take_spare INST`` lifts ``dont_touch`` from the spare and its tie
+   nets, since the database refuses to move a pin of a ``dont_touch`` net.
+3. The change moves the spare's inputs from the tie nets to its own nets
+   and connects the output. A spare flop is already on a leaf of the
+   ungated ``clk_core`` tree and in a scan chain; its D takes the new next
+   state, its Q keeps its chain load and gains the new loads, and its
+   RESET_B moves from the tie to a leaf of the core reset tree with room if
+   the register needs a reset.
+4. The wires of every touched net are removed, and the incremental global
+   route and the detailed route connect them again. No placement step
+   runs.
+
+``make spare-find-test`` runs the search on the routed layout: a free spare
+of every master is found near the middle of the core, and once it is taken
+the next search returns another one. The limits of the spare set (no delay
+cell, clock gate or set flop, two ``clk_reg`` flops, the ID version) are
+listed in the specification, section 10.5.
+
+11. Open items
 ==============
 
 - Output port slacks depend on the timer. With the hand-off SDC the router
@@ -398,6 +446,9 @@ against the 3% limit.
   generation is delivered with the views.
 - The SRAMs cannot be reached by a memory BIST from the block pins (section
   6.2).
+- No metal-only change has been made on release 2.1 yet. The spare search
+  and the lifting of ``dont_touch`` are tested on the routed layout, but the
+  rewiring and the incremental route of a real change are not.
 - The LEF obstruction on TopMetal1 covers the supply straps too. Whether the
   chip's router lands TopVia2 on a pin under an obstruction of its own layer
   was not tried.
