@@ -315,12 +315,18 @@ CHECK_FUNC_SDC ?= $(FUNC_SDC)
 check-timing:
 	FUNC_SDC=$(CHECK_FUNC_SDC) checks/timing --work $(CHECK_DIR)/timing $(CHECK_SPEF) $(CHECK_DEF)
 
-# A bound of 5 ns on the SRAM clock lead must fail
+# A floor of 5 ns on the SRAM clock lead must fail, and so must ceilings of
+# 0.5 ns at the slow corner and 0.1 ns at the fast one, each with its own
+# message
 check-timing-test:
 	! FUNC_SDC=$(CHECK_FUNC_SDC) TIMING_SRAM_LEAD_MIN=5 checks/timing --work $(CHECK_DIR)/timing_test \
 	    $(CHECK_SPEF) $(CHECK_DEF) > $(CHECK_DIR)/timing_test.log 2>&1
 	grep -q 'FAIL: timing: SRAM clock lead under 5.0 ns' $(CHECK_DIR)/timing_test.log
-	@echo "PASS: timing self-test: a 5 ns bound on the SRAM lead fails"
+	! FUNC_SDC=$(CHECK_FUNC_SDC) TIMING_SRAM_LEAD_MAX=0.5 TIMING_SRAM_LEAD_FAST_MAX=0.1 checks/timing \
+	    --work $(CHECK_DIR)/timing_test_ceiling $(CHECK_SPEF) $(CHECK_DEF) > $(CHECK_DIR)/timing_test_ceiling.log 2>&1
+	grep -q 'FAIL: timing: SRAM clock lead over 0.5 ns at the slow corner' $(CHECK_DIR)/timing_test_ceiling.log
+	grep -q 'FAIL: timing: SRAM clock lead over 0.1 ns at the fast corner' $(CHECK_DIR)/timing_test_ceiling.log
+	@echo "PASS: timing self-test: a 5 ns floor and ceilings of 0.5 and 0.1 ns on the SRAM lead fail"
 
 # The floorplan check reads the placed layout, before fill
 check-targets: $(FLOW_DIR)/4_place.dont_touch

@@ -573,17 +573,50 @@ its clock pins, fed from the nearest tree net with room under the fanout
 limit that gives a lead of at least 0.75 ns at the slow corner. Because the
 tree nets of the right arrival are often full, the leads come out between
 about 1.0 and 1.8 ns. The timing document gives the lead of each SRAM at
-each corner, and the project's timing check fails below 0.64 ns.
+each corner.
 
 The lead is taken from the SRAM inputs, which are launched at the registers'
-latency. With the derates a lead of 1.8 ns costs them 1.05 x 1.8 + 0.03 =
-1.92 ns. Of 5.714 - 0.172 - 1.92 = 3.62 ns, the enables (A_MEN, B_MEN,
-B_WEN) need 0.31 to 0.97 ns of setup, which leaves 2.65 ns from the
-launching register through the ``advance`` qualification to the pin;
-addresses and write data need less. The sign-off's slack check times every
-SRAM input at both grades. At the fast corner the lead adds to
-the hold of the SRAM inputs and takes from the hold of the read data into
-the record registers, whose fast-corner access (about 1.9 ns) covers it many times over.
+latency and captured at the SRAM's earlier edge. With the derates a lead of
+L costs them 1.05 L + 0.03 ns. The read enable (A_MEN) has the longest
+path, from ``u_out.advance`` through the ``advance`` qualification. In the
+release 2.0 layout this path takes 2.82 ns from the register's clock pin to
+the pins of ``u_ram2`` and ``u_ram5`` at the slow corner, late derated, and
+needs 0.43 ns of setup in the slow view (A_MEN rise constraint at
+0.06 ns of clock and 0.18 ns of data transition). At 5.714 ns the read
+enable therefore reaches zero slack at a lead of
+(5.714 - 0.172 - 2.82 - 0.43 - 0.03) / 1.05 = 2.15 ns, which is the
+ceiling. The write enable (B_MEN) reaches zero slack at 2.39 ns, the
+addresses at 2.50 ns and the write data at 3.69 ns, and B_WEN is tied. The
+155 MHz grade leaves 0.71 ns more on every path, so the faster grade sets
+the ceiling for both grades.
+
+At the fast corner the lead adds to the hold of the SRAM inputs and takes
+from the hold of the read data into the record registers. The fast view
+gives a clock-to-output of at least 1.874 ns (A_DOUT fall at the least
+input transition and load), 1.780 ns with the early derate. The record
+register (sg13g2_sdfrbpq_1 or _2) needs -0.10 to -0.01 ns of hold in the
+fast view at the SRAM's output transitions, and none is counted. With
+0.05 ns of hold uncertainty and 10% of the SRAM's own branch (0.01 ns),
+the read data holds up to a fast-corner lead of
+(1.780 - 0.05 - 0.01) / 1.05 = 1.64 ns.
+
+The project's timing check measures the lead at both corners. The fast
+tree is quicker, and in the release 2.0 layout the fast-corner lead of
+every SRAM is 0.37 to 0.44 of its slow-corner lead. The slow window
+therefore maps to 0.64 x 0.37 = 0.24 ns and 2.15 x 0.44 = 0.95 ns at the
+fast corner, well inside the hold ceiling of 1.64 ns, so the enable setup
+sets the ceiling at both corners. The check fails when the lead of any SRAM
+lies outside the window of its corner. The windows and the leads of the
+release 2.0 layout are listed below:
+
+======  =======  =======  ===============
+Corner  Floor    Ceiling  Release 2.0
+======  =======  =======  ===============
+slow    0.64 ns  2.15 ns  0.95 to 1.76 ns
+fast    0.24 ns  0.95 ns  0.36 to 0.72 ns
+======  =======  =======  ===============
+
+The sign-off's slack check times every SRAM input at both grades.
 
 
 10. Spare cells (release 2.1)
