@@ -2,26 +2,63 @@
 # ci.mk  --  checks of every landing
 # ============================================================================
 
-CI_DIR     := build/ci
-SIGNOFF     := signoff run signoff/azdec.toml -j 8
-SIGNOFF_175 := signoff run signoff/azdec_175mhz.toml -j 8
-CI_STEPS    := ci-model ci-cases ci-function ci-function-175mhz ci-saturation ci-reset ci-eco-stage \
-               ci-flow ci-early ci-floorplan ci-layout ci-layout-175mhz ci-markers ci-equiv ci-views
+CI_DIR          := build/ci
+CI_JOBS         ?= 4
+CI_SIGNOFF_JOBS ?= 6
+SIGNOFF         := signoff run signoff/azdec.toml -j $(CI_SIGNOFF_JOBS)
+SIGNOFF_175     := signoff run signoff/azdec_175mhz.toml -j $(CI_SIGNOFF_JOBS)
+CI_FUNCTION     := ci-model ci-cases ci-function ci-function-175mhz ci-saturation ci-reset ci-eco-stage
+CI_LAYOUT       := ci-place ci-early ci-flow ci-layout ci-layout-175mhz ci-floorplan ci-markers ci-equiv \
+                   ci-views
+CI_STEPS        := $(CI_FUNCTION) $(CI_LAYOUT)
+CI_DONE         := $(CI_STEPS:%=$(CI_DIR)/steps/%.done)
 
 .PHONY: ci $(CI_STEPS)
 
-# Every step runs, and the summary line counts them
+# ----------------------------------------------------------------------------
+# Steps and their order
+# ----------------------------------------------------------------------------
+
+# The function lane on the RTL runs beside the layout lane. A step waits
+# only for the steps whose results it reads. Steps that can start a flow
+# stage run one at a time, because two makes must not rewrite the stage
+# stamps together; the sign-off steps read the layout and start none.
 ci:
-	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/passed $(CI_DIR)/failed
-	@for step in $(CI_STEPS); do \
-	    echo "=== $$step"; start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then echo $$step >> $(CI_DIR)/passed; \
-	    else echo "FAILED: $$step"; echo $$step >> $(CI_DIR)/failed; fi; \
-	    echo "--- $$step: $$(( $$(date +%s) - start )) s"; \
-	done
-	@passed=$$(cat $(CI_DIR)/passed 2>/dev/null | wc -l); failed=$$(cat $(CI_DIR)/failed 2>/dev/null | wc -l); \
-	    echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+	@mkdir -p $(CI_DIR)/steps
+	@rm -f $(CI_DIR)/steps/*
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory grades > $(CI_DIR)/steps/grades.log 2>&1 || echo "FAILED: grades"; \
+	$(MAKE) --no-print-directory -k -O -j $(CI_JOBS) $(CI_DONE); \
+	passed=$$(grep -l '^PASS' $(CI_DONE) 2>/dev/null | wc -l); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	for step in $(CI_STEPS); do printf '%-20s %s\n' $$step "$$(cat $(CI_DIR)/steps/$$step.done 2>/dev/null || echo 'NOT RUN')"; done; \
+	echo "ci: $$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
+
+$(CI_DIR)/steps/ci-cases.done:           $(CI_DIR)/steps/ci-model.done
+$(CI_DIR)/steps/ci-function.done:        $(CI_DIR)/steps/ci-cases.done
+$(CI_DIR)/steps/ci-function-175mhz.done: $(CI_DIR)/steps/ci-function.done
+$(CI_DIR)/steps/ci-saturation.done:      $(CI_DIR)/steps/ci-function-175mhz.done
+$(CI_DIR)/steps/ci-reset.done:           $(CI_DIR)/steps/ci-saturation.done
+$(CI_DIR)/steps/ci-eco-stage.done:       $(CI_DIR)/steps/ci-reset.done
+$(CI_DIR)/steps/ci-early.done:           $(CI_DIR)/steps/ci-place.done
+$(CI_DIR)/steps/ci-flow.done:            $(CI_DIR)/steps/ci-place.done
+$(CI_DIR)/steps/ci-layout.done:          $(CI_DIR)/steps/ci-flow.done
+$(CI_DIR)/steps/ci-layout-175mhz.done:   $(CI_DIR)/steps/ci-flow.done
+$(CI_DIR)/steps/ci-floorplan.done:       $(CI_DIR)/steps/ci-flow.done
+$(CI_DIR)/steps/ci-markers.done:         $(CI_DIR)/steps/ci-floorplan.done
+$(CI_DIR)/steps/ci-equiv.done:           $(CI_DIR)/steps/ci-markers.done
+$(CI_DIR)/steps/ci-views.done:           $(CI_DIR)/steps/ci-equiv.done
+
+# Each step leaves its verdict and time, also after a failure, so that the
+# steps after it still run
+$(CI_DIR)/steps/%.done:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(CI_DIR)/steps/$*.log 2>&1; then verdict=PASS; else verdict=FAILED; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "=== $*"; tail -n 30 $(CI_DIR)/steps/$*.log; \
+	echo "--- $*: $$verdict, $$seconds s, log $(CI_DIR)/steps/$*.log"; \
+	echo "$$verdict $$seconds s" > $@
 
 # Model self-tests and the phase error bound, which the 40-bit variant must break
 ci-model:
@@ -42,7 +79,6 @@ ci-function:
 	    status=$$?; tail -n 25 $(CI_DIR)/function.log; exit $$status
 
 ci-function-175mhz:
-	$(MAKE) grades
 	$(SIGNOFF_175) --only lock,design,bench --out $(CI_DIR)/function_175mhz > $(CI_DIR)/function_175mhz.log 2>&1; \
 	    status=$$?; tail -n 25 $(CI_DIR)/function_175mhz.log; exit $$status
 
@@ -61,24 +97,27 @@ ci-eco-stage:
 ci-reset:
 	$(MAKE) reset-bench-rates reset-bench-test
 
-# The flow at full size through detailed routing, and the GDS that the
-# sign-off configuration names
+# The flow at full size to placement, then through detailed routing to the
+# GDS that the sign-off configuration names
+ci-place:
+	$(MAKE) place
+
 ci-flow:
 	$(MAKE) route gds
 
 # Constraints in every mode and corner on the placed layout, at both grades
 ci-early:
-	$(MAKE) grades
 	status=0; \
 	$(SIGNOFF) --early $(FLOW_DIR)/4_place.def --out $(CI_DIR)/early > $(CI_DIR)/early.log 2>&1 || status=1; \
 	tail -n 12 $(CI_DIR)/early.log; \
 	$(SIGNOFF_175) --early $(FLOW_DIR)/4_place.def --out $(CI_DIR)/early_175mhz > $(CI_DIR)/early_175mhz.log 2>&1 || status=1; \
 	tail -n 12 $(CI_DIR)/early_175mhz.log; exit $$status
 
-# Floorplan and scan targets, the channels' density, and the checks' own
+# Floorplan, scan and spare targets on the placed and the routed layout,
+# the channels' density, the search for free spares, and the checks' own
 # negative tests
 ci-floorplan:
-	$(MAKE) check check-floorplan-test channel-density channel-density-test
+	$(MAKE) check check-floorplan-test check-final channel-density channel-density-test spare-find-test
 
 # Macros, supplies, routing and slack of the routed layout at each grade;
 # misses listed in a pending file leave the verdict open and pass here
@@ -87,7 +126,6 @@ ci-layout:
 	    status=$$?; tail -n 20 $(CI_DIR)/layout.log; exit $$status
 
 ci-layout-175mhz:
-	$(MAKE) grades
 	$(SIGNOFF_175) --only constrained,sdc,slack --out $(CI_DIR)/layout_175mhz > $(CI_DIR)/layout_175mhz.log 2>&1; \
 	    status=$$?; tail -n 20 $(CI_DIR)/layout_175mhz.log; exit $$status
 

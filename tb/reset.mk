@@ -47,11 +47,15 @@ RESET_RATE_175_50 := 5700  20000 250
 RESET_RATE_175_25 := 5700  40000 412
 RESET_PAIRS       := 155_50 25_50 155_25 25_25 175_50 175_25
 
-# Every pair runs, even after a failure, and prints one line
+# Every pair runs, side by side and even after a failure, and prints one
+# line. A pair counts as passed only by the verdict file that it writes.
+RESET_JOBS ?= 3
 reset-bench-rates:
-	@failed=0; \
+	@rm -f $(RESET_PAIRS:%=$(RESET_DIR)/rates_%/verdict); \
+	$(MAKE) --no-print-directory -k -O -j $(RESET_JOBS) $(RESET_PAIRS:%=reset-rate-%); \
+	failed=0; \
 	for pair in $(RESET_PAIRS); do \
-	    $(MAKE) --no-print-directory reset-rate-$$pair || failed=$$((failed + 1)); \
+	    grep -qx PASS $(RESET_DIR)/rates_$$pair/verdict 2>/dev/null || failed=$$((failed + 1)); \
 	done; \
 	echo "reset bench rates: $$failed of $(words $(RESET_PAIRS)) pairs failed"; \
 	test $$failed -eq 0
@@ -79,6 +83,7 @@ reset-rate-%:
 	cycles=$$(sed -n 's/^cases:.*reset at \(clk_reg cycles [0-9]* to [0-9]*\) and \(clk_core cycles [0-9]* to [0-9]*\) .*/\1, \2/p' $$folder/sim.log); \
 	verdict=FAIL; \
 	if [ $$status -eq 0 ] && [ -n "$$cases" ] && grep -q '^RESET BENCH PASS' $$folder/sim.log; then verdict=PASS; fi; \
+	echo $$verdict > $$folder/verdict; \
 	echo "$$rates: $$verdict, reset $$minimum ns, $${cases:-no} cases ($${cycles:-no cycle count}), $$seconds s, log $$folder/sim.log"; \
 	grep -m 1 '^ERROR' $$folder/sim.log; \
 	test $$verdict = PASS
