@@ -27,41 +27,41 @@ The findings of the first review are listed below.
 No.   Failing case                                Severity  Fix                                    Covered by
 ====  ==========================================  ========  =====================================  ==============================
 1     One shared seed multiplier cannot keep up   high      Seeds are stepped across lines by      ``test=short``
-      with 64-bin strips: five seed sets need              adder-only recursions; the multiplier  (FIGURE in_msps_short)
-      120 of 128 cycles, and 64-bin lines run at           only computes a newly armed set's
-      276 to 292 Msample/s.                                initial values (spec. 4.3).
+      with 64-bin strips: five seed sets need               adder-only recursions; the multiplier  (FIGURE in_msps_short)
+      120 of 128 cycles, and 64-bin lines run at            only computes a newly armed set's
+      276 to 292 Msample/s.                                 initial values (spec. 4.3).
 2     The parameter set and banks switch when     high      Every beat carries its bank, r, slot   ``test=bursts``
-      the next TUSER reaches line control while            flags and marks; both banks stay
-      beats of the last burst are still ahead of           selectable at every stage (spec. 8).
+      the next TUSER reaches line control while             flags and marks; both banks stay
+      beats of the last burst are still ahead of            selectable at every stage (spec. 8).
       the filter, so its last output line takes
       the new taps.
 3     Each burst start waited up to 24 cycles     medium    First-line and first-output seeds are  ``test=bursts``,
-      for the first line's seeds.                          computed at commit; TUSER waits only   ``test=workload``
-                                                           while BUSY (spec. 5.3).
+      for the first line's seeds.                           computed at commit; TUSER waits only   ``test=workload``
+                                                            while BUSY (spec. 5.3).
 4     The register handshake breaks under a       high      Both ends of the handshake are reset   ``test=reset_core``,
-      reset of one domain alone: a core reset              by either reset, each synchronized     ``test=reset_reg``,
-      replays the last write, a reg reset starts           into the other domain (spec. 6.2).     ``test=reset_both``
+      reset of one domain alone: a core reset               by either reset, each synchronized     ``test=reset_reg``,
+      replays the last write, a reg reset starts            into the other domain (spec. 6.2).     ``test=reset_both``
       an access that nobody made.
-5     The strip length was unchecked: 16 bins     medium    Only even values 64 to 512 are         ``test=strip``    
-      make read and write-back meet, 514 wraps             accepted; others are refused and set
-      the address, odd values fail every line.             STRIP_LEN_ERR (interface 3.5).
+5     The strip length was unchecked: 16 bins     medium    Only even values 64 to 512 are         ``test=strip``
+      make read and write-back meet, 514 wraps              accepted; others are refused and set
+      the address, odd values fail every line.              STRIP_LEN_ERR (interface 3.5).
 6     Swapping banks at every activation brings   medium    The armed set names its bank           ``test=registers``,
-      back the set before last after a commit              (interface 3.4).                       ``test=bursts``
+      back the set before last after a commit               (interface 3.4).                       ``test=bursts``
       that changes only k0.
 7     A long line swallows the next burst's       medium    TUSER always starts a burst on its     ``test=malformed``
-      TUSER as an excess beat.                             beat; a line in progress closes as
-                                                           ended early (spec. 5.2).
+      TUSER as an excess beat.                              beat; a line in progress closes as
+                                                            ended early (spec. 5.2).
 8     The real macro is 0.0963 mm2, not 0.07, so  high      Real macro size in the floorplan;      floorplan report of the
-      the first outline gave 68 to 78% of the              utilization defined as cell area over  placed run (runs/)
-      free area to cells.                                  core less macros and halos.
+      the first outline gave 68 to 78% of the               utilization defined as cell area over  placed run (runs/)
+      free area to cells.                                   core less macros and halos.
 9     A 100 um channel between macro rows could   high      Both rows of a strip face one channel  density and congestion maps
-      not hold the outer slots' multipliers, and           of about 230 um holding the lane's     of the placed run (runs/)
-      the sum buses had to cross a macro row.              filter and read-modify-write logic.
+      not hold the outer slots' multipliers, and            of about 230 um holding the lane's     of the placed run (runs/)
+      the sum buses had to cross a macro row.               filter and read-modify-write logic.
 10    The area estimate ignored the flops' size,  medium    Flops budgeted by unit; output buffer  first synthesis report
-      and the output buffer was sized for every            of about 4 entries with a threshold    (runs/)
-      beat in flight (about 1,800 flops).                  set by the ``advance`` latency.
+      and the output buffer was sized for every             of about 4 entries with a threshold    (runs/)
+      beat in flight (about 1,800 flops).                   set by the ``advance`` latency.
 m1    The SRAM write mask was left open.          minor     B_BM tied to all ones in               every bench run (any stale
-                                                           ``azdec_psum_ram``.                    bit breaks the sums)
+                                                            ``azdec_psum_ram``.                    bit breaks the sums)
 ====  ==========================================  ========  =====================================  ==============================
 
 3. Second reading
@@ -73,26 +73,26 @@ The four cases of the second reading are listed below.
 No.   Failing case                                Severity  Fix                                    Covered by
 ====  ==========================================  ========  =====================================  ==============================
 R1    A line that ends early (TLAST after 4       high      Line control completes an early line   ``test=malformed``
-      beats of a 64-bin strip) lets the next               with zero-valued pairs while the input
-      line read address 0 before its write-back,           is stalled, so every line visits every
-      loses the short line's sum and leaves                pair in order (spec. 5.2).
-      pairs 4 to 31 unvisited, so stale sums
+      beats of a 64-bin strip) lets the next                with zero-valued pairs while the
+      line read address 0 before its write-back,            input is stalled, so every line
+      loses the short line's sum and leaves                 visits every pair in order
+      pairs 4 to 31 unvisited, so stale sums                (spec. 5.2).
       leak into later outputs.
 R2    Seeds stepped across lines in 40 bits       high      Seed terms and recursions carry 60     model/check_phase_error.py
-      drift by a growing error in E: 0.067                 bits, the longest burst is 4,096
-      cycle at bin 511 after 1,500 lines and               lines, and the phase error is bounded
-      0.5 cycle after 4,096; a model with the              by 2^-19 cycle and checked against
-      same recursions hides it.                            exact evaluation (spec. 4.9).
+      drift by a growing error in E: 0.067                  bits, the longest burst is 4,096
+      cycle at bin 511 after 1,500 lines and                lines, and the phase error is bounded
+      0.5 cycle after 4,096; a model with the               by 2^-19 cycle and checked against
+      same recursions hides it.                             exact evaluation (spec. 4.9).
 R3    A reset of one domain clears the request    high      Assertion and release of each reset    ``test=reset_reg``,
-      toggle, whose change and the reset reach             are synchronized into the other        ``test=reset_core``
-      the other domain a cycle apart, so the core          domain, received toggles pass two
-      repeats the last commit, or the return               more flops, and the synchronized reset
-      toggle acknowledges a lost request.                  blocks the strobes and clears the
-                                                           toggle history (spec. 6.2).
+      toggle, whose change and the reset reach              are synchronized into the other        ``test=reset_core``
+      the other domain a cycle apart, so the                domain, received toggles pass two
+      core repeats the last commit, or the                  more flops, and the synchronized
+      return toggle acknowledges a lost                     reset blocks the strobes and clears
+      request.                                              the toggle history (spec. 6.2).
 R4    After a core reset in mid-burst the reader  medium    After a core reset every beat is       ``test=malformed``,
-      goes on without TUSER, and the next TUSER            dropped until a TUSER finds a          ``test=reset_core``
-      can arrive before the parameters are                 committed set; DROPPED reports it
-      reloaded.                                            (spec. 5.2, interface 3.6).
+      goes on without TUSER, and the next TUSER             dropped until a TUSER finds a          ``test=reset_core``
+      can arrive before the parameters are                  committed set; DROPPED reports it
+      reloaded.                                             (spec. 5.2, interface 3.6).
 ====  ==========================================  ========  =====================================  ==============================
 
 4. Found sound on paper
@@ -207,53 +207,53 @@ E1    The bench has twelve runs, the most that    high      The new cases go int
       saturation, clears and the hold fail
       ``bench``.
 E2    The hold at 0xFFFF needs at least 262,140   medium    A bench of the project's own makes     ``make saturation-bench``
-      input beats, seven times all twelve runs             its stimulus, on the RTL and the       and its netlist and negative
-      together.                                            ECO's netlist, in CI.                  runs
+      input beats, seven times all twelve runs              its stimulus, on the RTL and the       and its netlist and negative
+      together.                                             ECO's netlist, in CI.                  runs
 E3    A new flop on the nearest leaf can be the   high      Each new flop takes an ungated         ``electrical``, ``equiv``,
-      ninth sink of a leaf, or sit behind another          ``clk_core`` leaf with room, or a new  ``frozen``; scan shift and
-      stage's clock gate and miss counts while             leaf buffer; new flops join            targets checks; stress run
-      ``advance`` is low; the nearest chain can            ``clk_core`` chains only.              (transfer as tready rises)
-      mix clocks.
+      ninth sink of a leaf, or sit behind                   ``clk_core`` leaf with room, or a new  ``frozen``; scan shift and
+      another stage's clock gate and miss counts            leaf buffer; new flops join            targets checks; stress run
+      while ``advance`` is low; the nearest                 ``clk_core`` chains only.              (transfer as tready rises)
+      chain can mix clocks.
 E4    Resizing a start cell moves it, and         medium    Only new cells are placed, on fill     ``frozen`` (cells_moved 0)
-      ``[frozen]`` placement fails.                        sites; no start cell is resized.
+      ``[frozen]`` placement fails.                         sites; no start cell is resized.
 E5    Copying the whole read-data mux changes     medium    The released mux stays a kept net,     ECO log (nets rerouted),
-      725 nets, the tap nets among them.                   with the new bits chosen behind it.    ``equiv``
+      725 nets, the tap nets among them.                    with the new bits chosen behind it.    ``equiv``
 E6    The new read level, chosen by address       high      Every new term is chosen only while    ``equiv``, ``crossings``,
-      without the access strobe, would change              ``access`` is high; ``rdata_q`` holds  registers run
-      ``rdata_q`` while its value crosses to               otherwise, as released.
+      without the access strobe, would change               ``access`` is high; ``rdata_q`` holds  registers run
+      ``rdata_q`` while its value crosses to                otherwise, as released.
       ``clk_reg``.
 E7    The saturation flag depends on every bit    high      No net of the start layout carries     ECO log: 301 new cells, 462
-      of the value before rounding, so its cone            the per-sample flag, so the cone is    nets; goals set from that
-      reaches about 84 register outputs, over              copied in full and the goals were set  dry run before the first
-      the plan's goal of 150 nets and 250 cells.           from a dry run of the ECO stage.       sign-off run
+      of the value before rounding, so its cone             the per-sample flag, so the cone is    nets; goals set from that
+      reaches about 84 register outputs, over               copied in full and the goals were set  dry run before the first
+      the plan's goal of 150 nets and 250 cells.            from a dry run of the ECO stage.       sign-off run
 E8    A clock gate inferred by synthesis would    medium    Synthesis infers no clock gates; the   ECO stage stops on a new flop
-      hold an enable outside the copied                    ECO stage stops if a new flop is not   off ``clk_core``; ``equiv``
-      next-state cone.                                     clocked by ``clk_core`` itself.
+      hold an enable outside the copied                     ECO stage stops if a new flop is not   off ``clk_core``; ``equiv``
+      next-state cone.                                      clocked by ``clk_core`` itself.
 E9    New loads on ``scan_en``, clock leaves and  medium    Every new pin joins a tree net with    ECO stage (stops on a net over
-      reset nets can exceed the fanout limit of            room, else a buffer takes a load of    8 loads); ``electrical``
-      8; the reset hookup was not stated.                  the full net; resets come from the
-                                                           start's reset tree after the test
-                                                           bypass.
+      reset nets can exceed the fanout limit of             room, else a buffer takes a load of    8 loads); ``electrical``
+      8; the reset hookup was not stated.                   the full net; resets come from the
+                                                            start's reset tree after the test
+                                                            bypass.
 E10   New shift paths get no hold repair in       medium    Repair times both modes at both        ``slack`` in shift mode; scan
-      shift mode, and a chain successor on a               corners; the chain is entered between  shift check on the ECO layout
-      gated leaf can be clocked late.                      two flops on ungated leaves, never at
-                                                           a synchronizer.
+      shift mode, and a chain successor on a                corners; the chain is entered between  shift check on the ECO layout
+      gated leaf can be clocked late.                       two flops on ungated leaves, never at
+                                                            a synchronizer.
 E11   Removing and refilling every fill cell      medium    Fill is removed only under new cells   ECO log; ``frozen`` except
-      renames fill and spoils the counts.                  and refilled in the gaps; fill counts  list
-                                                           are kept apart from logic counts.
+      renames fill and spoils the counts.                   and refilled in the gaps; fill counts  list
+                                                            are kept apart from logic counts.
 E12   No antenna repair, stale parasitics on      medium    Antennas are checked after routing;    ``antenna``, ``slack``;
-      nets with new pins, and no new views.                repair runs on the ECO's extracted     views of release 1.1
-                                                           wires; views are rebuilt from the
-                                                           ECO's layout.
+      nets with new pins, and no new views.                 repair runs on the ECO's extracted     views of release 1.1
+                                                            wires; views are rebuilt from the
+                                                            ECO's layout.
 E13   The count rule at 0xFFFF with a clear in    low       Next value: old value or 0 after a     saturation bench (clear at
-      the same cycle was ambiguous.                        write, plus 1 for a counted transfer,  0xFFFF), registers run
-                                                           holding at 0xFFFF (interface 3.7).
+      the same cycle was ambiguous.                         write, plus 1 for a counted transfer,  0xFFFF), registers run
+                                                            holding at 0xFFFF (interface 3.7).
 E14   262,140 input beats cannot show the hold,   low       The bench runs past 65,535 saturated   ``make saturation-bench``
-      since the count first reaches 0xFFFF                 beats and checks the count stays.
+      since the count first reaches 0xFFFF                  beats and checks the count stays.
       there.
 E15   No cases for the first access after each    low       Reset and rounding runs read the new   ``test=reset_core``,
-      reset, nor for the rounding ties at                  registers; the rounding run drives     ``test=reset_reg``,
-      +32767.5 and -32768.5.                               the ties on both lanes.                ``test=rounding``
+      reset, nor for the rounding ties at                   registers; the rounding run drives     ``test=reset_reg``,
+      +32767.5 and -32768.5.                                the ties on both lanes.                ``test=rounding``
 ====  ==========================================  ========  =====================================  ==============================
 
 8. Release 2.0 (175 MHz grade)
@@ -270,59 +270,127 @@ listed below with their fix and the test or run that covers them.
 No.   Failing case                                Severity  Fix                                    Covered by
 ====  ==========================================  ========  =====================================  ==============================
 G1    A 0.4 ns SRAM clock lead leaves the read    high      A written lead budget (specification,  SRAM lead of each SRAM printed
-      path 0.04 to 0.11 ns short after the                 9.3) of at least 0.64 ns nominal; the  by the clock tree stage;
-      late-derated access; the enables need                enables get a budget of their own      sign-off ``slack`` and
-      +0.31 to +0.97 ns of setup, not less.                (2.65 ns at a lead of 1.8 ns).         ``clocks`` at 175 MHz
+      path 0.04 to 0.11 ns short after the                  9.3) of at least 0.64 ns nominal; the  by the clock tree stage;
+      late-derated access; the enables need                 enables get a budget of their own      sign-off ``slack`` and
+      +0.31 to +0.97 ns of setup, not less.                 (2.65 ns at a lead of 1.8 ns).         ``clocks`` at 175 MHz
 G2    One more stage per multiplier and a         medium    Flops counted by unit at the first     run 020 (no stage added,
-      separate round stage need 2,200 to 3,400             synthesis; utilization, channel        10,465 flops); run 021 (67.7%
-      flops and crowd the polyphase channels.              density and overflow checked before    placed, channels 66.9% and
-                                                           the outline is reused.                 69.6%); channel-density check
+      separate round stage need 2,200 to 3,400              synthesis; utilization, channel        10,465 flops); run 021 (67.7%
+      flops and crowd the polyphase channels.               density and overflow checked before    placed, channels 66.9% and
+                                                            the outline is reused.                 69.6%); channel-density check
 G3    A registered ``m_axis_tready`` loses or     medium    ``m_axis_tready`` stays unregistered;  locked bench with random
-      repeats a beat.                                      its load is cut only if its path       output back-pressure;
-                                                           fails.                                 sign-off ``slack`` on the
-                                                                                                  output stream at 175 MHz
+      repeats a beat.                                       its load is cut only if its path       output back-pressure;
+                                                            fails.                                 sign-off ``slack`` on the
+                                                                                                   output stream at 175 MHz
 G4    The output buffer's threshold must shrink,  low       Depth at least threshold plus beats    specification, 9.2 (no added
-      not grow, with each cycle of ``advance``             in flight; the threshold stays at 3    ``advance`` latency); locked
-      latency.                                             or more (S4).                          bench back-pressure runs
+      not grow, with each cycle of ``advance``              in flight; the threshold stays at 3    ``advance`` latency); locked
+      latency.                                              or more (S4).                          bench back-pressure runs
 S1    The claim that no stage is needed rests on  high      Slack, failing endpoints and overflow  runs 020 and 021 and the
-      one placement with ideal clocks, which               are recorded after the clock tree,     sign-off at 175 MHz; fallback
-      still failed by 0.063 ns on 3 endpoints.             global and detailed routing; the       and the three-attempt rule in
-                                                           fallback (a stage per multiplier and   the specification, 9.2
-                                                           at the polyphase to psum boundary)
-                                                           returns to review.
+      one placement with ideal clocks, which                are recorded after the clock tree,     sign-off at 175 MHz; fallback
+      still failed by 0.063 ns on 3 endpoints.              global and detailed routing; the       and the three-attempt rule in
+                                                            fallback (a stage per multiplier and   the specification, 9.2
+                                                            at the polyphase to psum boundary)
+                                                            returns to review.
 S2    0.6 ns of nominal lead is short once the    high      The lead is sized from the placed      lead of each SRAM at the slow
-      derates take 5% of it and 10% of the                 miss and the derates: at least 0.64    corner after routing, checked
-      unshared SRAM branch; the first placement            ns nominal, built per SRAM from the    by ``make check-timing``
-      missed by 0.647 ns.                                  record registers' arrival.             (run 022); sign-off ``slack``
-                                                                                                  on the 384 record registers
+      derates take 5% of it and 10% of the                  miss and the derates: at least 0.64    corner after routing, checked
+      unshared SRAM branch; the first placement             ns nominal, built per SRAM from the    by ``make check-timing``
+      missed by 0.647 ns.                                   record registers' arrival.             (run 022); sign-off ``slack``
+                                                                                                   on the 384 record registers
 S3    The lead's cost to the SRAM inputs was      medium    The input budget counts the derated    sign-off ``slack`` on every
-      taken nominally, and ``advance`` reaches             lead; ``advance`` keeps one cycle and  SRAM input and clock-gate
-      the enables across the die.                          its loads get buffer trees in layout.  enable at 175 MHz
+      taken nominally, and ``advance`` reaches              lead; ``advance`` keeps one cycle and  SRAM input and clock-gate
+      the enables across the die.                           its loads get buffer trees in layout.  enable at 175 MHz
 S4    Lowering the threshold to 2 for a second    medium    Rule: entries (head included) =        specification, 9.2; locked
-      cycle of ``advance`` latency stalls a                threshold + latency, threshold at 3    bench (steady fill with
-      steady fill with ``m_axis_tready`` high.             or more; a new cycle adds an entry.    ``m_axis_tready`` high at
-                                                                                                  350.02 Msample/s)
-S5    Output port paths and the ``m_axis_tready`` medium    Port budgets are shares of the         sign-off ``constrained`` and
-      logic have no figure at 175 MHz.                     period; the paths are judged by the    ``slack`` at 175 MHz
-                                                           sign-off at 175 MHz.
+      cycle of ``advance`` latency stalls a                 threshold + latency, threshold at 3    bench (steady fill with
+      steady fill with ``m_axis_tready`` high.              or more; a new cycle adds an entry.    ``m_axis_tready`` high at
+                                                                                                   350.02 Msample/s)
+S5    Output port paths and the                   medium    Port budgets are shares of the         sign-off ``constrained`` and
+      ``m_axis_tready`` logic have no figure at             period; the paths are judged by the    ``slack`` at 175 MHz
+      175 MHz.                                              sign-off at 175 MHz.
 S6    The phase loop has no slack figure, and a   medium    Synthesis keeps every register         synthesis flop count (10,465,
-      synthesis mode that merges registers would           (register policy keep); no retiming.   run 020); phase loop report
-      undo ``p_out`` and ``d_out``.                                                               of the placed stage; ``equiv``
+      synthesis mode that merges registers would            (register policy keep); no retiming.   run 020); phase loop report
+      undo ``p_out`` and ``d_out``.                                                                of the placed stage; ``equiv``
 S7    Read to write-back was counted in cycles,   low       Counted in ``advance`` steps: at most  specification, 8 and 9.2;
-      which a stall stretches without bound.               8 apart, next read at least 32 later.  locked bench with random
-                                                                                                  stalls (``test=stress``)
+      which a stall stretches without bound.                8 apart, next read at least 32 later.  locked bench with random
+                                                                                                   stalls (``test=stress``)
 S8    The lead takes hold from the read data      low       Both directions stated; the fast       sign-off ``slack`` (hold) at
-      into the record registers at the fast                access (about 1.9 ns) covers it.       the fast corner
+      into the record registers at the fast                 access (about 1.9 ns) covers it.       the fast corner
       corner.
 S9    No power or drop at 175 MHz.                medium    Power and drop at both grades, with    sign-off ``power`` and ``ir``
-                                                           each grade's sign-off power.           of both configurations; own
-                                                                                                  drop estimate at both grades
+                                                            each grade's sign-off power.           of both configurations; own
+                                                                                                   drop estimate at both grades
 S10   The sign-off of one layout at two grades    medium    One configuration per grade on one     ``make signoff`` and
-      was not described.                                   layout, each with its own SDC and      ``make signoff-release``
-                                                           design file.
+      was not described.                                    layout, each with its own SDC and      ``make signoff-release``
+                                                            design file.
 S11   No tests at the new reset rates or of       low       Reset bench at 175/50 and 175/25 MHz;  ``make reset-bench-rates``;
-      throughput at 350 Msample/s.                         throughput from the bench at 5.714 ns. ``bench`` of azdec_175mhz
+      throughput at 350 Msample/s.                          throughput from the bench at           ``bench`` of azdec_175mhz
+                                                            5.714 ns.
 S12   Utilization figures disagreed (1.1% more    low       Utilization given at each stage from   run 020 (67.3% placed); run
-      cell area, lower utilization).                       the project's own report.              021
+      cell area, lower utilization).                        the project's own report.              021
 ====  ==========================================  ========  =====================================  ==============================
 
+
+9. Release 2.1 (spare cells)
+============================
+
+The plan for the spare cells (architecture plan, section 13) was reviewed
+before it was written down, and its findings H1 to H5 are in the plan. The
+detailed plan of the specification, section 10, was then reviewed once more
+against the requirements by one reader who was given only the requirements
+and the specification. Both sets of findings are listed below with their fix
+and the test or run that covers them.
+
+====  ==========================================  ========  =====================================  ==============================
+No.   Failing case                                Severity  Fix                                    Covered by
+====  ==========================================  ========  =====================================  ==============================
+H1    The count was sized from area (42           medium    The count is sized region by region    placed and routed figures
+      clusters), which misses the 250 um bound,             (54 on the grid, 61 with the zones);   against release 2.0 (run 029);
+      and the utilization came from an                      utilization and density are read       ``channel-density`` check
+      estimate.                                             with the spares in place.
+H2    Four ties of a cluster would carry 9        medium    8 tie-low and 1 tie-high cells a       CI spare check (mix of each
+      loads, 192 nets over the fanout limit;                cluster, 40 cells; the design's        cluster); sign-off
+      the plan named another flop type.                     ``sg13g2_sdfrbpq_1``.                  ``electrical``
+H3    Without a cluster at the east end of the    medium    The channel's last cluster stands at   CI spare check (greatest
+      south inner row, a channel site is about              the edge of the tightest area; the     distance per region, 261.0 um
+      350 um from the nearest cluster.                      bound there is 350 um.                 there)
+H4    A check of per-cluster items and the        medium    The check counts the flops and gates   CI spare check and its
+      global distance passes with every zone                of each zone and the total against     negative test (one and two
+      cluster missing.                                      the plan.                              zone clusters removed)
+H5    "Tied inputs and free outputs" fails on     medium    A rule for each kind; flops have D     CI spare check (wiring of
+      every spare flop and would pass one with              low, RESET_B high, CLK on a tree       each kind); scan shift
+      an open D or RESET_B if flops were                    leaf, SCE on ``scan_en``, SCD and Q    simulation through every
+      exempted.                                             only in the chain.                     chain
+R1    The spares come before placement, so        high      Section 10 states that release 2.1 is  runs 029 and 030 (both grades,
+      chains, tree, leads and routes are built              a new base-layer revision with a full  both corners); the
+      anew and no sign-off of release 2.0                   sign-off at both grades, with the      three-attempt rule
+      carries over.                                         three-attempt fall-back to 155 MHz.
+R2    The tight end of the south channel breaks   medium    The exception and its measured figure  CI spare check from every
+      the 250 um bound, while the table showed              are in the table; the distance is      tenth site of the final layout
+      217 um.                                               measured from the sites of the
+                                                            layout, not from the formula.
+R3    Legalization can spread a cluster, and the  medium    The distance is to the cluster's       CI spare check on the placed
+      margin of the counts was not given.                   place, the mean of its cells, on the   and the routed layout
+                                                            final layout; 20 um are kept for
+                                                            legalization.
+R4    Nothing checks the spare set on the         medium    The CI check holds count, mix,         CI spare check; the ECO's
+      layout, nor the frozen base of a later                distances, zones, wiring and           ``frozen`` table (later
+      change.                                               ``dont_touch``; a later change is      change)
+                                                            judged by the sign-off's frozen
+                                                            placement.
+R5    Utilization after the spares was not        medium    Placed utilization and region          run 029 (67.7% to 68.5%)
+      derived, and the zone clusters crowd one              density before and after are given;
+      place.                                                added clusters stand at least 120 um
+                                                            from each other.
+R6    Zone sizes rest on no split of ECO 1 by     medium    Limits are stated: ECO 1's 17 flops    specification, 10.5
+      unit, and a unit's mean place need not be             in ``u_regs`` exceed its zone; the
+      near the registers a change touches.                  final zones are measured.
+R7    The ID constant folds into the read         medium    Stated as a limit: raising the         specification, 10.5
+      logic, so a metal-only change cannot                  version takes an ID decode from
+      raise the version by a tie.                           spare gates.
+R8    Equivalence and LVS on a netlist with       low       Run on the layout with spares before   sign-off ``equiv``, ``rtl``
+      spares were assumed, not run.                         release.                               and ``lvs`` (run 030)
+R9    The set has no delay cell, clock gate or    low       Written down as limits.                specification, 10.5
+      set flop, and two ``clk_reg`` flops.
+R10   Tied spare flops may be reported as         low       Run the sign-off's constraint checks.  sign-off ``constrained`` (run
+      unconstrained endpoints.                                                                     030)
+R11   Cell counts and halves in the text were     low       Corrected (29 logic cells and 2        specification, 10
+      off.                                                  diodes; exact region sizes).
+====  ==========================================  ========  =====================================  ==============================

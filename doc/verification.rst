@@ -18,34 +18,34 @@ and the final netlist from three random start states and from all ones.
 The table gives each run, what it covers and its result in run 012
 (commit 9c9c7bc).
 
-==================  ============================================  ======  ===========  ===========
-Run                 Covers                                        RTL     Synthesized  Final
-                                                                          netlist      netlist
-==================  ============================================  ======  ===========  ===========
-workload            16-line bursts of 512 bins, low-pass taps,     pass    pass (4)     pass (4)
-                    sustained input rate (``in_msps``)
-short               64-bin strip, bursts of 16, 6, 16 and 13       pass    pass (4)     pass (4)
-                    lines, sustained rate (``in_msps_short``)
-stress, seed 1      output back-pressure and input gaps, six       pass    pass (4)     pass (4)
-                    settings of strip length and bank
-bursts, seed 3      back-to-back bursts with new taps and phase    pass    pass (4)     pass (4)
-                    polynomial each, armed during the burst
-registers, seed 4   reset values, every register, bank lock,       pass    pass (4)     pass (4)
-                    W1C status, a 40 ns ``clk_reg`` segment
-strip, seed 5       refused and accepted STRIP_LEN values, the     pass    pass (4)     pass (4)
-                    error flag
-malformed, seed 6   beats outside a burst, short and long lines,   pass    pass (4)     pass (4)
-                    TUSER without an armed set, DROPPED
-rounding, seed 7    ties of every rounding stage, saturation of    pass    pass (4)     pass (4)
-                    the reramp
-reset_core, seed 8  core reset in traffic, access held across it,  pass    pass (4)     pass (4)
-                    access in the first cycle after it
-reset_reg, seed 9   register reset in traffic, datapath carries    pass    pass (4)     pass (4)
-                    on, W1C not repeated
-reset_both, seed 10 both resets at the minimum length and longer   pass    pass (4)     pass (4)
-slow_core, seed 11  ``clk_core`` at the slowest rate of the        pass    pass (4)     pass (4)
-                    specification, reset and register access
-==================  ============================================  ======  ===========  ===========
+===================  ============================================  ======  ===========  ===========
+Run                  Covers                                        RTL     Synthesized  Final
+                                                                           netlist      netlist
+===================  ============================================  ======  ===========  ===========
+workload             16-line bursts of 512 bins, low-pass taps,    pass    pass (4)     pass (4)
+                     sustained input rate (``in_msps``)
+short                64-bin strip, bursts of 16, 6, 16 and 13      pass    pass (4)     pass (4)
+                     lines, sustained rate (``in_msps_short``)
+stress, seed 1       output back-pressure and input gaps, six      pass    pass (4)     pass (4)
+                     settings of strip length and bank
+bursts, seed 3       back-to-back bursts with new taps and phase   pass    pass (4)     pass (4)
+                     polynomial each, armed during the burst
+registers, seed 4    reset values, every register, bank lock,      pass    pass (4)     pass (4)
+                     W1C status, a 40 ns ``clk_reg`` segment
+strip, seed 5        refused and accepted STRIP_LEN values, the    pass    pass (4)     pass (4)
+                     error flag
+malformed, seed 6    beats outside a burst, short and long lines,  pass    pass (4)     pass (4)
+                     TUSER without an armed set, DROPPED
+rounding, seed 7     ties of every rounding stage, saturation of   pass    pass (4)     pass (4)
+                     the reramp
+reset_core, seed 8   core reset in traffic, access held across     pass    pass (4)     pass (4)
+                     it, access in the first cycle after it
+reset_reg, seed 9    register reset in traffic, datapath carries   pass    pass (4)     pass (4)
+                     on, W1C not repeated
+reset_both, seed 10  both resets at the minimum length and longer  pass    pass (4)     pass (4)
+slow_core, seed 11   ``clk_core`` at the slowest rate of the       pass    pass (4)     pass (4)
+                     specification, reset and register access
+===================  ============================================  ======  ===========  ===========
 
 The sustained input rate is 310.08 Msample/s on 512-bin and on 64-bin
 strips (run 012, runs workload and short), against 309 Msample/s. The
