@@ -38,7 +38,7 @@ export NETLIST         := $(SYNTH_NETLIST)
 include tools/tools.mk
 export SYNTH_THREADS
 
-.PHONY: all synth floorplan scan pdn place report cts route gds views signoff signoff-release images check spare-find-test \
+.PHONY: all synth floorplan scan pdn place report cts route gds views signoff signoff-release images check decap-trial spare-find-test \
         check-floorplan-test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -146,6 +146,21 @@ $(FLOW_DIR)/azdec.gds: $(FLOW_DIR)/stamps/gds
 spare-find-test: $(FLOW_DIR)/6_final.odb
 	$(PNR_CMD) flow/spare_find_test.tcl > $(FLOW_DIR)/reports/spare_find_test.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|spare search: [0-9])' $(FLOW_DIR)/reports/spare_find_test.log; exit $$status
+
+# DRC of the decap fill, run once before the finish stage took it (run
+# 028): a routed database (DECAP_SOURCE_DIR, taken as it stands unless it
+# is the flow's own) is finished again, and the sign-off's DRC runs on it
+# alone
+DECAP_SOURCE_DIR ?= $(FLOW_DIR)
+DECAP_DIR        := build/decap
+decap-trial: $(if $(filter $(FLOW_DIR),$(DECAP_SOURCE_DIR)),$(FLOW_DIR)/6_route.odb)
+	@mkdir -p $(DECAP_DIR)/logs
+	cp $(DECAP_SOURCE_DIR)/6_route.odb $(DECAP_DIR)/6_route.odb
+	FLOW_DIR=$(DECAP_DIR) $(PNR_CMD) flow/finish.tcl > $(DECAP_DIR)/logs/6_finish.log 2>&1
+	$(PYTHON) flow/gds.py $(DECAP_DIR)/6_final.def $(DECAP_DIR)/azdec.gds --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	    --cells $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) > $(DECAP_DIR)/logs/7_gds.log 2>&1
+	signoff run signoff/azdec_decap_drc.toml --only drc --out build/decap_drc > $(DECAP_DIR)/drc.log 2>&1; \
+	    status=$$?; tail -n 8 $(DECAP_DIR)/drc.log; exit $$status
 
 # Design file of the 175 MHz grade, whose clk_core period the sign-off
 # passes to every bench run

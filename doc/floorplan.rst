@@ -171,7 +171,8 @@ test enable.
 =======
 
 Every flop is swapped to its scan twin after the floorplan, and chains are
-stitched by location after global placement. Each chain holds one clock
+stitched by location after global placement, spare flops included
+(section 8). Each chain holds one clock
 domain: 15 chains of ``clk_core`` and one of ``clk_reg``, at most 1,500 flops
 each. No chain ends on the first stage of a synchronizer. ``scan_en`` has its
 own buffer tree.
@@ -224,9 +225,10 @@ placed utilization                     67.9%           67.7%
 south channel density                  70.3%           66.9%
 north channel density                  70.2%           69.6%
 centre band density                    69.1%           66.4%
-global route over adjusted capacity    2 tracks        13 tracks on 12 gcell
-                                                       edges, none short of
-                                                       free tracks
+global route over adjusted capacity    2 tracks        24 tracks (final
+                                                       congestion report),
+                                                       none short of free
+                                                       tracks
 =====================================  ==============  ======================
 
 The tightest global-route area is at the east end of the south inner row
@@ -234,3 +236,42 @@ and in its gaps, where lane 1's filter crosses the row (runs/021, section
 3). The detailed route is clean there, and the slew ECO buffers the few
 drivers whose nets go around the row.
 
+8. Spare cells (release 2.1)
+============================
+
+Release 2.1 places 61 clusters of spare cells in the same outline
+(specification, section 10): two columns of 5 in each end region, a row of
+9 along each channel, two rows of 8 in the centre band, and 4 and 3 more
+around the mean places of ``u_regs`` and ``u_out``. The clusters keep out
+of the halos, and the 40 um gaps between the macros of a row lie wholly
+under halos. The scan stage places them after its rough placement, and they
+stand fixed through the timing-driven placement. The placed layouts of
+release 2.0 (run 027) and release 2.1 (run 029) compare as follows:
+
+=====================================  ==============  ======================
+Figure                                 Release 2.0     Release 2.1
+=====================================  ==============  ======================
+cells (DEF, fill left out)             132,428         134,714
+placed utilization                     67.7%           68.5%
+routed utilization (fill left out)     69.5%           70.3%
+south channel density                  66.9%           67.1%
+north channel density                  69.6%           68.8%
+centre band density                    66.4%           68.9%
+west and east region density           66.5%, 64.1%    66.3%, 64.6%
+global route over adjusted capacity    24 tracks,      20 tracks, tightest
+                                       tightest 138%   139% at (2,002,
+                                       at (2,088,      374) um
+                                       374) um
+=====================================  ==============  ======================
+
+The tightest area is still the bottom edge of the south inner row, and the
+detailed route is clean.
+
+The gaps are filled after routing with ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` wherever four sites or more are free and with
+``sg13g2_fill_2`` and ``sg13g2_fill_1`` in the rest. Release 2.0 used plain
+fill only, on the ground that the kit's decap cells break the Metal1
+spacing rule M1.b. The sign-off's DRC of release 2.0's routed layout filled
+with decap found no marker (run 028), so the decap fill is part of the
+base layers that later metal-only changes keep. It adds about 21 uW of
+leakage at the typical corner.

@@ -298,7 +298,8 @@ for {set round 0} {$round < 30} {incr round} {
 # Legal sites
 # ----------------------------------------------------------------------------
 
-# New cells go only where fill cells stand, so that no start cell moves.
+# New cells go only where fill or decap cells stand, so that no start cell
+# moves.
 # Fill cells are gathered into runs of abutting cells in each row, and each
 # new cell takes the nearest run that is wide enough, at the site nearest
 # its target. The fill cells under it are removed, and the gaps left beside
@@ -819,7 +820,7 @@ if {[llength $replaced]} {
 set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
 puts "eco: $antenna_count antenna violations after routing"
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 set drc_count [pnr_finish_route]
@@ -852,7 +853,7 @@ set removed_cells {}
 set fill_removed 0
 dict for {name entry} $start_places {
     if {[dict exists $present $name]} continue
-    if {[string match sg13g2_fill_* [lindex $entry 0]]} { incr fill_removed } else { lappend removed_cells $name }
+    if {[regexp {^sg13g2_(fill|decap)_} [lindex $entry 0]]} { incr fill_removed } else { lappend removed_cells $name }
 }
 
 set counts [open $reports/eco_counts.rpt w]

@@ -118,8 +118,11 @@ check_placement -verbose
 # Fill and supplies
 # ----------------------------------------------------------------------------
 
-# Plain fill cells only, because the decap cells of this kit break M1.b
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap wherever four sites or more are free, plain fill in the rest; the
+# widest cell that fits is taken first. The sign-off's DRC found no marker
+# on a layout filled this way after routing (run 028).
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
