@@ -2,32 +2,32 @@ name,figure,value
 azdec,bench_cycles,6486
 azdec,bench_in_msps,310.078
 azdec,bench_in_msps_short,310.078
-azdec,cell_area_um2,1.78023e+06
+azdec,cell_area_um2,1.80188e+06
 azdec,core_area_um2,4.05031e+06
 azdec,die_area_um2,4.14405e+06
-azdec,excepted_endpoints,2802
+azdec,excepted_endpoints,2798
 azdec,exceptions,20
-azdec,hold_slack_ns,0.052218
+azdec,hold_slack_ns,0.048765
 azdec,max_delays_ns,12.164
 azdec,period_ns,6.45
-azdec,power_mw,192.099
-azdec,setup_slack_ns,0.83424
+azdec,power_mw,193.67
+azdec,setup_slack_ns,0.71078
 azdec,synth_cells,118027
-azdec,timed_endpoints,53823
-azdec,wire_length_um,6.67175e+06
+azdec,timed_endpoints,54065
+azdec,wire_length_um,6.60543e+06
 azdec_175mhz,bench_cycles,6636
 azdec_175mhz,bench_in_msps,350.018
 azdec_175mhz,bench_in_msps_short,350.018
-azdec_175mhz,cell_area_um2,1.78023e+06
+azdec_175mhz,cell_area_um2,1.80188e+06
 azdec_175mhz,core_area_um2,4.05031e+06
 azdec_175mhz,die_area_um2,4.14405e+06
-azdec_175mhz,excepted_endpoints,2802
+azdec_175mhz,excepted_endpoints,2798
 azdec_175mhz,exceptions,20
-azdec_175mhz,hold_slack_ns,0.052218
+azdec_175mhz,hold_slack_ns,0.048765
 azdec_175mhz,max_delays_ns,5.714
 azdec_175mhz,period_ns,5.714
-azdec_175mhz,power_mw,213.038
-azdec_175mhz,setup_slack_ns,0.128933
+azdec_175mhz,power_mw,214.816
+azdec_175mhz,setup_slack_ns,0.143489
 azdec_175mhz,synth_cells,118027
-azdec_175mhz,timed_endpoints,53823
-azdec_175mhz,wire_length_um,6.67175e+06
+azdec_175mhz,timed_endpoints,54065
+azdec_175mhz,wire_length_um,6.60543e+06
