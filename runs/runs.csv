@@ -27,3 +27,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 027_release_2_0_rebuild,d60ea52,flow (make gds; clean checkout),,,,,,,,release 2.0 rebuilt from a clean checkout; DEF md5 bcfa6da22ceed06c0e2fe75e7f214de9 equal to runs 022 and 024
 028_decap_drc,d60ea52,drc of the decap fill (one run; --only drc),,,,,0,,,release 2.0 routed database finished with 32356 decap cells; front back and wells 0 items (M1.b included); 976 s; extra rules and density not run
 029_spare_layout,0ae8994,flow to GDS with 61 spare clusters,0.077,0.000,0.088,20,0,,,flow's extraction; 134714 cells in the DEF without fill; placed 68.5%; chains up to 701; slew ECO 36 buffers; 155 MHz sign-off with plain fill SIGNOFF PASS 29 checks before the decap fill
+030_signoff_release_2_1,0ae8994,signoff (whole; both configurations; --record),0.143,0.000,0.049,20,0,1.802,,project folder; SIGNOFF PASS azdec 29 checks (setup +0.711 at 6.45) and azdec_175mhz 29 checks (setup +0.143 at 5.714); own checks pass at both grades; figures committed as 9be84c0
