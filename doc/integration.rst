@@ -348,7 +348,7 @@ No pipeline stage was added, so the latency of the stream in cycles and
 every handshake are release 1.1's. The clock insertion delay grew: the mean
 ``clk_core`` latency to the flops is 2.314 ns at the slow corner and
 1.007 ns at the fast corner (release 1.0: 1.765 and 0.761 ns), which the
-chip's clock must balance (doc/timing.rst, section 7.2).
+chip's clock must balance (doc/timing.rst, section 8.2).
 
 The power of the routed netlist on the sign-off's workload at each grade and
 corner is given below (``make power-corners``, run 022's layout). The
@@ -416,6 +416,19 @@ The ECO stage takes a spare in four steps:
 4. The wires of every touched net are removed, and the incremental global
    route and the detailed route connect them again. No placement step
    runs.
+
+Release 2.1's clocks, power and drop differ slightly from release 2.0's,
+as listed below (run 030, typical corner for power and drop). The power
+of the other corners was not run again for release 2.1; section 9 gives
+release 2.0's.
+
+=====================================  ==================  ==================
+Figure                                 Release 2.0         Release 2.1
+=====================================  ==================  ==================
+``clk_core`` mean latency, slow, fast  2.314, 1.007 ns     2.155, 0.873 ns
+power, 155 MHz, 175 MHz                192.1, 213.0 mW     193.7, 214.8 mW
+static drop, 155 MHz, 175 MHz          0.125%, 0.141%      0.169%, 0.191%
+=====================================  ==================  ==================
 
 ``make spare-find-test`` runs the search on the routed layout: a free spare
 of every master is found near the middle of the core, and once it is taken

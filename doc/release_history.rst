@@ -247,6 +247,8 @@ Run  Commit   Command                                         Outcome
                                                               bench passes on the final netlist
 026  dd8b33f  ``.ci/run`` on a clean clone, empty HOME,       ``ci: 15 passed, 0 failed`` in 2,367 s
               alone on the machine
+027  d60ea52  ``make gds`` on a clean checkout, after         the same DEF (md5 bcfa6da2...), byte
+              release 2.1's work began                        for byte
 ===  =======  ==============================================  ========================================
 
 An earlier sign-off, on the layout of commit c21f849, failed ``electrical``
@@ -384,7 +386,7 @@ Global routing                                           24 tracks over the adju
 =======================================================  ====================================  ====================================  ============================
 
 The power of each grade at each corner is in Integration Notes, section 9,
-and the slack of each mode and corner in Timing Summary, section 7.
+and the slack of each mode and corner in Timing Summary, section 8.
 
 3.5 Hand-off views
 ------------------

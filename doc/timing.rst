@@ -257,10 +257,10 @@ added in front of ``rdata_q`` lies on the crossing bound of 6.45 ns from the
 register port's held address and was repaired on the ECO's extracted wires
 (runs/015_eco_stage.rst, run c).
 
-7. Release 2.0 at both grades
+8. Release 2.0 at both grades
 =============================
 
-7.1 Slack
+8.1 Slack
 ---------
 
 Release 2.0's layout (commit 55f21fd, rebuilt unchanged by later commits)
@@ -306,7 +306,7 @@ Mode              Corner           Setup WNS  Hold WNS   Inputs    Ready in    O
 ``shift``         fast_1p32V_m40C     +4.955     +0.052    +4.997      +4.955       +5.303
 ================  ===============  =========  =========  ========  ==========  ===========
 
-7.2 Clocks and SRAM lead
+8.2 Clocks and SRAM lead
 ------------------------
 
 The figures below come from the project's timing check at both grades
@@ -337,7 +337,7 @@ uncertainty, and the SRAM read data into the record registers keeps its
 hold because the macro's fast-corner access (about 1.9 ns) exceeds the
 largest lead there (0.720 ns).
 
-7.3 Runs
+8.3 Runs
 --------
 
 The runs behind these figures are run 022 (``make signoff
@@ -345,3 +345,46 @@ SIGNOFF_FLAGS=--record``, both configurations and the project's own checks
 at both grades) and the release run of a clean checkout (run 024), which
 rebuilt the same layout.
 
+
+9. Release 2.1 at both grades
+=============================
+
+Release 2.1 adds spare cells and the decap fill to release 2.0's design
+and rebuilds placement, clock tree and routes (specification, section 10).
+The clocks, constraints and exceptions are release 2.0's. The worst slacks
+of the sign-off of run 030 are given below; no endpoint fails.
+
+=====  ===============  ===========  ===========  ===========
+Mode   Corner           Setup,       Setup,       Hold (both
+                        155 MHz      175 MHz      grades)
+=====  ===============  ===========  ===========  ===========
+func   slow_1p08V_125C  +0.711 ns    +0.143 ns    +0.291 ns
+func   typ_1p20V_25C    +1.626 ns    +1.280 ns    +0.145 ns
+func   fast_1p32V_m40C  +2.129 ns    +1.783 ns    +0.049 ns
+shift  slow_1p08V_125C  +3.485 ns    +3.485 ns    +0.291 ns
+shift  typ_1p20V_25C    +4.365 ns    +4.365 ns    +0.145 ns
+shift  fast_1p32V_m40C  +4.875 ns    +4.875 ns    +0.049 ns
+=====  ===============  ===========  ===========  ===========
+
+The worst 175 MHz setup path is the read of ``u_ram6`` into its record
+register, and the worst 155 MHz path starts at ``m_axis_tready``. The worst
+hold path runs from a record register to a scan input of the polyphase
+filter. The timing summary of the router session with the hand-off SDCs
+and the sign-off's parasitics (``make timing-summary``) gives +0.715,
++0.141 and +3.485 ns of setup at the slow corner in ``func``,
+``func_175mhz`` and ``shift``, and +0.049 ns of hold at the fast corner in
+each, within 5 ps of the sign-off.
+
+The project's timing check (run 030) gives the clock tree and the SRAM
+leads at both corners. Every lead lies inside its window (specification,
+section 9.3):
+
+======  ==================  ===========  ===========  ==================
+Corner  ``clk_core`` mean   Skew over    SRAM lead    Window
+        latency             the flops
+======  ==================  ===========  ===========  ==================
+slow    2.155 ns            0.299 ns     0.796 to     0.64 to 2.15 ns
+                                         1.284 ns
+fast    0.873 ns            0.129 ns     0.307 to     0.24 to 0.95 ns
+                                         0.538 ns
+======  ==================  ===========  ===========  ==================

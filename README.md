@@ -82,7 +82,7 @@ another run.
   the chip grid's own drop comes on top (doc/ir_feeds.rst).
 - The project's timing check covers the slow and fast corners, which the
   flow extracts. The typical corner's figures come from the sign-off and the
-  timing summary (doc/timing.rst, section 7).
+  timing summary (doc/timing.rst, sections 8 and 9).
 - `LANES = 1` is stated in the specification and not implemented.
   Elaboration stops for any value but 2.
 - The tree-wide duplicate listing shows repeated wiring of the two lanes
