@@ -51,10 +51,12 @@ $(CI_DIR)/steps/ci-equiv.done:           $(CI_DIR)/steps/ci-markers.done
 $(CI_DIR)/steps/ci-views.done:           $(CI_DIR)/steps/ci-equiv.done
 
 # Each step leaves its verdict and time, also after a failure, so that the
-# steps after it still run
+# steps after it still run. A step's own make runs its targets in order
+# (-j1), because some read what the one before wrote (the views and their
+# checks).
 $(CI_DIR)/steps/%.done:
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $* > $(CI_DIR)/steps/$*.log 2>&1; then verdict=PASS; else verdict=FAILED; fi; \
+	if $(MAKE) --no-print-directory -j1 $* > $(CI_DIR)/steps/$*.log 2>&1; then verdict=PASS; else verdict=FAILED; fi; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "=== $*"; tail -n 30 $(CI_DIR)/steps/$*.log; \
 	echo "--- $*: $$verdict, $$seconds s, log $(CI_DIR)/steps/$*.log"; \
