@@ -452,4 +452,69 @@ The kit's extra DRC rules, one core       2,994 s                               
 4. Release 2.1
 ==============
 
-The record of release 2.1 is added here when the release is signed off.
+4.1 Commit and runs
+-------------------
+
+Release 2.1 is commit 9be84c0 (version 2), the next base-layer revision of
+release 2.0. It keeps release 2.0's RTL, function, benches, locked limits,
+outline and pin map, and adds 61 clusters of spare cells for later changes
+of function in metal only, and a decap fill (specification, section 10).
+Its layout is that of commit 0ae8994, which 9be84c0 builds byte for byte
+(DEF md5 ab1905cfb33b1eb0d66cd999b69b7426); this database is the start of
+the next change. 175 MHz was met with the spares, so no fall-back to
+155 MHz was needed. The commits after 9be84c0 add records and the order of the steps within
+CI (ecfa7d4, which run 033 ran), and change no input of the layout. The runs
+behind the release are listed below.
+
+===  =======  ==============================================  ========================================
+Run  Commit   Command                                         Outcome
+===  =======  ==============================================  ========================================
+027  d60ea52  ``make gds`` on a clean checkout of release     release 2.0's DEF again, byte for byte
+              2.0
+028  d60ea52  ``make decap-trial``: release 2.0 filled with   0 DRC items, M1.b included, so the fill
+              decap, the sign-off's DRC alone                 takes decap
+029  0ae8994  flow with the spare stage                       61 clusters, +0.077 ns setup at
+                                                              5.714 ns on the flow's extraction, 20
+                                                              tracks of global-route overflow
+030  0ae8994  ``make signoff SIGNOFF_FLAGS=--record`` in the  SIGNOFF PASS on ``azdec`` and
+              project's folder                                ``azdec_175mhz``, 29 checks each, own
+                                                              checks and views pass
+031  9be84c0  ``make signoff-release SIGNOFF_JOBS=8`` on a    SIGNOFF PASS on both configurations, 30
+              clean checkout                                  checks each with the record, DEF md5
+                                                              ab1905cf..., saturation bench passes on
+                                                              the final netlist, 4,519 s
+032  0ae8994  the kit's extra DRC rules, one run on one core  0 markers in 4,513 s
+033  ecfa7d4  ``.ci/run`` on a clean clone, empty HOME        ``ci: 16 passed, 0 failed`` in 1,399 s
+===  =======  ==============================================  ========================================
+
+4.2 Against release 2.0
+-----------------------
+
+The main figures are compared below (runs 022 and 027 against runs 029
+and 030).
+
+=============================================  =====================  =====================
+Figure                                         Release 2.0            Release 2.1
+=============================================  =====================  =====================
+cells in the layout (fill aside)               132,428                134,714 (2,440 spare)
+scan flops, longest ``clk_core`` chain         10,465, 693            10,587, 701
+placed utilization                             67.7%                  68.5%
+channel density, south / north                 66.9% / 69.6%          67.1% / 68.8%
+global route over the adjusted capacity        24 tracks              20 tracks
+setup, slow corner, 155 / 175 MHz              +0.834 / +0.129 ns     +0.711 / +0.143 ns
+hold, fast corner                              +0.052 ns              +0.049 ns
+SRAM clock lead, slow corner                   0.954 to 1.760 ns      0.796 to 1.284 ns
+power, typical corner, 155 / 175 MHz           192.1 / 213.0 mW       193.7 / 214.8 mW
+static drop, 155 / 175 MHz                     0.125% / 0.141%        0.169% / 0.191%
+fill                                           plain                  decap where it fits
+=============================================  =====================  =====================
+
+4.3 Not checked
+---------------
+
+- No metal-only change has been made on the release; the spare search is
+  tested on the routed layout only.
+- Power at the slow and fast corners was not run again.
+- The kit's density rules were not run, and the SRAMs are black boxes in
+  DRC and LVS.The kit's extra rules
+  found no marker on the release layout (run 032).

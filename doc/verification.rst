@@ -177,3 +177,30 @@ saturation bench, ECO's final netlist    pass twice in run 017 (about an hour
 reset bench on the patched copy          5,904 cases pass (``make eco-reset-bench``,
                                          run 017)
 =======================================  ==========================================
+
+5. Release 2.1
+==============
+
+Release 2.1 keeps release 2.0's RTL and benches and adds 2,440 spare cells,
+which have no counterpart in the RTL, to the netlist. The checks that read a
+netlist were run on release 2.1's final netlist and are listed below.
+
+=======================================  ==========================================
+Check                                    Result
+=======================================  ==========================================
+twelve bench runs on the RTL             pass at both grades (sign-off ``bench``,
+                                         runs 030 and 031)
+the same on the synthesized and final    pass at both grades (sign-off
+netlists                                 ``gatesim``, 24 of 24 items)
+RTL against the final netlist            pass (sign-off ``equiv`` and ``rtl``,
+                                         2,309 of 35,192 points on random
+                                         cycles); the equivalence checker
+                                         proves the final netlist in CI
+scan shift through all 16 chains         pass at the layout lengths, longest 701
+                                         with the spare flops (own checks,
+                                         runs 030 and 031)
+saturation bench, final netlist          pass (run 031, 4,073 s, no cell
+                                         delays)
+reset bench, six pairs of rates          pass, 5,904 to 10,386 cases a pair (RTL,
+                                         CI, run 033)
+=======================================  ==========================================

@@ -28,3 +28,6 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 028_decap_drc,d60ea52,drc of the decap fill (one run; --only drc),,,,,0,,,release 2.0 routed database finished with 32356 decap cells; front back and wells 0 items (M1.b included); 976 s; extra rules and density not run
 029_spare_layout,0ae8994,flow to GDS with 61 spare clusters,0.077,0.000,0.088,20,0,,,flow's extraction; 134714 cells in the DEF without fill; placed 68.5%; chains up to 701; slew ECO 36 buffers; 155 MHz sign-off with plain fill SIGNOFF PASS 29 checks before the decap fill
 030_signoff_release_2_1,0ae8994,signoff (whole; both configurations; --record),0.143,0.000,0.049,20,0,1.802,,project folder; SIGNOFF PASS azdec 29 checks (setup +0.711 at 6.45) and azdec_175mhz 29 checks (setup +0.143 at 5.714); own checks pass at both grades; figures committed as 9be84c0
+031_release,9be84c0,signoff (whole; --release; both grades),0.143,0.000,0.049,,0,1.802,,clean checkout with lock; SIGNOFF PASS azdec 30 and azdec_175mhz 30 checks incl. record; DEF md5 ab1905cf equal to run 030; own checks pass at both grades; saturation bench passes on the final netlist in 4073 s; 4519 s; release 2.1
+032_extra_drc,0ae8994,drc with the kit's extra rules (one run),,,,,0,,,release 2.1 layout; main and six extra decks 0 items; 4513 s on one core; density not run; SRAMs black boxes
+033_ci,ecfa7d4,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 16 passed 0 failed in 1399 s; two lanes under make -j 4; the release run's saturation bench and the extra DRC beside it for 13 min
