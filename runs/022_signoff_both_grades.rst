@@ -51,7 +51,7 @@ The pins of the new abstract equal release 1.1's (``022_signoff/pin_map.txt``)::
     PASS: pin map self-test: a moved clk_core fails
 
 The equivalence checker proved the synthesized netlist equal to the RTL
-(``tools/equiv.sh``, 58 s, ``022_signoff/equiv_synth.txt``); CI proves the
+(``tools/equiv.sh``, 58 s, its verdict line in ``tools/logs/022_equiv_synth.log``); CI proves the
 final netlist (ci-equiv).
 
 3. Not checked here
