@@ -48,18 +48,21 @@ ignore writes. An address not listed reads 0 and ignores writes. The reset
 values are 0 unless the table gives another. Version 2 of the block, made by
 ECO 1 on the layout of release 1.0, adds SAT_COUNT and STATUS bit 13
 (section 3.7). Version 1 reads 0x415A4401 at ID, 0 at 0x03 and 0 in STATUS
-bit 13.
+bit 13. Version 3 (release 2.2), made by ECO 2 in metal only on the layout
+of release 2.1, adds SHORT_COUNT (section 3.8). Version 2 reads 0x415A4402
+at ID and 0 at 0x07.
 
 =========  ===============  ======  ===========  ==============================================
 Address    Name             Access  Reset        Contents
 =========  ===============  ======  ===========  ==============================================
-0x00       ID               RO      0x415A4402   block identifier and version 2
+0x00       ID               RO      0x415A4403   block identifier and version 3
 0x01       CONTROL          WO      0            bit 0 COMMIT: arm the shadow set; reads 0
 0x02       STATUS           RO/W1C  0            state and sticky error bits (3.2)
 0x03       SAT_COUNT        RO/WC   0            saturated output beats, bits 15:0 (3.7)
 0x04       K0               RW      0            rate constant, signed, 2^-16 cycle/s^2
 0x05       K1               RW      0            rate slope, signed, 2^-24 cycle/s^2/bin
 0x06       K2               RW      0            rate curvature, signed, 2^-32 cycle/s^2/bin^2
+0x07       SHORT_COUNT      RO/WC   0            lines that ended early, bits 7:0 (3.8)
 0x08       T_START          RW      0            time of line 0, signed, 2^-28 s
 0x09       DT               RW      0            line interval, signed, 2^-28 s
 0x0A       T_OUT_START      RW      0            time of output line 0, signed, 2^-28 s
@@ -168,6 +171,16 @@ first access after ``rst_core_n`` is released      SAT_COUNT and SATURATED read 
                                                    counted
 first access after ``rst_reg_n`` alone is          SAT_COUNT and SATURATED keep their values,
 released                                           because they are reset by ``rst_core_n`` only
+write of SHORT_COUNT in the cycle in which a       the count is cleared and that line is
+short line is counted                              counted, so SHORT_COUNT reads 1
+W1C of STATUS bit 9 (SHORT_LINE)                   SHORT_COUNT keeps its value
+write of SHORT_COUNT                               SHORT_LINE keeps its value
+read of SHORT_COUNT in the cycle in which a short  returns the value before that count
+line is counted
+short line with SHORT_COUNT at 0xFF                SHORT_COUNT stays 0xFF, SHORT_LINE is set
+first access after ``rst_core_n`` is released      SHORT_COUNT reads 0
+first access after ``rst_reg_n`` alone is          SHORT_COUNT keeps its value, because it is
+released                                           reset by ``rst_core_n`` only
 =================================================  ==============================================
 
 3.7 Saturation count
@@ -188,3 +201,14 @@ SAT_COUNT is its old value, or 0 in the cycle of a write, plus 1 where a
 transfer is counted, and it holds at 0xFFFF. A read returns the
 value in the ``clk_core`` cycle in which the access is performed, as for
 every register.
+
+3.8 Short-line count
+--------------------
+
+Every event that sets STATUS bit 9 (SHORT_LINE) is counted at the next
+``clk_core`` edge: a line cut by a TUSER beat, or a TLAST before the line's
+last pair (specification, section 5.2). SHORT_COUNT bits 7:0 count up and
+hold at 0xFF, and bits 31:8 read 0. A write of any value clears it. The next
+value is the old value, or 0 in the cycle of a write, plus 1 where a short
+line is counted, held at 0xFF. SHORT_COUNT and SHORT_LINE are cleared apart
+from each other, and SHORT_COUNT is reset by ``rst_core_n`` only.
