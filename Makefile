@@ -186,8 +186,8 @@ GRADE_CHECKS_155 = CHECK_DIR=build/checks_155mhz CHECK_FUNC_SDC=constraints/azde
 GRADE_CHECKS_175 = CHECK_DIR=build/checks_175mhz CHECK_FUNC_SDC=constraints/azdec_func_175mhz.sdc \
                    IR_DIR=build/ir_175mhz IR_POWER=build/signoff/azdec_175mhz/power/instances.tsv
 
-.PHONY: grades signoff-155mhz signoff-175mhz
-signoff: signoff-155mhz signoff-175mhz
+.PHONY: grades signoff-155mhz signoff-175mhz signoff-eco2-155mhz signoff-eco2-175mhz
+signoff: signoff-155mhz signoff-175mhz signoff-eco2-155mhz signoff-eco2-175mhz
 
 signoff-155mhz: $(FLOW_DIR)/azdec.gds
 	status=0; \
@@ -201,10 +201,25 @@ signoff-175mhz: $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
 	$(MAKE) -k checks ir-estimate $(GRADE_CHECKS_175) || status=1; \
 	exit $$status
 
-# The two configurations run one after the other, and the saturation bench
-# on the final netlist beside them
+# Release 2.2: ECO 2 on release 2.1's layout, signed off at both grades
+# with the patched benches, followed by the project's checks on its layout
+signoff-eco2-155mhz: eco-route-all
+	status=0; \
+	signoff run signoff/azdec_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-checks-155mhz || status=1; \
+	exit $$status
+
+signoff-eco2-175mhz: eco-route-all
+	status=0; \
+	signoff run signoff/azdec_eco2_175mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-checks-175mhz || status=1; \
+	exit $$status
+
+# The four configurations run one after the other, and the saturation
+# bench on each final netlist beside them
 signoff-release: $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
-	$(MAKE) -k -j 2 signoff-all-release saturation-bench-netlist
+	$(MAKE) eco-route-all
+	$(MAKE) -k -j 3 signoff-all-release saturation-bench-netlist eco-saturation-bench-netlist
 
 # Power at each grade and corner: the sign-off's power check on a copy of
 # each grade's configuration with the corner set, then one table
@@ -228,6 +243,8 @@ signoff-all-release:
 	status=0; \
 	$(MAKE) -k signoff-155mhz SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) -k signoff-175mhz SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) -k signoff-eco2-155mhz SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) -k signoff-eco2-175mhz SIGNOFF_FLAGS=--release || status=1; \
 	exit $$status
 
 report: $(FLOW_DIR)/reports/timing.rpt

@@ -8,18 +8,17 @@ ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_COPIED   := design.json $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/*.py) \
                 $(wildcard tests/cases/*) $(wildcard model/*.py)
 
-.PHONY: eco eco-src eco-synth eco-route eco-gds eco-equiv eco-equiv-synth
+.PHONY: eco eco-src eco-grades eco-synth eco-route eco-route-all eco-gds eco-equiv eco-equiv-synth
 
 # An ECO is a set of numbered patches in eco/ on the RTL, model, cases and
 # benches of the routed release. ECO 1 (output saturation count) was made
 # this way on release 1.0 and is now part of the RTL; releases 1.0 and 1.1
-# build from commit 0909fce. The stage stays for the next ECO, which also
-# names its kept nets in ECO_KEPT.
-ECO_KEPT     ?=
+# build from commit 0909fce. ECO 2 (SHORT_COUNT, ID version 3) is made in
+# metal only on release 2.1's routed database.
 
 ifeq ($(ECO_PATCHES),)
 
-eco eco-src eco-synth eco-route eco-gds eco-equiv eco-equiv-synth:
+eco eco-src eco-grades eco-synth eco-route eco-gds eco-equiv eco-equiv-synth:
 	@echo "eco: eco/ holds no patch, so there is no ECO to make"; exit 1
 
 else
@@ -32,9 +31,10 @@ else
 # applied in the order of their numbers, and the cases are written again by
 # the patched generator.
 $(ECO_DIR)/stamps/src: FORCE
-	$(call stamp,$@,$(ECO_COPIED) $(ECO_PATCHES))
+	$(call stamp,$@,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py)
 
 eco-src: $(ECO_SRC)/design.json
+eco-grades: $(ECO_GRADE_DESIGN)
 $(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -44,6 +44,13 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src
 	done
 	rm -rf $(ECO_SRC)/tests/cases
 	cd $(ECO_SRC) && python3 tests/gen_cases.py --out tests/cases > ../cases.log
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC)
+
+# Design file of the 175 MHz grade of the patched copy
+ECO_GRADE_DESIGN := $(ECO_DIR)/grades/design_175mhz.json
+$(ECO_GRADE_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/grade_design.py $(ECO_SRC)/design.json 5.714 $@
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -64,19 +71,70 @@ $(ECO_NETLIST): $(ECO_DIR)/stamps/synth
 # ECO stage
 # ----------------------------------------------------------------------------
 
-$(ECO_DIR)/patch.tcl: $(ECO_NETLIST) $(FLOW_DIR)/6_final.v flow/eco_patch.py eco/eco.mk
-	python3 flow/eco_patch.py $(ECO_NETLIST) $(FLOW_DIR)/6_final.v --lef $(CELL_LEF) $(SRAM_LEF) \
-	    $(addprefix --kept ,$(ECO_KEPT)) --tcl $@ > $(ECO_DIR)/logs/eco_patch.log
-	cat $(ECO_DIR)/logs/eco_patch.log
+# The stage starts only from release 2.1's routed database
+ECO_START_MD5  := ab1905cfb33b1eb0d66cd999b69b7426
+ECO_EDIT       := eco/short_count_edit.tcl
+ECO_CONE_RTL   := eco/short_count_cone.v
+ECO_CONE_SDC   := eco/short_count_cone.sdc
+SPARE_GATES    := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand3_1 sg13g2_nor3_1 sg13g2_a21oi_1 \
+                  sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_inv_2 sg13g2_buf_4
+export ECO_DIR ECO_EDIT
+ECO_ENV        := ECO_START=$(FLOW_DIR) ECO_CONE=$(ECO_DIR)/cone.tcl
 
-$(ECO_DIR)/stamps/eco: $(ECO_DIR)/patch.tcl $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$@,$(ECO_DIR)/patch.tcl $(FLOW_DIR)/6_final.odb flow/eco.tcl $(SCENE_FILES))
+.PHONY: eco-start eco-edit
+eco-start: $(FLOW_DIR)/6_final.def
+	@echo "$(ECO_START_MD5)  $(FLOW_DIR)/6_final.def" | md5sum --quiet -c - || \
+	    { echo "FAIL: eco: the start DEF is not release 2.1's (md5 $(ECO_START_MD5))"; exit 1; }
+
+# The counter's cone on the spare masters alone
+$(ECO_DIR)/cone.v: $(ECO_CONE_RTL) $(ECO_CONE_SDC) tools/synth_cone.sh eco/eco.mk
+	@mkdir -p $(ECO_DIR)/logs
+	$(CONE_SYNTH_CMD) $< short_count_cone $(ECO_CONE_SDC) $@ $(SPARE_GATES) > $(ECO_DIR)/logs/cone.log 2>&1
+$(ECO_DIR)/cone.tcl: $(ECO_DIR)/cone.v flow/eco_cone.py
+	python3 flow/eco_cone.py $< $@
+
+$(ECO_DIR)/stamps/eco: $(ECO_DIR)/cone.tcl $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,$@,$(ECO_DIR)/cone.tcl $(FLOW_DIR)/6_final.def $(ECO_EDIT) flow/eco_spares.tcl flow/spare_find.tcl flow/settings.tcl)
+
+# The edit takes its spares and moves its pins on the start database, and
+# the touched nets lose their wires
+eco-edit: $(ECO_DIR)/eco_edit.def
+$(ECO_DIR)/eco_edit.def: $(ECO_DIR)/stamps/eco
+	$(MAKE) --no-print-directory eco-start
+	$(ECO_ENV) $(PNR_CMD) flow/eco_spares.tcl > $(ECO_DIR)/logs/eco_edit.log 2>&1
+	grep '^eco:' $(ECO_DIR)/logs/eco_edit.log | grep -v '^eco: flop'
+
+# Every other net is held as a special net while the touched ones route.
+# A held net that a marker finds beside a touched pin is released and routed
+# again with them in the next round; the route must end without a marker.
+# The routes are then spliced into the edited DEF.
+ECO_RELEASED := $(ECO_DIR)/released_nets.txt
+$(ECO_DIR)/eco_routed.def: $(ECO_DIR)/eco_edit.def flow/eco_hold.py flow/eco_route.tcl
+	rm -f $@ && : > $(ECO_RELEASED)
+	for round in 1 2 3 4; do \
+	    python3 flow/eco_hold.py special $< $(ECO_DIR)/touched_nets.txt $(TECH_LEF) $(ECO_DIR)/eco_hold.def \
+	        $(ECO_RELEASED) || exit 1; \
+	    ECO_HOLD_DEF=$(ECO_DIR)/eco_hold.def $(PNR_CMD) flow/eco_route.tcl \
+	        > $(ECO_DIR)/logs/eco_route_$$round.log 2>&1 || exit 1; \
+	    grep -h 'Violations left\|^Total wire length =' $(ECO_DIR)/logs/eco_route_$$round.log; \
+	    status=0; python3 flow/eco_hold.py release $(ECO_DIR)/reports/eco_route_drc.rpt \
+	        $(ECO_DIR)/touched_nets.txt $(ECO_RELEASED) || status=$$?; \
+	    [ $$status = 0 ] || break; \
+	done; \
+	markers=$$(grep -c 'violation type' $(ECO_DIR)/reports/eco_route_drc.rpt); \
+	echo "eco: $$markers route markers left, $$(wc -l < $(ECO_RELEASED)) held nets released"; \
+	[ $$markers = 0 ] && mv $(ECO_DIR)/eco_routed_round.def $@
 
 eco-route: $(ECO_DIR)/6_final.odb
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/eco
-	ECO_START=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) $(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/logs/eco.log 2>&1
+$(ECO_DIR)/6_final.def: $(ECO_DIR)/eco_routed.def
+	python3 flow/eco_hold.py splice $(ECO_DIR)/eco_edit.def $< $(ECO_DIR)/touched_nets.txt $@ $(ECO_RELEASED)
+	cat $(ECO_DIR)/touched_nets.txt $(ECO_RELEASED) > $(ECO_DIR)/rerouted_nets.txt
+	python3 flow/eco_counts.py $(FLOW_DIR)/6_final.def $@ --touched $(ECO_DIR)/rerouted_nets.txt \
+	    | tee $(ECO_DIR)/reports/eco_counts.rpt
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.def $(FLOW_DIR)/6_final.dont_touch flow/eco_final.tcl
+	$(ECO_ENV) $(PNR_CMD) flow/eco_final.tcl > $(ECO_DIR)/logs/eco_final.log 2>&1
 
-$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb
+$(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # GDS, equivalence and the project's checks on the ECO's layout
@@ -91,6 +149,36 @@ $(ECO_DIR)/azdec.gds: $(ECO_DIR)/stamps/gds
 
 eco: eco-gds
 
+# Everything that the ECO's sign-off reads
+.PHONY: eco-route-all
+eco-route-all: $(ECO_DIR)/azdec.gds $(ECO_NETLIST) $(ECO_SRC)/design.json $(ECO_GRADE_DESIGN) $(ECO_DIR)/6_final.dont_touch
+
+# The change's mask set: the GDS against release 2.1's, layer by layer.
+# Only Metal1 to Metal5 and their vias may differ; a base layer or the
+# TopMetal1 grid must not. The negative test plants an active-area shape.
+ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+.PHONY: eco-gds-compare eco-gds-compare-test
+eco-gds-compare: $(ECO_DIR)/azdec.gds $(FLOW_DIR)/azdec.gds
+	$(PYTHON) flow/gds_compare.py $(FLOW_DIR)/azdec.gds $(ECO_DIR)/azdec.gds --map $(LAYER_MAP) \
+	    --allow $(ECO_MASKS) | tee $(ECO_DIR)/reports/gds_compare.rpt
+eco-gds-compare-test: $(ECO_DIR)/azdec.gds $(FLOW_DIR)/azdec.gds
+	$(PYTHON) flow/gds_compare.py $(FLOW_DIR)/azdec.gds $(ECO_DIR)/azdec.gds --map $(LAYER_MAP) \
+	    --allow $(ECO_MASKS) --self-test | tee $(ECO_DIR)/reports/gds_compare_test.rpt
+
+# The spare rules on the ECO's layout: free spares as made, taken ones as
+# the stage's list says; the negative test holds a taken gate's input at
+# its controlling value and leaves a taken spare off the list
+.PHONY: eco-check-final eco-check-final-test
+eco-check-final: $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.dont_touch
+	python3 flow/check_floorplan.py --routed --dont-touch $(ECO_DIR)/6_final.dont_touch \
+	    --taken $(ECO_DIR)/reports/eco_spares.rpt $(ECO_DIR)/6_final.def
+eco-check-final-test: $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.dont_touch
+	python3 flow/check_floorplan.py --self-test --routed --dont-touch $(ECO_DIR)/6_final.dont_touch \
+	    --taken $(ECO_DIR)/reports/eco_spares.rpt $(ECO_DIR)/6_final.def
+
+$(ECO_DIR)/%.dont_touch: $(ECO_DIR)/%.odb flow/dont_touch.tcl
+	DONT_TOUCH_ODB=$< DONT_TOUCH_LIST=$@ $(PNR_CMD) flow/dont_touch.tcl > $(ECO_DIR)/logs/$*_dont_touch.log 2>&1
+
 # The ECO's netlist against the patched RTL, and the synthesized patched
 # netlist against it too
 eco-equiv: $(ECO_DIR)/6_final.v
@@ -98,5 +186,32 @@ eco-equiv: $(ECO_DIR)/6_final.v
 
 eco-equiv-synth: $(ECO_NETLIST)
 	$(EQUIV_CMD) $(ECO_NETLIST) build/eco_equiv/synth $(ECO_SRC)/rtl
+
+# The project's own checks and the drop estimate on the ECO's layout at
+# each grade, with the grade's SDC and the power of its sign-off run
+ECO_CHECKS = CHECK_DEF=$(ECO_DIR)/6_final.def CHECK_NETLIST=$(ECO_DIR)/6_final.v \
+             CHECK_SPEF="--spef-slow $(ECO_DIR)/6_final_slow.spef --spef-fast $(ECO_DIR)/6_final_fast.spef" \
+             IR_DEF=$(ECO_DIR)/6_final.def IR_ODB=$(ECO_DIR)/6_final.odb
+.PHONY: eco-checks-155mhz eco-checks-175mhz
+eco-checks-155mhz: $(ECO_DIR)/6_final.v
+	status=0; \
+	$(MAKE) -k checks ir-estimate eco-check-final eco-check-final-test eco-gds-compare eco-gds-compare-test \
+	    $(ECO_CHECKS) CHECK_DIR=build/eco_checks_155mhz CHECK_FUNC_SDC=constraints/azdec_func.sdc \
+	    XPROP_ARGS="--design $(ECO_SRC)/design.json --id 415A4403 --work build/eco_checks_155mhz/xprop" \
+	    IR_DIR=build/eco_ir_155mhz IR_POWER=build/signoff/azdec_eco2/power/instances.tsv || status=1; \
+	exit $$status
+eco-checks-175mhz: $(ECO_DIR)/6_final.v
+	$(MAKE) -k checks ir-estimate $(ECO_CHECKS) CHECK_DIR=build/eco_checks_175mhz \
+	    CHECK_FUNC_SDC=constraints/azdec_func_175mhz.sdc \
+	    XPROP_ARGS="--design $(ECO_SRC)/design.json --id 415A4403 --work build/eco_checks_175mhz/xprop" \
+	    IR_DIR=build/eco_ir_175mhz IR_POWER=build/signoff/azdec_eco2_175mhz/power/instances.tsv
+
+# The saturation bench's patched copy on the ECO's final netlist
+.PHONY: eco-saturation-bench-netlist
+eco-saturation-bench-netlist: $(ECO_DIR)/6_final.v $(ECO_SRC)/design.json
+	$(MAKE) saturation-bench-netlist SATURATION_NETLIST=$(ECO_DIR)/6_final.v \
+	    SATURATION_TB=$(ECO_SRC)/tb/azdec_saturation_tb.sv SATURATION_DIR=build/eco_saturation
+
+include eco/bench.mk
 
 endif

@@ -2,11 +2,14 @@
 # ============================================================================
 # check_floorplan.py  --  layout against floorplan, scan and spare targets
 # ============================================================================
-"""Usage: check_floorplan.py [--self-test] [--routed] [--dont-touch LIST] LAYOUT.def
+"""Usage: check_floorplan.py [--self-test] [--routed] [--dont-touch LIST] [--taken LIST] LAYOUT.def
 
 LIST names the instances that carry dont_touch (flow/dont_touch.tcl), and
 must be given when the layout has spare cells. --routed takes a layout
 after the clock tree, whose spare flops are clocked from tree leaves.
+--taken names the ECO stage's report of the spares that a metal-only change
+took (function, spare and master on each line after a title line); those
+are held to the rule of taken spares and every other spare to its free rule.
 Cell views come from the LEF files named by CELL_LEF and SRAM_LEF, and the
 targets from flow/settings.tcl. Exit status 1 on any failed check."""
 
@@ -32,6 +35,10 @@ FLOP_PINS      = {"D": "not a tie-low of cluster {number}",
                   "CLK": "not {clocks}",
                   "SCE": "not led from scan_en through buffers",
                   "SCD": "not led from a scan flop or scan_in"}
+# Inputs whose non-controlling value is high; every other input of a
+# spare gate is held low when a change leaves it unused
+TIE_HIGH_PINS  = {"sg13g2_nand2_1": {"A", "B"}, "sg13g2_nand3_1": {"A", "B", "C"},
+                  "sg13g2_a21oi_1": {"A1", "A2"}, "sg13g2_o21ai_1": {"B1"}, "sg13g2_mux2_1": {"S"}}
 CLOCK_SOURCE   = {False: "the net of clk_core or clk_reg", True: "led from clk_core or clk_reg through buffers"}
 SITE_STRIDE    = 10
 LISTED         = 10
@@ -175,6 +182,23 @@ def union_area(boxes):
     return area
 
 
+def read_taken(path):
+    """Spare name to master from the ECO stage's report, or None."""
+    if path is None:
+        return None
+    taken = {}
+    with open(path) as source:
+        lines = source.read().splitlines()
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) < 3 or not words[1].startswith("spare_"):
+            sys.exit(f"FAIL: {path}: unreadable line {line!r}")
+        taken[words[1]] = words[2]
+    if not taken:
+        sys.exit(f"FAIL: {path} names no spare")
+    return taken
+
+
 def read_dont_touch(path):
     """Names of the instances with dont_touch, or None where the list is unreadable."""
     if path is None or not os.path.isfile(path):
@@ -190,7 +214,7 @@ def read_dont_touch(path):
     return names, errors
 
 
-def check(layout, values, cells, dont_touch, routed=False):
+def check(layout, values, cells, dont_touch, routed=False, taken=None):
     """Failures, notes and the facts that the self-test needs."""
     sizes = {name: cell["size"] for name, cell in cells.items() if cell["size"]}
     dbu = layout["dbu"]
@@ -385,7 +409,7 @@ def check(layout, values, cells, dont_touch, routed=False):
     notes.append(f"{len(lengths)} chains of {min(lengths or [0])} to {max(lengths or [0])} flops, "
                  f"{len(stitched)} of {len(flops)} scan flops, {spare_stitched} of them spare")
 
-    spares = SpareCheck(layout, values, cells, fail, notes)
+    spares = SpareCheck(layout, values, cells, fail, notes, taken)
     spares.run(dont_touch, routed, core, macro_boxes, halos, flops)
     return failures, notes, spares.facts
 
@@ -395,7 +419,8 @@ def check(layout, values, cells, dont_touch, routed=False):
 # ----------------------------------------------------------------------------
 
 class SpareCheck:
-    def __init__(self, layout, values, cells, fail, notes):
+    def __init__(self, layout, values, cells, fail, notes, taken=None):
+        self.taken = taken or {}
         self.layout = layout
         self.values = values
         self.cells = cells
@@ -687,13 +712,17 @@ class SpareCheck:
                     for inst, load in loads:
                         if self.cluster_of.get(inst) != number:
                             faults.append(f"spare tie {name} drives {inst} {load}, outside cluster {number}")
-                        elif master == self.high_master and (members[inst] != self.flop_master or load != "RESET_B"):
+                        elif (master == self.high_master and (members[inst] != self.flop_master or load != "RESET_B")
+                              and not (inst in self.taken and load in TIE_HIGH_PINS.get(members[inst], ()))):
                             faults.append(f"spare tie-high {name} drives {inst} {load}, not a flop's RESET_B")
             low_nets = tie_nets[self.low_master]
             high_nets = tie_nets[self.high_master]
 
             for name, master in sorted(members.items()):
                 if master in tie_nets:
+                    continue
+                if name in self.taken:
+                    faults += self.taken_wiring(name, master, number, low_nets, high_nets, routed, flops, clock_of)
                     continue
                 inputs = self.inputs(master)
                 outputs = self.outputs(master)
@@ -747,18 +776,68 @@ class SpareCheck:
                 faults.append(f"spare cluster {number} has flops on clk_reg and {' '.join(mixed)} off it")
         if len(reg_clusters) != 1:
             faults.append(f"{len(reg_clusters)} spare clusters have their flops on clk_reg, 1 planned")
+        for name in sorted(set(self.taken) - set(self.cluster_of)):
+            faults.append(f"taken spare {name} on the ECO's list is not a spare cell of the layout")
         for text in faults[:LISTED]:
             self.fail(text)
         if len(faults) > LISTED:
             self.fail(f"{len(faults) - LISTED} more spare pins break the wiring rule")
+        if self.taken:
+            self.notes.append(f"taken spares: {len(self.taken)} on the ECO's list, held to the rule of taken spares")
         clocks = Counter(clock_of.values())
         self.notes.append(f"spare wiring of {len(self.flops)} flops, {clocks['clk_core']} on clk_core and "
                           f"{clocks['clk_reg']} on clk_reg (cluster {' '.join(reg_clusters) or 'none'}), clocks "
                           + ("traced through the tree" if routed else "on the ports' nets")
                           + f", faults found: {len(faults)}")
 
+    # A taken gate has every input on a signal net or, where the change
+    # leaves it unused, on a tie of its cluster at its non-controlling value,
+    # and its output loaded. A taken flop keeps its clock, scan enable and
+    # chain, and its D and RESET_B leave the ties.
+    def taken_wiring(self, name, master, number, low_nets, high_nets, routed, flops, clock_of):
+        faults = []
+        expected = self.taken[name]
+        if expected != master:
+            faults.append(f"taken spare {name} is a {master}, the ECO's list says {expected}")
+        ties = low_nets | high_nets
+        if master == self.flop_master:
+            for pin in self.inputs(master):
+                net = self.net_of.get((name, pin))
+                if pin in ("D", "RESET_B"):
+                    good = net is not None and net not in ties
+                elif pin == "CLK":
+                    good = self.traces_to(net, {"clk_core"}, CLOCK_PATH) if routed else False
+                    if good:
+                        clock_of[name] = "clk_core"
+                elif pin == "SCE":
+                    good = self.traces_to(net, {"scan_en"}, CLOCK_PATH)
+                elif pin == "SCD":
+                    good = net is not None
+                else:
+                    good = False
+                if not good:
+                    faults.append(f"taken spare flop {name} pin {pin} is " + (f"on net {net}" if net else "open"))
+            return faults
+        used = 0
+        for pin in self.inputs(master):
+            net = self.net_of.get((name, pin))
+            high = pin in TIE_HIGH_PINS.get(master, ())
+            if net is None:
+                faults.append(f"taken spare gate {name} pin {pin} is open")
+            elif net in low_nets and high:
+                faults.append(f"taken spare gate {name} pin {pin} is held low, its controlling value")
+            elif net in high_nets and not high:
+                faults.append(f"taken spare gate {name} pin {pin} is held high, its controlling value")
+            elif net not in ties:
+                used += 1
+        loads = sum(len(self.nets[net]) - 1 for net in (self.net_of.get((name, pin)) for pin in self.outputs(master))
+                    if net is not None)
+        if used == 0 or loads == 0:
+            faults.append(f"taken spare gate {name} is wired as a free spare ({used} inputs used, {loads} loads)")
+        return faults
+
     # dont_touch on every spare cell but the flops, which the tree builder
-    # must be free to take
+    # must be free to take, and the spares that a change took
     def flags(self, dont_touch):
         if not self.clusters:
             return
@@ -769,9 +848,9 @@ class SpareCheck:
             return
         wrong = []
         for name, master in sorted(self.spare_cells()):
-            if master == self.flop_master and name in flagged:
-                wrong.append(f"spare flop {name} has dont_touch")
-            elif master != self.flop_master and name not in flagged:
+            if (master == self.flop_master or name in self.taken) and name in flagged:
+                wrong.append(f"spare {'flop' if master == self.flop_master else 'cell'} {name} has dont_touch")
+            elif master != self.flop_master and name not in self.taken and name not in flagged:
                 wrong.append(f"spare cell {name} ({master}) lacks dont_touch")
         for text in wrong[:LISTED]:
             self.fail(text)
@@ -815,7 +894,7 @@ def with_pin_moved(layout, inst, pin, net):
     return layout
 
 
-def self_test(layout, values, cells, dont_touch, routed):
+def self_test(layout, values, cells, dont_touch, routed, taken=None):
     """Each bad layout must fail on the items that it breaks."""
     cases = []
     blocked = []
@@ -830,7 +909,7 @@ def self_test(layout, values, cells, dont_touch, routed):
     else:
         blocked.append(("u_ram0 mirrored", "no upright macro u_ram0 to turn"))
 
-    _, _, facts = check(layout, values, cells, dont_touch, routed)
+    _, _, facts = check(layout, values, cells, dont_touch, routed, taken)
     clusters = facts.get("clusters", {})
     zones = facts.get("zones", {})
     zone_flops = int(values.get("spare_zone_flops", 0))
@@ -861,7 +940,7 @@ def self_test(layout, values, cells, dont_touch, routed):
         blocked.append(("(a) zone cluster removed", "no spare zone holds a cluster"))
 
     # (b) One spare gate input on another cluster's tie-low, and open
-    numbers = sorted(clusters)
+    numbers = sorted(number for number in clusters if not taken or not set(clusters[number]) & set(taken))
     gates = sorted(name for name, master in clusters[numbers[0]].items() if master in gate_masters) if numbers else []
     other = next((net for net in sorted(layout["nets"]) if len(numbers) > 1
                   and net.startswith(f"spare_{numbers[1]}_low_")), None)
@@ -883,11 +962,33 @@ def self_test(layout, values, cells, dont_touch, routed):
     else:
         blocked.append(("(c) dont_touch dropped", "no flagged spare gate to drop"))
 
+    # (d) A taken gate with an input held at its controlling value, and (e)
+    # a taken spare left off the ECO's list
+    if taken:
+        bad_gate = next((name for name, master in sorted(taken.items()) if master in TIE_HIGH_PINS), None)
+        if bad_gate:
+            master = taken[bad_gate]
+            pin = sorted(TIE_HIGH_PINS[master])[0]
+            number = SPARE_NAME.fullmatch(bad_gate).group(1)
+            low = next((net for net in sorted(layout["nets"]) if net.startswith(f"spare_{number}_low_")), None)
+            if low:
+                cases.append((f"(d) taken {bad_gate} {pin} held low", with_pin_moved(layout, bad_gate, pin, low),
+                              dont_touch, [rf"^taken spare gate {bad_gate} pin {pin} is held low, its controlling value"],
+                              taken))
+            else:
+                blocked.append(("(d) taken gate held low", f"no tie-low net in cluster {number}"))
+        else:
+            blocked.append(("(d) taken gate held low", "no taken gate with an input whose non-controlling value is high"))
+        dropped = sorted(taken)[0]
+        cases.append((f"(e) {dropped} left off the ECO's list", layout, dont_touch,
+                      [rf"^spare (gate|flop) {dropped} pin \S+ is on net"],
+                      {name: master for name, master in taken.items() if name != dropped}))
+
     for title, reason in blocked:
         print(f"FAIL: self-test {title} cannot run: {reason}")
     good = not blocked
-    for title, bad, bad_dont_touch, patterns in cases:
-        failures, _, _ = check(bad, values, cells, bad_dont_touch, routed)
+    for title, bad, bad_dont_touch, patterns, *rest in cases:
+        failures, _, _ = check(bad, values, cells, bad_dont_touch, routed, rest[0] if rest else taken)
         caught = [next((text for text in failures if re.search(pattern, text)), None) for pattern in patterns]
         for text in caught:
             if text:
@@ -907,6 +1008,7 @@ def main():
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--routed", action="store_true")
     parser.add_argument("--dont-touch")
+    parser.add_argument("--taken")
     args = parser.parse_args()
     if not os.path.isfile(args.def_path):
         print(f"FAIL: no layout {args.def_path}")
@@ -915,9 +1017,10 @@ def main():
     cells = read_lef([os.environ["CELL_LEF"], os.environ["SRAM_LEF"]])
     layout = read_def(args.def_path)
     dont_touch = read_dont_touch(args.dont_touch)
+    taken = read_taken(args.taken)
     if args.self_test:
-        sys.exit(0 if self_test(layout, values, cells, dont_touch, args.routed) else 1)
-    failures, notes, _ = check(layout, values, cells, dont_touch, args.routed)
+        sys.exit(0 if self_test(layout, values, cells, dont_touch, args.routed, taken) else 1)
+    failures, notes, _ = check(layout, values, cells, dont_touch, args.routed, taken)
     sys.exit(0 if report(failures, notes) else 1)
 
 

@@ -27,14 +27,15 @@ proc spare_is_free {inst} {
     return 1
 }
 
-# The free spare of MASTER nearest (Manhattan) to X Y in um, or NULL
-proc nearest_spare {block master x y} {
+# The free spare of MASTER nearest (Manhattan) to X Y in um, or NULL;
+# the names in SKIP are passed over
+proc nearest_spare {block master x y {skip {}}} {
     set dbu  [$block getDbUnitsPerMicron]
     set best "NULL"
     set best_distance ""
     foreach inst [$block getInsts] {
         if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
-        if {![spare_is_free $inst]} continue
+        if {![spare_is_free $inst] || [$inst getName] in $skip} continue
         set box [$inst getBBox]
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) +
                             abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
