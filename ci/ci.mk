@@ -89,10 +89,13 @@ ci-function-175mhz:
 ci-saturation:
 	$(MAKE) saturation-bench saturation-bench-test
 
-# The ECO stage stops with a plain message while eco/ holds no patch
+# ECO 2's patched copy: the twelve runs at both grades, the saturation and
+# reset benches, their negative tests, and the patched bench failing on
+# release 2.1's RTL. The ECO's layout is not built in CI yet.
 ci-eco-stage:
-	! $(MAKE) eco > $(CI_DIR)/eco_stage.log 2>&1
-	grep -q 'eco/ holds no patch' $(CI_DIR)/eco_stage.log
+	$(MAKE) eco-bench eco-bench-175mhz eco-saturation-bench eco-reset-bench \
+	    eco-bench-test eco-saturation-bench-test eco-reset-bench-test \
+	    eco-bench-unchanged-rtl eco-bench-unchanged-test
 
 # Resets in every cycle of a register access at the four pairs of clock
 # rates of the specification, and the bench's negative test

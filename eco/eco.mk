@@ -34,7 +34,6 @@ $(ECO_DIR)/stamps/src: FORCE
 	$(call stamp,$@,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py)
 
 eco-src: $(ECO_SRC)/design.json
-eco-grades: $(ECO_GRADE_DESIGN)
 $(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -51,6 +50,7 @@ ECO_GRADE_DESIGN := $(ECO_DIR)/grades/design_175mhz.json
 $(ECO_GRADE_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py
 	@mkdir -p $(dir $@)
 	python3 scripts/grade_design.py $(ECO_SRC)/design.json 5.714 $@
+eco-grades: $(ECO_GRADE_DESIGN)
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL

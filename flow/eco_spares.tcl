@@ -505,17 +505,8 @@ puts "eco: spares taken by cluster: $by_cluster"
 # Half perimeter of each touched net's pins, the longest first
 set lengths {}
 foreach net $touched {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [center [$iterm getInst]] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    if {[llength $xs] < 2} continue
-    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    lappend lengths [list [$net getName] $length]
+    if {[llength [$net getITerms]] < 2} continue
+    lappend lengths [list [$net getName] [span $net]]
 }
 set lengths [lsort -real -decreasing -index 1 $lengths]
 puts [format "eco: largest half perimeter of a touched net: %s, %.1f um" {*}[lindex $lengths 0]]

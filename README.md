@@ -14,6 +14,22 @@ two grades: 155 MHz under the requirements' limits (`azdec`) and 175 MHz
 
 ## Status
 
+**Release 2.2 (ECO 2, in progress, not signed off).** The metal-only change
+that adds SHORT_COUNT at 0x07 and ID version 3 (doc/interface.rst, 3.8) is
+built as patches in eco/ on a copy of release 2.1's sources and as an ECO
+stage on release 2.1's routed database (`make eco-route-all`). The patched
+RTL passes the twelve runs at both grades, the saturation and reset benches,
+100% line and branch coverage and the mutant bars, and the patched bench
+fails on release 2.1's netlist on the ID and SHORT_COUNT (sign-off
+`--only design,bench,coverage,mutants`, `make eco-bench*`). The stage takes
+8 spare flops and about 70 spare gates, adds, removes, resizes and moves no
+cell, and routes only the touched nets with every other wire held. Its own
+timing at 175 MHz is still short: -0.558 ns in the best of four attempts
+(run 034, runs/034_eco2_stage.rst), on the clear path from the held address;
+the same paths meet 155 MHz by about +0.18 ns by that timing. No sign-off,
+equivalence proof, GDS comparison or project check has been run on an ECO
+layout yet, so release 2.1 below stays the signed-off release.
+
 **Release 2.1** (version 2, ID 0x415A4402) is commit 9be84c0. It keeps
 release 2.0's RTL, function, benches, outline and pin map, and adds 61
 clusters of spare cells (2,440 cells) for later changes of function in
@@ -93,9 +109,16 @@ Release 2.0's figures are from runs 022 and 027, release 2.1's from runs
 
 ## Open items
 
-- No metal-only change has been made on release 2.1 yet. The search for a
-  free spare and the lifting of `dont_touch` are tested on the routed
-  layout (`make spare-find-test`), the rewiring of a real change is not.
+- Release 2.2 (ECO 2) is open: its layout misses 175 MHz by the stage's own
+  timing (-0.558 ns, run 034), and no sign-off of `azdec_eco2` or
+  `azdec_eco2_175mhz`, equivalence proof of the ECO netlist, GDS comparison,
+  project check on the ECO layout, view, CI lane or release run has been
+  done. The fourth attempt's route was not finished when this was written.
+  The counter's flops and gates spread over four to six clusters 100 to
+  250 um apart, and the spare gates' small drive on those wires is the
+  cause; the specification's ECO section, the review of J1 and J2 with a
+  reader, and the integration and timing sections for release 2.2 are not
+  written.
 - The zones around `u_regs` and `u_out` are sized from the scan stage's
   rough placement. `u_regs` then moved about 143 um, so both zones hold
   more clusters than the 6 planned, and the extra clusters of `u_regs`
@@ -145,7 +168,7 @@ SIGNOFF PASS counts as signed off. The main commands are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls. Two lanes run side by side: on the RTL the model tests, case check, bench, coverage and mutants at 155 MHz, the bench at 175 MHz, the saturation bench and its negative tests, the reset bench at six pairs of rates and the ECO stage's plain stop; on the layout the flow through detailed routing, the early sign-off of both grades on the placed layout, the floorplan, scan, spare and channel targets on the placed and routed layout with the spare search, the routed-layout checks of both grades, router markers, equivalence, and the views with their checks. Ends with each step's verdict and time and `ci: N passed, N failed` |
+| `make ci` | the test command, which `.ci/run` calls. Two lanes run side by side: on the RTL the model tests, case check, bench, coverage and mutants at 155 MHz, the bench at 175 MHz, the saturation bench and its negative tests, the reset bench at six pairs of rates and ECO 2's benches on the patched copy; on the layout the flow through detailed routing, the early sign-off of both grades on the placed layout, the floorplan, scan, spare and channel targets on the placed and routed layout with the spare search, the routed-layout checks of both grades, router markers, equivalence, and the views with their checks. Ends with each step's verdict and time and `ci: N passed, N failed` |
 | `make route gds` | synthesis, floorplan, scan with the spare cells, grid, placement, clock tree, routing, the slew ECO, decap fill and GDS in build/flow/ |
 | `make signoff` | the whole sign-off at 155 MHz (`signoff/azdec.toml`) and 175 MHz (`signoff/azdec_175mhz.toml`) on one layout, each followed by the project's own checks and drop estimate |
 | `make signoff-release` | the same under the release bars, with the saturation bench on the final netlist |
@@ -160,7 +183,8 @@ SIGNOFF PASS counts as signed off. The main commands are listed below.
 | `make channel-density`, `make check-timing` | placed channel density; slack, clock latency, skew and SRAM lead window at the slow and fast corners |
 | `make timing-summary` | worst slacks of the three modes at three corners with the hand-off SDCs |
 | `make decap-trial DECAP_SOURCE_DIR=FOLDER` | a routed folder finished with the decap fill and the sign-off's DRC on it alone (run 028) |
-| `make eco` | the ECO stage on the routed database; stops with a plain message while eco/ holds no patch |
+| `make eco-src`, `make eco-bench*` | ECO 2's patched copy of the sources and its benches with their negative tests (eco/bench.mk) |
+| `make eco-route-all` | ECO 2's metal-only stage on release 2.1's routed database and its GDS in build/eco/ (not yet closed, run 034) |
 
 `make` restarts from the first stage whose inputs changed in content.
 `.ci/run` took 1,399 s from a clean clone of ecfa7d4 (run 033, two lanes
