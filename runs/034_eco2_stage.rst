@@ -33,7 +33,7 @@ A2    cone mapped with the event's late arrival; flops    -0.755 ns  135    0   
 A3    flops between the event and the overlay; long       -0.558 ns  151    2         +0.142 ns
       nets take a spare buf_4 within 60 um of their
       driver
-A4    own select decode for the clear; gates' nets        running    155    --        --
+A4    own select decode for the clear; gates' nets        -0.457 ns  155    1         +0.141 ns
       buffered before flops'; two more spares left out
 ====  ==================================================  =========  =====  ========  ==================
 
@@ -48,7 +48,10 @@ the ``u_regs`` zone and buffered long nets; the worst path became the
 clear, from the held address through the select decode, whose NAND3 drove
 three spread loads (-0.558 ns). The held-address paths meet at 155 MHz in
 A3 by about +0.18 ns (the same paths against 6.45 ns), but no sign-off run
-judged that.
+judged that. A4 gave the clear its own decode and buffered the gates' nets
+first: -0.457 ns, with one marker left at cluster 54 between a cone net and
+the cluster's tie-low net (a touched net, so releasing cannot clear it), so
+A4's stage stops without a layout.
 
 The estimate of the edit before routing (placement wires) read 0.5 to 0.7
 ns better than the extracted route in A2 and A3, because the new nets
@@ -61,6 +64,6 @@ eco/short_count_edit.tcl). Markers between a touched net and a held signal
 net are cleared by releasing the held net, which is routed again with the
 touched ones: two to three nets in each attempt.
 
-Not done: A4's result, any sign-off of the ECO layout, the equivalence
+Not done: a route of A4 without the marker, any sign-off of the ECO layout, the equivalence
 proof of the ECO netlist, the GDS comparison on the ECO's GDS, the project's
 checks on the ECO layout.

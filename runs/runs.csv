@@ -31,4 +31,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 031_release,9be84c0,signoff (whole; --release; both grades),0.143,0.000,0.049,,0,1.802,,clean checkout with lock; SIGNOFF PASS azdec 30 and azdec_175mhz 30 checks incl. record; DEF md5 ab1905cf equal to run 030; own checks pass at both grades; saturation bench passes on the final netlist in 4073 s; 4519 s; release 2.1
 032_extra_drc,0ae8994,drc with the kit's extra rules (one run),,,,,0,,,release 2.1 layout; main and six extra decks 0 items; 4513 s on one core; density not run; SRAMs black boxes
 033_ci,ecfa7d4,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 16 passed 0 failed in 1399 s; two lanes under make -j 4; the release run's saturation bench and the extra DRC beside it for 13 min
-034_eco2_stage,ef92704,ECO 2 stage (edit; held-wire route; four attempts),-0.558,-2.182,0.288,,0,,,175 MHz own timing; A1 -3.044 A2 -0.755 A3 -0.558 (2 route markers) A4 not finished; no cell changed; no sign-off run
+034_eco2_stage,20d836c,ECO 2 stage (edit; held-wire route; four attempts),-0.457,-0.848,0.288,,0,,,175 MHz own timing; A1 -3.044 A2 -0.755 A3 -0.558 (2 route markers) A4 -0.457 (1 route marker; stage stops); no cell changed; no sign-off run

@@ -24,9 +24,11 @@ fails on release 2.1's netlist on the ID and SHORT_COUNT (sign-off
 `--only design,bench,coverage,mutants`, `make eco-bench*`). The stage takes
 8 spare flops and about 70 spare gates, adds, removes, resizes and moves no
 cell, and routes only the touched nets with every other wire held. Its own
-timing at 175 MHz is still short: -0.558 ns in the best of four attempts
-(run 034, runs/034_eco2_stage.rst), on the clear path from the held address;
-the same paths meet 155 MHz by about +0.18 ns by that timing. No sign-off,
+timing at 175 MHz is still short: -0.457 ns in the best of four attempts
+(run 034, runs/034_eco2_stage.rst), on the counter's clear and carry paths,
+and that attempt's route still leaves one marker, so the stage stops
+without a layout; the third attempt (clean route, -0.558 ns) would meet
+155 MHz by about +0.18 ns by the same timing. No sign-off,
 equivalence proof, GDS comparison or project check has been run on an ECO
 layout yet, so release 2.1 below stays the signed-off release.
 
@@ -110,10 +112,10 @@ Release 2.0's figures are from runs 022 and 027, release 2.1's from runs
 ## Open items
 
 - Release 2.2 (ECO 2) is open: its layout misses 175 MHz by the stage's own
-  timing (-0.558 ns, run 034), and no sign-off of `azdec_eco2` or
+  timing (-0.457 ns, one route marker left, run 034), and no sign-off of `azdec_eco2` or
   `azdec_eco2_175mhz`, equivalence proof of the ECO netlist, GDS comparison,
   project check on the ECO layout, view, CI lane or release run has been
-  done. The fourth attempt's route was not finished when this was written.
+  done.
   The counter's flops and gates spread over four to six clusters 100 to
   250 um apart, and the spare gates' small drive on those wires is the
   cause; the specification's ECO section, the review of J1 and J2 with a
