@@ -12,7 +12,7 @@ comma             := ,
 # Runs of release 2.1's netlist in the check without the change. The
 # netlist simulates about 90 clk_core cycles a second, and a failing run
 # stops at its tenth error, so the four shortest of the six runs with new
-# items are taken (about 4 minutes at two runs at once): slow_core reads
+# items are taken (203 s at two runs at once): slow_core reads
 # the ID, malformed fails on SHORT_COUNT after about 10,500 cycles, and
 # reset_reg and reset_both on SHORT_COUNT and the ID after 13,400 and
 # 15,200. registers and reset_core (28,000 and 47,000 cycles) run on the
