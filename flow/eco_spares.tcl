@@ -485,7 +485,7 @@ if {$problems} { error "eco: $problems problems in the edit" }
 
 set out [open $reports/eco_spares.rpt w]
 puts $out [format "%-14s %-26s %-16s %10s %10s" function spare master "x (um)" "y (um)"]
-foreach name [concat $eco_flops [lmap gate $eco_gates {lindex $gate 0}]] {
+foreach name [dict keys $taken] {
     set inst [dict get $taken $name]
     lassign [center $inst] x y
     puts $out [format "%-14s %-26s %-16s %10.2f %10.2f" $name [$inst getName] [[$inst getMaster] getName] \

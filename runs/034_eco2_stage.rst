@@ -64,6 +64,16 @@ eco/short_count_edit.tcl). Markers between a touched net and a held signal
 net are cleared by releasing the held net, which is routed again with the
 touched ones: two to three nets in each attempt.
 
+The floorplan check with the taken-spare rule ran on A4's spliced layout
+(outside make, since the route had a marker). It failed: the spare buf_4
+cells taken for long nets were missing from the stage's list of taken
+spares, so they broke the free rule and kept ``dont_touch``. The stage now
+lists every spare that it takes. With the buffers added to the list by
+hand, the only faults left were their ``dont_touch`` flags, which came from
+the same list; the wiring rule of every taken spare (J2 included) held. The
+check's negative tests (a taken a21oi input held low, a taken spare left off
+the list) failed as they should.
+
 Not done: a route of A4 without the marker, any sign-off of the ECO layout, the equivalence
 proof of the ECO netlist, the GDS comparison on the ECO's GDS, the project's
 checks on the ECO layout.
