@@ -790,3 +790,141 @@ A diode helps only near the gate that it protects; a long new wire is
 repaired first by a change of layer. The ID constant is folded into the
 register read logic, so a metal-only change that raises the version adds
 the ID address decode from spare gates to the read data bits that change.
+
+
+11. ECO 2: short-line count (release 2.2)
+=========================================
+
+Release 2.2 is release 2.1's base layers with one change of function made
+in metal only: the register SHORT_COUNT at 0x07 and ID version 3
+(interface, section 3.8). Every cell of release 2.1, its master and its
+place, fill and decap included, stays; only Metal1 to TopMetal1 and their
+vias change. The change is the numbered patches in ``eco/`` on a copy of
+the RTL, model, cases and benches, and a scripted stage on release 2.1's
+routed database (``make eco-route-all``), which fails unless its start DEF
+is release 2.1's (md5 ab1905cfb33b1eb0d66cd999b69b7426).
+
+11.1 Cones by register
+----------------------
+
+=======================  ==================================================
+Register or net          Cone of the patched RTL
+=======================  ==================================================
+SHORT_COUNT[7:0]         next = k ? e : (e ? min(count + 1, 0xFF) : count)
+                         for bit 0, and k ? 0 : ... for bits 7:1, where
+                         e is ``evt_short_line`` and k a write at 0x07
+``rdata_q[7:0]``         at 0x07 the count, at 0x03 SAT_COUNT, otherwise
+                         unchanged
+``rdata_q[0]`` at 0x00   the ID constant's bit 0 (1), no longer forced to 0
+=======================  ==================================================
+
+The patched RTL is synthesized in full (``make eco-synth``); that netlist is
+the ECO configuration's synthesized netlist. No tool computes a functional
+patch, so the counter's cone is mapped by hand onto the spare masters in
+``eco/short_count_edit.tcl``, in four slices of two bits. With c_N = (all
+bits below N are 1) and not full, the next state is ``~k & count_N`` without
+an event, and with one ``~k & (count_N ^ c_N)`` for bits 7:1 and
+``k | ~count_0 | full`` for bit 0. A mux2 per bit picks between the two by
+the event, because the event arrives last in the cycle (5.7 to 5.9 ns of
+the slow corner's 7.3 ns at the D pins, at 175 MHz). The carry leaves
+each slice on an inv_2 and the full flag comes back from the last slice
+on a buf_4. The mapping was checked against the cone above on all inputs
+before any route, and the equivalence proof of the ECO's netlist against
+the patched RTL is its sign-off.
+
+11.2 Gates by master
+--------------------
+
+The ``u_regs`` zone holds 8 clusters, 16 spare flops and 216 spare gates
+(section 10.2). The change takes 8 flops and 84 gates from six of them
+(47, 39, 55 and 54 for the slices, 57 and 56 for the decode and the read
+path):
+
+==================  =====  =================================================
+Master              Taken  Use
+==================  =====  =================================================
+``sdfrbpq_1``       8      the count's flops, two a cluster
+``mux2_1``          9      next state by the event (8); read of bit 1
+``nor2_1``          19     held and stepped values (15); decodes (4)
+``inv_2``           14     count complements (8), carry (3), clear (1),
+                           address bit 2 (2)
+``nand2_1``         13     carry (5), decode (1), SAT_COUNT read (7)
+``nand3_1``         9      carry, full flag and bit 0's step (7), decodes (2)
+``xor2_1``          7      toggles of bits 7:1
+``o21ai_1``         7      read of bits 0 and 7:2
+``buf_4``           5      event (2), clear (2), full flag (1)
+==================  =====  =================================================
+
+Each gate takes the free spare of its master nearest to its hint, by query
+(``nearest_spare``, ``take_spare``): a slice's gates stand by its flops,
+the event's buffers by the event's driver, the decodes by the first decode
+gate, and the read gates by SAT_COUNT's flops. The flops are named by
+cluster, so that each pair of bits has its logic beside it. Six spares
+whose pins the held wires of release 2.1 block are left out (markers of the
+first routes, run 034).
+
+11.3 Read path (J1)
+-------------------
+
+``rdata_q`` ends the crossing from the register port's held address, bounded
+at one core period; on release 2.1 at 5.714 ns its bits 7:0 have +0.340 to
++1.247 ns on the deep path through the read mux, the SAT_COUNT overlay's
+select +2.62 ns and its data input +4.5 ns (run 034). So nothing is added
+behind the read mux. The count enters on the overlay's data input (B1 of
+the a22oi of bits 7:0), picked by address bit 2:
+``read_N = o21ai(~address2, ~count_N, nand2(~address2, sat_count_N))``,
+and bit 1, which holds the complement there, takes a mux2. The plan gave
+each bit a mux2; the zone has 12 usable mux2 within 300 um of the overlay
+and the next state needs 8 of them, so the read path takes the o21ai form,
+the same function. The overlay's select (B2) widens from 0x03 to 0x03 or
+0x07 by a nand3 and two nor2 that leave address bit 2 out. The ID's bit 0
+override at 0x00 (A2 of the overlay gate of bit 0) moves to the 0x03 select,
+so bit 0 of ID reads the constant's 1 and the ID reads 0x415A4403.
+
+11.4 Unused inputs (J2)
+-----------------------
+
+An input that a taken gate leaves unused is held at its non-controlling
+value: OR-type inputs (nor2, nor3, B1 of a21oi, A1 and A2 of o21ai) low
+from a tie-low cell of its cluster, AND-type inputs (nand2, nand3, A1 and A2
+of a21oi, B1 of o21ai) and a mux2's select high from the cluster's tie-high
+cell. The hand mapping uses every input of its gates, so no input of ECO 2
+is held; the rule is in the stage and in the floorplan check's rule for
+taken spares, whose negative test holds a taken a21oi input low.
+
+11.5 Reset and clock of the counter's flops
+-------------------------------------------
+
+The flops are spare flops, on leaves of the ungated ``clk_core`` tree and in
+their scan chains, so their clock, SCE, SCD and Q chain wiring stays. D
+moves from the tie-low net to the slice's mux2 and RESET_B from the
+cluster's tie-high net to the nearest RESET_B net of ``u_regs``'s flops
+with room under the fanout limit of 8, so the count is cleared by
+``rst_core_n`` and not by ``rst_reg_n`` alone.
+
+11.6 Wires, hold and antennas
+-----------------------------
+
+The stage routes only the nets that it touches and holds every other wire:
+in a scratch session from the DEF every other net becomes a special net
+with its shapes, the touched nets route on Metal2 to Metal5, and their
+wiring is spliced into the edited DEF. A held net beside which the route
+leaves a marker is released and routed again with the touched ones, up to
+four rounds; the stage fails unless the last round ends without a marker.
+It prints the touched nets, the spares taken by master and cluster and the
+longest new wire. Long wires are driven by spare inv_2 and buf_4 cells (the
+carry, event, clear and full nets); no repair step may add a cell. The new
+paths start at flops of ``clk_core`` and end at spare flops on the same
+tree, so their hold is met by the clock-to-output and the gates (+0.115 ns
+at the fast corner in the estimate of the edit); the stage's timing on the
+extracted route reads hold at both corners. Antennas are checked on the
+routed layout; a violation is repaired by a change of layer or a spare
+diode, since no diode can be added.
+
+11.7 Masks
+----------
+
+The change may alter Metal1 to Metal5 and Via1 to Via4. No layer below
+Metal1 may differ, and TopMetal1 and TopMetal2, which carry only the power
+grid, should not. The GDS of release 2.2 is compared with release 2.1's layer
+by layer (``make eco-gds-compare``); the changed layers are the mask set.

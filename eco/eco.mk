@@ -74,27 +74,16 @@ $(ECO_NETLIST): $(ECO_DIR)/stamps/synth
 # The stage starts only from release 2.1's routed database
 ECO_START_MD5  := ab1905cfb33b1eb0d66cd999b69b7426
 ECO_EDIT       := eco/short_count_edit.tcl
-ECO_CONE_RTL   := eco/short_count_cone.v
-ECO_CONE_SDC   := eco/short_count_cone.sdc
-SPARE_GATES    := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand3_1 sg13g2_nor3_1 sg13g2_a21oi_1 \
-                  sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_inv_2 sg13g2_buf_4
 export ECO_DIR ECO_EDIT
-ECO_ENV        := ECO_START=$(FLOW_DIR) ECO_CONE=$(ECO_DIR)/cone.tcl
+ECO_ENV        := ECO_START=$(FLOW_DIR)
 
 .PHONY: eco-start eco-edit
 eco-start: $(FLOW_DIR)/6_final.def
 	@echo "$(ECO_START_MD5)  $(FLOW_DIR)/6_final.def" | md5sum --quiet -c - || \
 	    { echo "FAIL: eco: the start DEF is not release 2.1's (md5 $(ECO_START_MD5))"; exit 1; }
 
-# The counter's cone on the spare masters alone
-$(ECO_DIR)/cone.v: $(ECO_CONE_RTL) $(ECO_CONE_SDC) tools/synth_cone.sh eco/eco.mk
-	@mkdir -p $(ECO_DIR)/logs
-	$(CONE_SYNTH_CMD) $< short_count_cone $(ECO_CONE_SDC) $@ $(SPARE_GATES) > $(ECO_DIR)/logs/cone.log 2>&1
-$(ECO_DIR)/cone.tcl: $(ECO_DIR)/cone.v flow/eco_cone.py
-	python3 flow/eco_cone.py $< $@
-
-$(ECO_DIR)/stamps/eco: $(ECO_DIR)/cone.tcl $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$@,$(ECO_DIR)/cone.tcl $(FLOW_DIR)/6_final.def $(ECO_EDIT) flow/eco_spares.tcl flow/spare_find.tcl flow/settings.tcl)
+$(ECO_DIR)/stamps/eco: $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/6_final.def $(ECO_EDIT) flow/eco_spares.tcl flow/spare_find.tcl flow/settings.tcl)
 
 # The edit takes its spares and moves its pins on the start database, and
 # the touched nets lose their wires

@@ -18,7 +18,6 @@ file mkdir $reports
 set eco_gates {}
 set eco_avoid {}
 source $::env(ECO_EDIT)
-source $::env(ECO_CONE)
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -126,7 +125,8 @@ proc net_of {name} {
 # ----------------------------------------------------------------------------
 
 # The flops are the free spare flops on the ungated clk_core tree nearest
-# the driver of the anchor net, or the overlay gates of the read data
+# the driver of the anchor net, or the overlay gates of the read data,
+# unless the edit names their clusters
 set overlay_points {}
 foreach {pin name} $eco_moves {
     lappend overlay_points [center [inst_of [lindex $pin 0]]]
@@ -167,12 +167,27 @@ foreach inst [free_flops] {
 set candidates [lsort -real -index 1 $candidates]
 if {[llength $candidates] < [llength $eco_flops]} { error "eco: [llength $candidates] free clk_core spare flops" }
 
+# An edit may name the spare cluster of each flop instead; the flop is
+# then the first free clk_core spare flop of that cluster
+proc cluster_flop {cluster} {
+    foreach entry $::candidates {
+        set inst [lindex $entry 0]
+        if {$inst in [dict values $::taken]} continue
+        if {[lindex [split [$inst getName] _] 1] eq $cluster} { return $inst }
+    }
+    error "eco: cluster $cluster has no free clk_core spare flop"
+}
+
 set taken [dict create]
 set places [dict create]
 set index 0
 foreach name $eco_flops {
-    set inst [lindex $candidates $index 0]
-    incr index
+    if {[info exists eco_flop_clusters]} {
+        set inst [cluster_flop [dict get $eco_flop_clusters $name]]
+    } else {
+        set inst [lindex $candidates $index 0]
+        incr index
+    }
     take_spare $inst
     dict set taken $name $inst
     dict set places $name [center $inst]
@@ -276,7 +291,7 @@ foreach gate $eco_gates {
     lassign $gate gate_name master wiring near
     dict set gate_place $gate_name [list $overlay_x $overlay_y]
     if {$near ne ""} {
-        dict set gate_place $gate_name [driver_place $near]
+        if {![dict exists $output_of $near]} { dict set gate_place $gate_name [driver_place $near] }
         dict set settled $gate_name 1
         continue
     }
@@ -339,7 +354,12 @@ foreach gate $eco_gates {
 }
 foreach entry [lsort -integer -index 1 $order] {
     set gate [lindex $entry 0]
-    lassign $gate gate_name master wiring
+    lassign $gate gate_name master wiring near
+    # A gate whose hint names another gate stands by that gate's spare
+    if {$near ne "" && [dict exists $output_of $near]} {
+        if {![dict exists $taken $near]} { error "eco: $gate_name stands by $near, which is not placed before it" }
+        dict set gate_place $gate_name [center [dict get $taken $near]]
+    }
     lassign [dict get $gate_place $gate_name] x y
     set inst [nearest_spare $block $master [expr {$x / $dbu}] [expr {$y / $dbu}] $eco_avoid]
     if {$inst eq "NULL"} { error "eco: no free $master is left for $gate_name" }
