@@ -36,6 +36,3 @@ NETLIST_EQUIV_CMD = tools/equiv_netlists.sh
 
 # Proof of one mutant at its unit's outputs
 MUTANT_PROOF_CMD  = tools/mutant_proof.sh
-
-# An ECO cone mapped onto the spare masters alone
-CONE_SYNTH_CMD    = tools/synth_cone.sh
