@@ -77,19 +77,29 @@ ECO_EDIT       := eco/short_count_edit.tcl
 export ECO_DIR ECO_EDIT
 ECO_ENV        := ECO_START=$(FLOW_DIR)
 
-.PHONY: eco-start eco-edit
+.PHONY: eco-start eco-edit eco-cone-check eco-cone-check-test
+
+# The hand-mapped gates against SHORT_COUNT's function on every input, and
+# the check's negative test
+eco-cone-check:
+	python3 checks/eco2_cone.py $(ECO_EDIT)
+eco-cone-check-test:
+	python3 checks/eco2_cone.py $(ECO_EDIT) --self-test
+
 eco-start: $(FLOW_DIR)/6_final.def
 	@echo "$(ECO_START_MD5)  $(FLOW_DIR)/6_final.def" | md5sum --quiet -c - || \
 	    { echo "FAIL: eco: the start DEF is not release 2.1's (md5 $(ECO_START_MD5))"; exit 1; }
 
 $(ECO_DIR)/stamps/eco: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_final.def $(ECO_EDIT) flow/eco_spares.tcl flow/spare_find.tcl flow/settings.tcl)
+	$(call stamp,$@,$(FLOW_DIR)/6_final.def $(ECO_EDIT) flow/eco_spares.tcl flow/spare_find.tcl flow/settings.tcl \
+	    checks/eco2_cone.py)
 
 # The edit takes its spares and moves its pins on the start database, and
 # the touched nets lose their wires
 eco-edit: $(ECO_DIR)/eco_edit.def
 $(ECO_DIR)/eco_edit.def: $(ECO_DIR)/stamps/eco
 	$(MAKE) --no-print-directory eco-start
+	python3 checks/eco2_cone.py $(ECO_EDIT)
 	$(ECO_ENV) $(PNR_CMD) flow/eco_spares.tcl > $(ECO_DIR)/logs/eco_edit.log 2>&1
 	grep '^eco:' $(ECO_DIR)/logs/eco_edit.log | grep -v '^eco: flop'
 
@@ -107,7 +117,7 @@ $(ECO_DIR)/eco_routed.def: $(ECO_DIR)/eco_edit.def flow/eco_hold.py flow/eco_rou
 	        > $(ECO_DIR)/logs/eco_route_$$round.log 2>&1 || exit 1; \
 	    grep -h 'Violations left\|^Total wire length =' $(ECO_DIR)/logs/eco_route_$$round.log; \
 	    status=0; python3 flow/eco_hold.py release $(ECO_DIR)/reports/eco_route_drc.rpt \
-	        $(ECO_DIR)/touched_nets.txt $(ECO_RELEASED) || status=$$?; \
+	        $(ECO_DIR)/touched_nets.txt $(ECO_RELEASED) $< || status=$$?; \
 	    [ $$status = 0 ] || break; \
 	done; \
 	markers=$$(grep -c 'violation type' $(ECO_DIR)/reports/eco_route_drc.rpt); \
@@ -149,10 +159,12 @@ ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 .PHONY: eco-gds-compare eco-gds-compare-test
 eco-gds-compare: $(ECO_DIR)/azdec.gds $(FLOW_DIR)/azdec.gds
 	$(PYTHON) flow/gds_compare.py $(FLOW_DIR)/azdec.gds $(ECO_DIR)/azdec.gds --map $(LAYER_MAP) \
-	    --allow $(ECO_MASKS) | tee $(ECO_DIR)/reports/gds_compare.rpt
+	    --allow $(ECO_MASKS) > $(ECO_DIR)/reports/gds_compare.rpt; \
+	    status=$$?; cat $(ECO_DIR)/reports/gds_compare.rpt; exit $$status
 eco-gds-compare-test: $(ECO_DIR)/azdec.gds $(FLOW_DIR)/azdec.gds
 	$(PYTHON) flow/gds_compare.py $(FLOW_DIR)/azdec.gds $(ECO_DIR)/azdec.gds --map $(LAYER_MAP) \
-	    --allow $(ECO_MASKS) --self-test | tee $(ECO_DIR)/reports/gds_compare_test.rpt
+	    --allow $(ECO_MASKS) --self-test > $(ECO_DIR)/reports/gds_compare_test.rpt; \
+	    status=$$?; cat $(ECO_DIR)/reports/gds_compare_test.rpt; exit $$status
 
 # The spare rules on the ECO's layout: free spares as made, taken ones as
 # the stage's list says; the negative test holds a taken gate's input at
@@ -185,7 +197,7 @@ ECO_CHECKS = CHECK_DEF=$(ECO_DIR)/6_final.def CHECK_NETLIST=$(ECO_DIR)/6_final.v
 eco-checks-155mhz: $(ECO_DIR)/6_final.v
 	status=0; \
 	$(MAKE) -k checks ir-estimate eco-check-final eco-check-final-test eco-gds-compare eco-gds-compare-test \
-	    $(ECO_CHECKS) CHECK_DIR=build/eco_checks_155mhz CHECK_FUNC_SDC=constraints/azdec_func.sdc \
+	    eco-equiv $(ECO_CHECKS) CHECK_DIR=build/eco_checks_155mhz CHECK_FUNC_SDC=constraints/azdec_func.sdc \
 	    XPROP_ARGS="--design $(ECO_SRC)/design.json --id 415A4403 --work build/eco_checks_155mhz/xprop" \
 	    IR_DIR=build/eco_ir_155mhz IR_POWER=build/signoff/azdec_eco2/power/instances.tsv || status=1; \
 	exit $$status

@@ -12,8 +12,8 @@ set eco_start_nets {
     address01      {u_regs._2884_ Y}
     upper_zero     {rebuffer22468 Y}
     access         {rebuffer31173 X}
-    address2       {rebuffer21663 Y}
-    address3       {rebuffer36000 X}
+    address2       {u_reg_port.held_addr[2]$_DFFE_PP_ Q}
+    address3       {u_reg_port.held_addr[3]$_DFFE_PP_ Q}
     write_enable_n {rebuffer5434 Y}
     event_start_n  {_2498_ Y}
     select3_n      {rebuffer36630 Y}
@@ -104,7 +104,9 @@ foreach {low high carry_in carry_out clear event} {
 # The decodes tap three nets of the read path's address decode, whose
 # paths to rdata_q are the tightest of the crossing (J1). A buf_4 beside
 # each driver takes the change's loads, so that each of these nets gains
-# one short branch and its wires keep their course.
+# one short branch and its wires keep their course. Address bits 2 and 3
+# are taken at the held address flops, since their buffered nets have
+# wires on TopMetal1, which a touched net would lose.
 lappend eco_gates [list address01_tap sg13g2_buf_4 {A address01 X address01_b} address01]
 lappend eco_gates [list address2_tap  sg13g2_buf_4 {A address2 X address2_b} address2]
 lappend eco_gates [list address3_tap  sg13g2_buf_4 {A address3 X address3_b} address3]

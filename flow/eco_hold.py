@@ -4,7 +4,7 @@
 # =============================================================================
 """Usage: flow/eco_hold.py special EDIT.def TOUCHED.txt TECH.lef OUT.def [RELEASED.txt]
           flow/eco_hold.py splice EDIT.def ROUTED.def TOUCHED.txt OUT.def [RELEASED.txt]
-          flow/eco_hold.py release MARKERS.rpt TOUCHED.txt RELEASED.txt
+          flow/eco_hold.py release MARKERS.rpt TOUCHED.txt RELEASED.txt EDIT.def
 
 special: every net that the ECO does not touch becomes a special net whose
 wires are special wires of the same shapes, so that the router takes them as
@@ -17,8 +17,10 @@ whose other nets keep their wiring text as it was.
 release: a held net that a route marker names beside a touched net blocks
 the access to a taken spare's pin. It is added to the released nets, whose
 wires are taken away and routed again with the touched ones in the next
-round. Supply nets are never released. Exit 0 after adding nets, 1 when
-none is added, 2 when a marker has no touched net."""
+round. Supply nets are never released, and a marker on a clock net (USE
+CLOCK in EDIT) stops the stage, since the clock tree must keep its wires.
+Exit 0 after adding nets, 1 when none is added, 2 when a marker has no
+touched net or names a clock net."""
 
 import os
 import re
@@ -285,9 +287,23 @@ def splice(edit, routed, touched_path, out_path, released_path=None):
     print(f"eco_hold: routes of {spliced} touched nets spliced in")
 
 
-def release(markers, touched_path, released_path):
+def clock_nets(edit):
+    names = set()
+    for line in open(edit):
+        if "+ USE CLOCK" in line:
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                names.add(match.group(1))
+    return names
+
+
+def release(markers, touched_path, released_path, edit):
     touched = read_names(touched_path)
     released = read_names(released_path) if os.path.exists(released_path) else set()
+    clocks = clock_nets(edit)
+    if not clocks:
+        print(f"eco_hold: no clock net found in {edit}")
+        return 2
     text = open(markers).read()
     added = set()
     for block in re.split(r"(?=violation type:)", text):
@@ -296,6 +312,9 @@ def release(markers, touched_path, released_path):
         nets = set(re.findall(r"net:(\S+)", block))
         if not nets & (touched | released):
             print(f"eco_hold: a marker without a touched net: {block.split(chr(10))[0]} {sorted(nets)}")
+            return 2
+        if nets & clocks:
+            print(f"eco_hold: a marker on the clock net {sorted(nets & clocks)[0]}, which is never released")
             return 2
         added |= {net for net in nets - touched - released if net not in SUPPLIES}
     if not added:
@@ -315,7 +334,7 @@ def main():
         special(*sys.argv[2:])
     elif len(sys.argv) in (6, 7) and sys.argv[1] == "splice":
         splice(*sys.argv[2:])
-    elif len(sys.argv) == 5 and sys.argv[1] == "release":
+    elif len(sys.argv) == 6 and sys.argv[1] == "release":
         sys.exit(release(*sys.argv[2:]))
     else:
         sys.exit(__doc__)
