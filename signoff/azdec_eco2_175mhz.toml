@@ -53,7 +53,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The ECO stage's count of touched nets (build/eco/touched_nets.txt)
+# The ECO stage's count of rerouted nets: the 164 nets that its edit
+# touches and the 4 held nets that its route releases (run 035)
 [[goal]]
 figure = "nets_rerouted"
-max    = 111
+max    = 168
