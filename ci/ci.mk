@@ -7,9 +7,10 @@ CI_JOBS         ?= 4
 CI_SIGNOFF_JOBS ?= 6
 SIGNOFF         := signoff run signoff/azdec.toml -j $(CI_SIGNOFF_JOBS)
 SIGNOFF_175     := signoff run signoff/azdec_175mhz.toml -j $(CI_SIGNOFF_JOBS)
+SIGNOFF_ECO2    := signoff run signoff/azdec_eco2.toml -j $(CI_SIGNOFF_JOBS)
 CI_FUNCTION     := ci-model ci-cases ci-function ci-function-175mhz ci-saturation ci-reset ci-eco-stage
 CI_LAYOUT       := ci-place ci-early ci-flow ci-layout ci-layout-175mhz ci-floorplan ci-markers ci-equiv \
-                   ci-views
+                   ci-views ci-eco-layout
 CI_STEPS        := $(CI_FUNCTION) $(CI_LAYOUT)
 CI_DONE         := $(CI_STEPS:%=$(CI_DIR)/steps/%.done)
 
@@ -49,6 +50,7 @@ $(CI_DIR)/steps/ci-floorplan.done:       $(CI_DIR)/steps/ci-flow.done
 $(CI_DIR)/steps/ci-markers.done:         $(CI_DIR)/steps/ci-floorplan.done
 $(CI_DIR)/steps/ci-equiv.done:           $(CI_DIR)/steps/ci-markers.done
 $(CI_DIR)/steps/ci-views.done:           $(CI_DIR)/steps/ci-equiv.done
+$(CI_DIR)/steps/ci-eco-layout.done:      $(CI_DIR)/steps/ci-views.done
 
 # Each step leaves its verdict and time, also after a failure, so that the
 # steps after it still run. A step's own make runs its targets in order
@@ -90,12 +92,15 @@ ci-saturation:
 	$(MAKE) saturation-bench saturation-bench-test
 
 # ECO 2's patched copy: the twelve runs at both grades, the saturation and
-# reset benches, their negative tests, and the patched bench failing on
-# release 2.1's RTL. The ECO's layout is not built in CI yet.
+# reset benches, their negative tests, the patched bench failing on
+# release 2.1's RTL, and the sign-off's function checks of the ECO's
+# configuration
 ci-eco-stage:
 	$(MAKE) eco-bench eco-bench-175mhz eco-saturation-bench eco-reset-bench \
 	    eco-bench-test eco-saturation-bench-test eco-reset-bench-test \
-	    eco-bench-unchanged-rtl eco-bench-unchanged-test
+	    eco-bench-unchanged-rtl eco-bench-unchanged-test eco-cone-check eco-cone-check-test eco-synth
+	$(SIGNOFF_ECO2) --only lock,design,bench --out $(CI_DIR)/eco_function > $(CI_DIR)/eco_function.log 2>&1; \
+	    status=$$?; tail -n 12 $(CI_DIR)/eco_function.log; exit $$status
 
 # Resets in every cycle of a register access at the four pairs of clock
 # rates of the specification, and the bench's negative test
@@ -145,3 +150,8 @@ ci-equiv:
 # Hand-off views of the routed layout, their checks and the checks' self-tests
 ci-views:
 	$(MAKE) views check-views check-views-test
+
+# ECO 2 on the routed layout through its detailed route, and its netlist
+# against the patched RTL
+ci-eco-layout:
+	$(MAKE) eco-route-all eco-equiv
