@@ -394,3 +394,67 @@ R10   Tied spare flops may be reported as         low       Run the sign-off's c
 R11   Cell counts and halves in the text were     low       Corrected (29 logic cells and 2        specification, 10
       off.                                                  diodes; exact region sizes).
 ====  ==========================================  ========  =====================================  ==============================
+
+
+10. Release 2.2 (ECO 2)
+=======================
+
+The plan of the metal-only change (SHORT_COUNT and ID version 3 on release
+2.1's base layers) was read by one reader before any spare was chosen (J1,
+J2). The specification's ECO section (section 11) was then read against
+the requirements by one reader who was given only the requirements and the
+specification, and who ran no tool. Both sets of findings are listed below
+with their fix and the test or run that covers them. The reader's failing
+cases K1 to K3 assumed netlist connections that the section did not give;
+the section now names them, and the equivalence checks prove the function.
+
+====  ==========================================  ========  =====================================  ==============================
+No.   Failing case                                Severity  Fix                                    Covered by
+====  ==========================================  ========  =====================================  ==============================
+J1    The count and ID bit ORed in behind the     high      Nothing is added behind the read mux;  stage timing at 175 MHz (run
+      read mux would end the held-address                   the count enters at the SAT_COUNT      035: ``rdata_q`` +0.285 ns
+      crossing with two gates and a far round               overlay's data input and the           against +0.340 ns on release
+      trip, past its one-period bound at 175                overlay's select widens; the ID's      2.1); sign-off ``slack`` of
+      MHz.                                                  bit 0 override moves.                  ``azdec_eco2_175mhz``
+J2    A taken gate with an unused input on        medium    Unused inputs at their                 floorplan check's rule for
+      tie-low has a stuck output or inverts one             non-controlling value (OR-type low,    taken spares and its negative
+      input alone.                                          AND-type and mux select high).         test; sign-off ``equiv``, ``rtl``
+K1    Bit 1 is taken inverted, so its A pair      high      ``u_regs._4422_``, which forces that   sign-off ``equiv`` and ``rtl``
+      must be low at 0x07 too, or the count                 A pair low, takes the widened select   (run 035); ``checks/eco2_cone.py``
+      reads 0 there.                                        on B1; stated in section 11.3.         for the read inputs
+K2    A select shared with SAT_COUNT bits 15:8    high      Only the B2 pins of bits 7:0 move;     sign-off ``equiv`` and ``rtl``
+      would put them on the read of 0x07.                   bits 15:8 keep the 0x03 select.        (run 035)
+K3    ID bit 0 relies on the deep path's value    high      The override moves to the active-low   sign-off ``equiv`` and ``rtl``;
+      at 0x00, and the polarity of the moved                0x03 select, named with its net; the   patched bench ID check in
+      select was not given.                                 folded constant gives 1 at 0x00.       ``gatesim``
+K4    The event's arrival and required times      high      Times are given from the clock         stage timing (run 035: +0.673
+      were not clear and had no slack figure.               source with the tree latency, with     ns at 175 MHz); sign-off
+                                                            the slack of the event and the carry.  ``slack`` at both grades
+K5    New loads on the held-address nets slow     medium    The decodes tap those nets through     stage timing (run 035); sign-off
+      the deep read path; its setup and hold                buf_4 cells beside their drivers;      ``slack``
+      after the edit were not given.                        the figures are in section 11.3.
+K6    The decodes were not written out, and a     medium    Both decodes are written in named      ``checks/eco2_cone.py``;
+      clear without the access strobe would                 nets; k carries the one-cycle access   sign-off ``equiv``, ``rtl``,
+      hold the count at 0 or 1.                             strobe.                                ``gatesim``
+K7    The reset net is chosen by distance and     medium    Every ``u_regs`` reset pin is on the   sign-off ``equiv`` (reset of each
+      could be on another reset.                            core reset tree; the proof compares    register) and ``slack``
+                                                            each register's reset.                 (recovery, removal)
+K8    A taken flop could be one of the two on     medium    The stage takes only flops whose       floorplan check of the ECO's
+      ``clk_reg``.                                          clock is on the ``clk_core`` tree.     layout (clocks traced)
+K9    The mask list was stated twice and          medium    One list (Metal1 to Metal5, Via1 to    ``make eco-gds-compare`` and its
+      differently, and fill was not addressed.              Via4); the block has no TopMetal2      negative test; its exit status
+                                                            and no metal fill; nets with           is now kept (it was lost in a
+                                                            TopMetal1 wires are not touched.       pipe)
+K10   The section gave no sign-off                medium    Section 11.8 gives the configurations, sign-off of ``azdec_eco2`` and
+      configuration, frozen table or bench                  the frozen table, the goals and the    ``azdec_eco2_175mhz``
+      cases.                                                bench's cases.
+K11   The gate total disagreed with the table.    low       Corrected.                             specification, 11.2
+K12   The proof has no map of the spare flops     low       The sign-off's equivalence check       sign-off ``equiv`` (run 035)
+      to SHORT_COUNT.                                       passed without a map.
+K13   A released held net could be a clock net.   low       A marker on a clock net stops the      ``flow/eco_hold.py`` (release
+                                                            stage.                                 on a planted clock marker,
+                                                                                                   exit 2)
+K14   The start check needs a byte-exact          low       Kept: the change must start from the   runs 030 and 031 (same DEF
+      rebuild of release 2.1.                               database whose masks are made, and a   md5); release run
+                                                            mismatch stops it.
+====  ==========================================  ========  =====================================  ==============================

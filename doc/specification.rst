@@ -825,20 +825,34 @@ patch, so the counter's cone is mapped by hand onto the spare masters in
 bits below N are 1) and not full, the next state is ``~k & count_N`` without
 an event, and with one ``~k & (count_N ^ c_N)`` for bits 7:1 and
 ``k | ~count_0 | full`` for bit 0. A mux2 per bit picks between the two by
-the event, because the event arrives last in the cycle (5.7 to 5.9 ns of
-the slow corner's 7.3 ns at the D pins, at 175 MHz). The carry leaves
+the event, because the event arrives last in the cycle. The carry leaves
 each slice on an inv_2 and the full flag comes back from the last slice
-on a buf_4. The mapping was checked against the cone above on all inputs
-before any route, and the equivalence proof of the ECO's netlist against
-the patched RTL is its sign-off.
+on a buf_4. The decodes are written in nets of release 2.1:
+
+==================  ==========================================================
+Net                 Function
+==================  ==========================================================
+``address01``       address bits 1:0 are 3 (``u_regs._2884_``)
+``upper_zero``      address bits 7:4 are 0 (``rebuffer22468``)
+``access``          the one-cycle strobe of a performed access, which also
+                    loads ``rdata_q`` (``rebuffer31173``)
+``select37``        address01 & upper_zero & access & ~address3 (0x03 or 0x07)
+k                   select37 & address2 & ~write_enable_n (a write at 0x07)
+==================  ==========================================================
+
+Because k carries the access strobe, it is high for one cycle per write. The stage first evaluates the mapped gates on every count, event and
+decode input against this function (``checks/eco2_cone.py``, 32,768 cases;
+its negative test swaps bit 0's mux inputs), and the equivalence proof of
+the ECO's netlist against the patched RTL is the sign-off of the mapping.
 
 11.2 Gates by master
 --------------------
 
 The ``u_regs`` zone holds 8 clusters, 16 spare flops and 216 spare gates
-(section 10.2). The change takes 8 flops and 84 gates from six of them
-(47, 39, 55 and 54 for the slices, 57 and 56 for the decode and the read
-path):
+(section 10.2). The change takes 8 flops and 83 gates from six of them
+(47, 39, 55 and 54 for the slices, 57 and 56 for the decodes and the read
+path), and 3 buf_4 beside the drivers of the address nets that it taps,
+one in cluster 40 and two in cluster 20:
 
 ==================  =====  =================================================
 Master              Taken  Use
@@ -852,13 +866,14 @@ Master              Taken  Use
 ``nand3_1``         9      carry, full flag and bit 0's step (7), decodes (2)
 ``xor2_1``          7      toggles of bits 7:1
 ``o21ai_1``         7      read of bits 0 and 7:2
-``buf_4``           5      event (2), clear (2), full flag (1)
+``buf_4``           8      event (2), clear (2), full flag (1), address
+                           taps (3)
 ==================  =====  =================================================
 
 Each gate takes the free spare of its master nearest to its hint, by query
 (``nearest_spare``, ``take_spare``): a slice's gates stand by its flops,
-the event's buffers by the event's driver, the decodes by the first decode
-gate, and the read gates by SAT_COUNT's flops. The flops are named by
+the event's buffers and the address taps by the drivers of their nets, the
+decodes by the first decode gate, and the read gates by SAT_COUNT's flops. The flops are named by
 cluster, so that each pair of bits has its logic beside it. Six spares
 whose pins the held wires of release 2.1 block are left out (markers of the
 first routes, run 034).
@@ -870,16 +885,31 @@ first routes, run 034).
 at one core period; on release 2.1 at 5.714 ns its bits 7:0 have +0.340 to
 +1.247 ns on the deep path through the read mux, the SAT_COUNT overlay's
 select +2.62 ns and its data input +4.5 ns (run 034). So nothing is added
-behind the read mux. The count enters on the overlay's data input (B1 of
+behind the read mux. The overlay gate of bit N is an a22oi whose A pair is
+the deep path and whose B pair is SAT_COUNT's bit (B1) and the 0x03 select
+(B2); an inverter follows it for the true bits, and bit 1 is taken
+inverted, with its A pair forced low at 0x03 by the a21oi ``u_regs._4422_``
+(B1 on the 0x03 select). The count enters on the overlay's data input (B1 of
 the a22oi of bits 7:0), picked by address bit 2:
 ``read_N = o21ai(~address2, ~count_N, nand2(~address2, sat_count_N))``,
 and bit 1, which holds the complement there, takes a mux2. The plan gave
 each bit a mux2; the zone has 12 usable mux2 within 300 um of the overlay
 and the next state needs 8 of them, so the read path takes the o21ai form,
-the same function. The overlay's select (B2) widens from 0x03 to 0x03 or
-0x07 by a nand3 and two nor2 that leave address bit 2 out. The ID's bit 0
-override at 0x00 (A2 of the overlay gate of bit 0) moves to the 0x03 select,
-so bit 0 of ID reads the constant's 1 and the ID reads 0x415A4403.
+the same function. The overlay's select widens from 0x03 to 0x03 or 0x07
+(``select37``, active high) on the B2 pins of bits 7:0 and on B1 of
+``u_regs._4422_``, so bit 1's A pair is also forced low at 0x07. Bits 15:8
+of SAT_COUNT keep their own 0x03 select, so they read 0 at 0x07. Three nets of
+the address decode (address bits 1:0, 2 and 3) lie on the deep paths, so
+the change taps each through a buf_4 beside its driver; each net then gains
+one short branch, and the stage's timing at 175 MHz gives +0.285 ns at
+``rdata_q`` against +0.340 ns on release 2.1 (run 035), and hold there is
++0.385 ns or more at the fast corner. The ID's bit 0 override (A2 of the
+overlay gate of bit 0, ``u_regs._4423_``, low at 0x00 in release 2.1)
+moves to the active-low 0x03 select (``rebuffer36630``), which is high at
+0x00. The deep path gives bit 0 of the ID constant there, which is 1,
+because the netlist folds the ID as 0x415A4401 with bit 0 forced to 0
+(section 10.5), so the ID reads 0x415A4403. At 0x03 the A pair of bit 0
+is now masked, as the B pair gives SAT_COUNT.
 
 11.4 Unused inputs (J2)
 -----------------------
@@ -899,8 +929,14 @@ The flops are spare flops, on leaves of the ungated ``clk_core`` tree and in
 their scan chains, so their clock, SCE, SCD and Q chain wiring stays. D
 moves from the tie-low net to the slice's mux2 and RESET_B from the
 cluster's tie-high net to the nearest RESET_B net of ``u_regs``'s flops
-with room under the fanout limit of 8, so the count is cleared by
-``rst_core_n`` and not by ``rst_reg_n`` alone.
+with room under the fanout limit of 8. Every ``u_regs`` flop with a reset
+pin (787 with the spare flops) is on one reset tree, from the core reset
+synchronizer (``u_rst_core_sync``); the equivalence check compares each register's reset with
+the synthesized netlist's, so a flop on another reset fails it. Recovery
+and removal of the eight flops are timed with the rest (+1.47 ns recovery
+at 175 MHz, run 035). Only spare flops whose clock pin is on the
+``clk_core`` tree are taken; the two ``clk_reg`` spare flops stand in
+cluster 20.
 
 11.6 Wires, hold and antennas
 -----------------------------
@@ -913,18 +949,58 @@ leaves a marker is released and routed again with the touched ones, up to
 four rounds; the stage fails unless the last round ends without a marker.
 It prints the touched nets, the spares taken by master and cluster and the
 longest new wire. Long wires are driven by spare inv_2 and buf_4 cells (the
-carry, event, clear and full nets); no repair step may add a cell. The new
-paths start at flops of ``clk_core`` and end at spare flops on the same
-tree, so their hold is met by the clock-to-output and the gates (+0.115 ns
-at the fast corner in the estimate of the edit); the stage's timing on the
-extracted route reads hold at both corners. Antennas are checked on the
+carry, event, clear and full nets); no repair step may add a cell. A held net
+on the clock tree is never released, and a marker on one stops the stage.
+The new paths end at the spare flops, on the ``clk_core`` tree, and at
+``rdata_q[7:0]``. On the extracted route at the fast corner the worst hold
+is +0.150 ns at the spare flops and +0.385 ns at ``rdata_q`` (run 035). The
+event reaches the spare flops 3.5 ns after their launch clock (5.69 ns
+after the clock source, with 2.2 ns of clock latency), and they capture it
+with 1.9 to 2.0 ns of latency, so its setup slack at 175 MHz is +0.672 ns,
+and the carry with the full flag's round trip +2.39 ns (run 035). Antennas are checked on the
 routed layout; a violation is repaired by a change of layer or a spare
 diode, since no diode can be added.
 
 11.7 Masks
 ----------
 
-The change may alter Metal1 to Metal5 and Via1 to Via4. No layer below
-Metal1 may differ, and TopMetal1 and TopMetal2, which carry only the power
-grid, should not. The GDS of release 2.2 is compared with release 2.1's layer
-by layer (``make eco-gds-compare``); the changed layers are the mask set.
+The change may alter Metal1 to Metal5 and Via1 to Via4, and no other layer.
+The base layers below Metal1 must not differ, and TopVia1 and TopMetal1,
+which carry the power grid and some long signal wires, must not either: a
+touched net loses its wires and routes again on Metal2 to Metal5, so the
+change taps no net that has wires on TopMetal1. The block has no TopMetal2
+and no metal fill, so no fill is redone. The GDS of release 2.2 is compared with release 2.1's layer
+by layer (``make eco-gds-compare``), which fails on any other changed
+layer; the changed layers are the mask set.
+
+11.8 Sign-off
+-------------
+
+Release 2.2 is signed off on one ECO database at both grades, under the
+same limits as release 2.1:
+
+======================  ==================================================
+Item                    Value
+======================  ==================================================
+configurations          ``azdec_eco2`` (155 MHz), ``azdec_eco2_175mhz``
+                        (175 MHz), release 2.1's modes and SDCs
+benches                 the patched bench (twelve runs), the patched
+                        saturation bench; the reset bench on the RTL
+frozen                  start: release 2.1's routed DEF; kept: base
+                        layers, clock tree, pins, pin order, outline
+goals                   0 cells added, removed, resized or moved; nets
+                        rerouted at most the stage's count (168)
+fallback                if 175 MHz is missed after three attempts, 155 MHz
+                        with the miss listed
+======================  ==================================================
+
+The patched bench checks each SHORT_COUNT outcome of interface section 3.6
+(a clearing write in the cycle of an event, a read in the cycle of a count,
+the hold at 0xFF, the W1C of SHORT_LINE and the write of SHORT_COUNT apart),
+ID 0x415A4403, bits 31:8 of 0x07, each reset alone and an access in the
+first cycle after each reset. The sign-off runs it on the ECO's final
+netlist too (``gatesim``), and the equivalence checks prove the final
+netlist equal to the patched RTL's synthesized netlist and to the RTL,
+which covers every address of the read path. The counter's flops keep
+their spare names; the sign-off's equivalence check passed on them without
+a name map (run 035).
