@@ -5,8 +5,9 @@
 """Usage: flow/spare_list.py --out LIST.txt FINAL.def
 
 Writes the cluster and place of every spare cell (spare_NN_<role>_<k>) for
-metal-only changes. The master is taken from the DEF, because repair can
-resize the spare flops."""
+metal-only changes, and whether a metal-only change has taken it, with the
+net that its output now drives. The master is taken from the DEF, because
+repair can resize the spare flops."""
 
 import argparse
 import math
@@ -69,11 +70,65 @@ def read_spares(path):
     return dbu, die, cells
 
 
+TIE_NET = re.compile(r"spare_\d+_(low|high)(_\d+)?$")
+OUTPUTS = ("X", "Y", "Q")
+
+
+def read_pins(path, names):
+    """Returns the net on each pin of the named cells, from the NETS section."""
+    pins = {name: {} for name in names}
+    loads = {}
+    statement = ""
+    section = False
+    with open(path) as text:
+        for line in text:
+            if not section:
+                section = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            statement += line
+            if ";" not in line:
+                continue
+            entry, statement = statement, ""
+            head = entry.split("+ ROUTED")[0]
+            match = re.match(r"\s*-\s+(\S+)", head)
+            if not match:
+                continue
+            net = match.group(1)
+            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+            loads[net] = len(connections)
+            for instance, pin in connections:
+                instance = instance.replace("\\", "")
+                if instance in pins:
+                    pins[instance][pin] = net
+        else:
+            fail(f"no complete NETS section in {path}")
+    return pins, loads
+
+
+def state_of(cell, pins, loads):
+    """Free while wired as made, else taken with the net of its output."""
+    master = cell["master"]
+    wiring = pins[cell["name"]]
+    if "tielo" in master or "tiehi" in master:
+        return "tie", "-"
+    if "antenna" in master:
+        return ("free", "-") if not wiring else ("taken", next(iter(wiring.values())))
+    output = next((wiring[pin] for pin in OUTPUTS if pin in wiring), None)
+    if master.startswith("sg13g2_sdfrbpq"):
+        taken = not TIE_NET.match(wiring.get("D", ""))
+    else:
+        inputs = [net for pin, net in wiring.items() if pin not in OUTPUTS]
+        taken = any(not TIE_NET.match(net) for net in inputs) or (output is not None and loads[output] > 1)
+    return ("taken", output or "-") if taken else ("free", "-")
+
+
 # ----------------------------------------------------------------------------
 # List
 # ----------------------------------------------------------------------------
 
-def write_list(path, def_path, dbu, die, cells):
+def write_list(path, def_path, dbu, die, cells, states):
     decimals = max(3, math.ceil(math.log10(dbu)))
 
     def um(value):
@@ -93,7 +148,10 @@ def write_list(path, def_path, dbu, die, cells):
         "# Places are in um from the die's lower-left corner, which is the",
         "# origin of the abstract. x and y give the lower-left corner of the",
         "# placed cell, and the orientation is that of the DEF. A cluster line",
-        "# gives the box that holds the corners of its cells.",
+        "# gives the box that holds the corners of its cells. A cell is free",
+        "# while wired as made, or taken by a metal-only change, with the net",
+        "# that its output drives; tie cells hold the free cells' inputs.",
+        f"# {sum(state == 'taken' for state, _ in states.values())} cells taken",
         "",
         f"# {'cluster':<12}{'cells':>5}{'x_min':>11}{'y_min':>11}{'x_max':>11}{'y_max':>11}",
     ]
@@ -103,10 +161,12 @@ def write_list(path, def_path, dbu, die, cells):
         lines.append(f"{'cluster':<8}{number:<6}{len(members):>5}{um(min(xs)):>11}{um(min(ys)):>11}"
                      f"{um(max(xs)):>11}{um(max(ys)):>11}")
 
-    lines += ["", f"# {'cell':<6}{'instance':<26}{'master':<20}{'x':>10}{'y':>11}  {'orient':<8}cluster"]
+    lines += ["", f"# {'cell':<6}{'instance':<26}{'master':<20}{'x':>10}{'y':>11}  {'orient':<8}"
+                  f"{'cluster':<9}{'state':<7}net"]
     for cell in sorted(cells, key=lambda cell: cell["name"]):
+        state, net = states[cell["name"]]
         lines.append(f"{'cell':<8}{cell['name']:<26}{cell['master']:<20}{um(cell['x'] - die[0]):>10}"
-                     f"{um(cell['y'] - die[1]):>11}  {cell['orient']:<8}{cell['cluster']}")
+                     f"{um(cell['y'] - die[1]):>11}  {cell['orient']:<8}{cell['cluster']:<9}{state:<7}{net}")
 
     temporary = path + ".new"
     with open(temporary, "w") as out:
@@ -126,8 +186,11 @@ def main():
     dbu, die, cells = read_spares(args.def_path)
     if not cells:
         fail(f"no spare cells in {args.def_path}")
-    count = write_list(args.out, args.def_path, dbu, die, cells)
-    print(f"spare_list: {count} clusters, {len(cells)} cells written to {args.out}")
+    pins, loads = read_pins(args.def_path, {cell["name"] for cell in cells})
+    states = {cell["name"]: state_of(cell, pins, loads) for cell in cells}
+    count = write_list(args.out, args.def_path, dbu, die, cells, states)
+    taken = sum(state == "taken" for state, _ in states.values())
+    print(f"spare_list: {count} clusters, {len(cells)} cells ({taken} taken) written to {args.out}")
 
 
 if __name__ == "__main__":
