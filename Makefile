@@ -223,9 +223,10 @@ signoff-release: $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
 
 # Power at each grade and corner: the sign-off's power check on a copy of
 # each grade's configuration with the corner set, then one table
-POWER_DIR     := build/power
+POWER_DIR     ?= build/power
+POWER_GRADES  ?= azdec azdec_175mhz
 POWER_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-POWER_RUNS    := $(foreach grade,azdec azdec_175mhz,$(foreach corner,$(POWER_CORNERS),$(grade)@$(corner)))
+POWER_RUNS    := $(foreach grade,$(POWER_GRADES),$(foreach corner,$(POWER_CORNERS),$(grade)@$(corner)))
 .PHONY: power-corners $(POWER_RUNS:%=power-%)
 power-corners: $(POWER_RUNS:%=power-%)
 	python3 scripts/power_table.py $(POWER_DIR) $(POWER_RUNS)

@@ -207,6 +207,18 @@ eco-checks-175mhz: $(ECO_DIR)/6_final.v
 	    XPROP_ARGS="--design $(ECO_SRC)/design.json --id 415A4403 --work build/eco_checks_175mhz/xprop" \
 	    IR_DIR=build/eco_ir_175mhz IR_POWER=build/signoff/azdec_eco2_175mhz/power/instances.tsv
 
+# Hand-off views of release 2.2 and their checks. Its abstract must be
+# release 2.1's, since the pins and the outline are frozen.
+.PHONY: eco-views eco-power-corners
+eco-views: $(ECO_DIR)/6_final.v
+	$(MAKE) views check-views check-views-test VIEW_SOURCE_DIR=$(ECO_DIR) CHECK_DIR=build/eco_checks_views
+	$(MAKE) $(FLOW_DIR)/views/azdec.lef
+	cmp $(ECO_DIR)/views/azdec.lef $(FLOW_DIR)/views/azdec.lef && echo "eco: the abstract equals release 2.1's"
+
+# Power of the ECO's layout at each grade and corner
+eco-power-corners: $(ECO_DIR)/6_final.v
+	$(MAKE) power-corners POWER_GRADES="azdec_eco2 azdec_eco2_175mhz" POWER_DIR=build/eco_power
+
 # The saturation bench's patched copy on the ECO's final netlist
 .PHONY: eco-saturation-bench-netlist
 eco-saturation-bench-netlist: $(ECO_DIR)/6_final.v $(ECO_SRC)/design.json
