@@ -32,3 +32,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 032_extra_drc,0ae8994,drc with the kit's extra rules (one run),,,,,0,,,release 2.1 layout; main and six extra decks 0 items; 4513 s on one core; density not run; SRAMs black boxes
 033_ci,ecfa7d4,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 16 passed 0 failed in 1399 s; two lanes under make -j 4; the release run's saturation bench and the extra DRC beside it for 13 min
 034_eco2_stage,20d836c,ECO 2 stage (edit; held-wire route; four attempts),-0.457,-0.848,0.288,,0,,,175 MHz own timing; A1 -3.044 A2 -0.755 A3 -0.558 (2 route markers) A4 -0.457 (1 route marker; stage stops); no cell changed; no sign-off run
+035_eco2_closure,39539bd,ECO 2 stage (three attempts; hand-mapped slices),0.285,0.000,0.150,,0,,,175 MHz own timing of the ECO endpoints; A5 +0.136 A6 +0.275 A7 +0.285 (rdata_q); event +0.672 carry +2.39; 168 nets rerouted; no cell changed; mask set Metal1-Metal5 and Via1-Via4
