@@ -14,23 +14,21 @@ two grades: 155 MHz under the requirements' limits (`azdec`) and 175 MHz
 
 ## Status
 
-**Release 2.2 (ECO 2, in progress, not signed off).** The metal-only change
-that adds SHORT_COUNT at 0x07 and ID version 3 (doc/interface.rst, 3.8) is
-built as patches in eco/ on a copy of release 2.1's sources and as an ECO
-stage on release 2.1's routed database (`make eco-route-all`). The patched
-RTL passes the twelve runs at both grades, the saturation and reset benches,
-100% line and branch coverage and the mutant bars, and the patched bench
-fails on release 2.1's netlist on the ID and SHORT_COUNT (sign-off
-`--only design,bench,coverage,mutants`, `make eco-bench*`). The stage takes
-8 spare flops and about 70 spare gates, adds, removes, resizes and moves no
-cell, and routes only the touched nets with every other wire held. Its own
-timing at 175 MHz is still short: -0.457 ns in the best of four attempts
-(run 034, runs/034_eco2_stage.rst), on the counter's clear and carry paths,
-and that attempt's route still leaves one marker, so the stage stops
-without a layout; the third attempt (clean route, -0.558 ns) would meet
-155 MHz by about +0.18 ns by the same timing. No sign-off,
-equivalence proof, GDS comparison or project check has been run on an ECO
-layout yet, so release 2.1 below stays the signed-off release.
+**Release 2.2 (ECO 2, in progress, not signed off yet).** The metal-only
+change that adds SHORT_COUNT at 0x07 and ID version 3 (doc/interface.rst,
+3.8; specification, section 11) is built as patches in eco/ on a copy of
+release 2.1's sources and as an ECO stage on release 2.1's routed database
+(`make eco-route-all`). The stage maps the counter by hand onto spare
+cells in four two-bit slices, one spare cluster each, takes 8 spare flops
+and 86 spare gates, adds, removes, resizes and moves no cell, and routes
+only the 168 nets it touches or releases, with every other wire held. By
+its own timing at 175 MHz the change meets (run 035: +0.285 ns at
+`rdata_q`, +0.672 ns on the short-line event, release 2.1's +0.077 ns
+elsewhere), its GDS differs from release 2.1's only on Metal1 to Metal5
+and Via1 to Via4, and on the previous attempt the sign-off's frozen,
+slack, electrical, equivalence and RTL checks passed at 175 MHz. The whole
+sign-off of `azdec_eco2` and `azdec_eco2_175mhz` and the release run are
+not done yet, so release 2.1 below stays the signed-off release.
 
 **Release 2.1** (version 2, ID 0x415A4402) is commit 9be84c0. It keeps
 release 2.0's RTL, function, benches, outline and pin map, and adds 61
@@ -111,16 +109,11 @@ Release 2.0's figures are from runs 022 and 027, release 2.1's from runs
 
 ## Open items
 
-- Release 2.2 (ECO 2) is open: its layout misses 175 MHz by the stage's own
-  timing (-0.457 ns, one route marker left, run 034), and no sign-off of `azdec_eco2` or
-  `azdec_eco2_175mhz`, equivalence proof of the ECO netlist, GDS comparison,
-  project check on the ECO layout, view, CI lane or release run has been
-  done.
-  The counter's flops and gates spread over four to six clusters 100 to
-  250 um apart, and the spare gates' small drive on those wires is the
-  cause; the specification's ECO section, the review of J1 and J2 with a
-  reader, and the integration and timing sections for release 2.2 are not
-  written.
+- Release 2.2 (ECO 2) is open until its sign-off and release run pass:
+  the whole sign-off of `azdec_eco2` and `azdec_eco2_175mhz`, the own checks
+  and the saturation bench on the ECO layout, the views and power of
+  release 2.2 and CI with the ECO lane have not run on the final layout
+  (run 035 is the stage's own timing).
 - The zones around `u_regs` and `u_out` are sized from the scan stage's
   rough placement. `u_regs` then moved about 143 um, so both zones hold
   more clusters than the 6 planned, and the extra clusters of `u_regs`
