@@ -181,9 +181,12 @@ $(ECO_DIR)/%.dont_touch: $(ECO_DIR)/%.odb flow/dont_touch.tcl
 	DONT_TOUCH_ODB=$< DONT_TOUCH_LIST=$@ $(PNR_CMD) flow/dont_touch.tcl > $(ECO_DIR)/logs/$*_dont_touch.log 2>&1
 
 # The ECO's netlist against the patched RTL, and the synthesized patched
-# netlist against it too
+# netlist against it too. The counter's spare flops take the names that
+# synthesis gives its registers, so that the proof can pair them.
 eco-equiv: $(ECO_DIR)/6_final.v
-	$(EQUIV_CMD) $(ECO_DIR)/6_final.v build/eco_equiv/layout $(ECO_SRC)/rtl
+	python3 flow/eco_register_names.py $(ECO_DIR)/reports/eco_spares.rpt $(ECO_DIR)/6_final.v \
+	    $(ECO_DIR)/6_final_named.v 'u_regs.short_count[{bit}]$$_DFFE_PP0P_'
+	$(EQUIV_CMD) $(ECO_DIR)/6_final_named.v build/eco_equiv/layout $(ECO_SRC)/rtl
 
 eco-equiv-synth: $(ECO_NETLIST)
 	$(EQUIV_CMD) $(ECO_NETLIST) build/eco_equiv/synth $(ECO_SRC)/rtl
@@ -214,6 +217,13 @@ eco-views: $(ECO_DIR)/6_final.v
 	$(MAKE) views check-views check-views-test VIEW_SOURCE_DIR=$(ECO_DIR) CHECK_DIR=build/eco_checks_views
 	$(MAKE) $(FLOW_DIR)/views/azdec.lef
 	cmp $(ECO_DIR)/views/azdec.lef $(FLOW_DIR)/views/azdec.lef && echo "eco: the abstract equals release 2.1's"
+
+# Timing summary of the three modes with the hand-off SDCs and the 155 MHz
+# sign-off's parasitics of the ECO's layout
+.PHONY: eco-timing-summary
+eco-timing-summary:
+	$(MAKE) timing-summary VIEW_SOURCE_DIR=$(ECO_DIR) SIGNOFF_PARASITICS=build/signoff/azdec_eco2/parasitics \
+	    SUMMARY_DIR=build/eco_timing_summary
 
 # Power of the ECO's layout at each grade and corner
 eco-power-corners: $(ECO_DIR)/6_final.v
