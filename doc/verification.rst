@@ -204,3 +204,42 @@ saturation bench, final netlist          pass (run 031, 4,073 s, no cell
 reset bench, six pairs of rates          pass, 5,904 to 10,386 cases a pair (RTL,
                                          CI, run 033)
 =======================================  ==========================================
+
+
+6. Release 2.2 (ECO 2)
+======================
+
+Release 2.2 is checked on the patched copy of the RTL, model, cases and
+benches (``eco/``) and on the ECO stage's final netlist, in which the
+counter's flops keep their spare names. The checks are listed below.
+
+=======================================  ==========================================
+Check                                    Result
+=======================================  ==========================================
+twelve runs of the patched bench on the  pass at both grades (sign-off ``bench``,
+patched RTL                              run 036)
+the same on the synthesized and final    pass at both grades (sign-off
+netlists                                 ``gatesim``, 24 of 24 items, run 036)
+coverage and mutants, patched RTL        100% of lines and branches; mutants 100%
+                                         and 100% (run 036)
+patched bench on release 2.1's netlist   fails on the ID and SHORT_COUNT, as it
+                                         must (``make eco-bench-unchanged``, run
+                                         034)
+hand-mapped gates against the counter's  32,768 input cases pass; the negative
+function                                 test (bit 0's mux inputs swapped) fails
+                                         (``checks/eco2_cone.py``, run 035)
+final netlist against the patched RTL    pass (sign-off ``equiv`` and ``rtl``);
+                                         the equivalence checker proves it in CI
+                                         (``make eco-equiv``)
+scan shift through all 16 chains         pass on the ECO's netlist (own checks,
+                                         run 036)
+saturation and reset benches, patched    pass, with their negative tests (CI)
+RTL
+=======================================  ==========================================
+
+Three weaknesses stand. A clearing write in the exact cycle of a short-line
+event is driven only by the saturation bench, not by the twelve runs. The
+bench's bounds on the count assume the input buffer's depth of two. The
+reset bench runs on the patched RTL only, so each reset alone is checked on
+the final netlist by the twelve runs (``gatesim``) and by the equivalence
+checks, not by the reset bench.
