@@ -388,3 +388,42 @@ slow    2.155 ns            0.299 ns     0.796 to     0.64 to 2.15 ns
 fast    0.873 ns            0.129 ns     0.307 to     0.24 to 0.95 ns
                                          0.538 ns
 ======  ==================  ===========  ===========  ==================
+
+
+10. Release 2.2 (ECO 2) at both grades
+======================================
+
+Release 2.2 is release 2.1's layout with the metal-only change of ECO 2
+(specification, section 11). Clocks, constraints and exceptions are
+release 2.1's, and no cell moved, so the clock tree and its latencies are
+release 2.1's too. The worst slacks of the sign-off of run 036 are given
+below; no endpoint fails, and every figure equals release 2.1's within
+1 ps.
+
+=====  ===============  ===========  ===========  ===========
+Mode   Corner           Setup,       Setup,       Hold (both
+                        155 MHz      175 MHz      grades)
+=====  ===============  ===========  ===========  ===========
+func   slow_1p08V_125C  +0.710 ns    +0.143 ns    +0.291 ns
+func   typ_1p20V_25C    +1.626 ns    +1.280 ns    +0.145 ns
+func   fast_1p32V_m40C  +2.129 ns    +1.783 ns    +0.049 ns
+shift  slow_1p08V_125C  +3.484 ns    +3.484 ns    +0.291 ns
+shift  typ_1p20V_25C    +4.364 ns    +4.364 ns    +0.145 ns
+shift  fast_1p32V_m40C  +4.875 ns    +4.875 ns    +0.049 ns
+=====  ===============  ===========  ===========  ===========
+
+The change's own endpoints are given below (sign-off, run 036). The read
+data register ends the crossing from the held address, bounded at one
+core period. By the ECO stage's own timing at 175 MHz its worst setup
+went from +0.340 ns on release 2.1 to +0.285 ns, because the change's
+address decode taps the deep paths' nets, through buffers beside their
+drivers (run 035); the sign-off reads +0.358 ns.
+
+==============================  ===========  ===========  ===========
+Endpoint                        Setup,       Setup,       Hold, fast
+                                155 MHz      175 MHz      corner
+==============================  ===========  ===========  ===========
+``rdata_q[7:0]``                +1.094 ns    +0.358 ns    +0.236 ns
+SHORT_COUNT's flops (D)         +1.431 ns    +0.717 ns    +0.314 ns
+SHORT_COUNT's flops (RESET_B)   --           +1.477 ns    --
+==============================  ===========  ===========  ===========

@@ -24,13 +24,14 @@ Figure                         Release 2.1         Release 2.2,        Release 2
 =============================  ==================  ==================  ==================
 setup, slow corner             +0.711 / +0.143 ns  +0.710 ns           +0.143 ns
 hold, fast corner              +0.049 ns           +0.049 ns           +0.049 ns
-``rdata_q[7:0]`` setup         +0.340 ns (own)     not read            +0.358 ns
-count flops setup, hold        --                  --                  +0.717, +0.113 ns
+``rdata_q[7:0]`` setup         +0.340 ns (own)     +1.094 ns           +0.358 ns
+``rdata_q[7:0]`` hold          --                  +0.236 ns           +0.236 ns
+count flops' D, setup, hold    --                  +1.431, +0.314 ns   +0.717, +0.314 ns
 cells added, removed,          --                  0, 0, 0, 0          0, 0, 0, 0
 resized, moved
 nets rerouted                  --                  168                 168
 power, typical corner          193.7 / 214.8 mW    192.9 mW            213.9 mW
-static drop                    0.169% / 0.191%     see own checks      0.191%
+static drop                    0.169% / 0.191%     0.169%              0.191%
 =============================  ==================  ==================  ==================
 
 The sign-off's own lines are in ``036_signoff_eco2/signoff_summary.txt``.
