@@ -415,21 +415,23 @@ J1    The count and ID bit ORed in behind the     high      Nothing is added beh
       read mux would end the held-address                   the count enters at the SAT_COUNT      035: ``rdata_q`` +0.285 ns
       crossing with two gates and a far round               overlay's data input and the           against +0.340 ns on release
       trip, past its one-period bound at 175                overlay's select widens; the ID's      2.1); sign-off ``slack`` of
-      MHz.                                                  bit 0 override moves.                  ``azdec_eco2_175mhz``
+      MHz.                                                  bit 0 override moves.                  ``azdec_eco2_175mhz`` (run
+                                                                                                   036: +0.358 ns)
 J2    A taken gate with an unused input on        medium    Unused inputs at their                 floorplan check's rule for
       tie-low has a stuck output or inverts one             non-controlling value (OR-type low,    taken spares and its negative
       input alone.                                          AND-type and mux select high).         test; sign-off ``equiv``, ``rtl``
 K1    Bit 1 is taken inverted, so its A pair      high      ``u_regs._4422_``, which forces that   sign-off ``equiv`` and ``rtl``
-      must be low at 0x07 too, or the count                 A pair low, takes the widened select   (run 035); ``checks/eco2_cone.py``
+      must be low at 0x07 too, or the count                 A pair low, takes the widened select   (run 036); ``checks/eco2_cone.py``
       reads 0 there.                                        on B1; stated in section 11.3.         for the read inputs
 K2    A select shared with SAT_COUNT bits 15:8    high      Only the B2 pins of bits 7:0 move;     sign-off ``equiv`` and ``rtl``
-      would put them on the read of 0x07.                   bits 15:8 keep the 0x03 select.        (run 035)
+      would put them on the read of 0x07.                   bits 15:8 keep the 0x03 select.        (run 036)
 K3    ID bit 0 relies on the deep path's value    high      The override moves to the active-low   sign-off ``equiv`` and ``rtl``;
       at 0x00, and the polarity of the moved                0x03 select, named with its net; the   patched bench ID check in
       select was not given.                                 folded constant gives 1 at 0x00.       ``gatesim``
-K4    The event's arrival and required times      high      Times are given from the clock         stage timing (run 035: +0.673
+K4    The event's arrival and required times      high      Times are given from the clock         stage timing (run 035: +0.672
       were not clear and had no slack figure.               source with the tree latency, with     ns at 175 MHz); sign-off
                                                             the slack of the event and the carry.  ``slack`` at both grades
+                                                                                                   (run 036: +0.717 ns)
 K5    New loads on the held-address nets slow     medium    The decodes tap those nets through     stage timing (run 035); sign-off
       the deep read path; its setup and hold                buf_4 cells beside their drivers;      ``slack``
       after the edit were not given.                        the figures are in section 11.3.
@@ -445,12 +447,14 @@ K9    The mask list was stated twice and          medium    One list (Metal1 to 
       differently, and fill was not addressed.              Via4); the block has no TopMetal2      negative test; its exit status
                                                             and no metal fill; nets with           is now kept (it was lost in a
                                                             TopMetal1 wires are not touched.       pipe)
-K10   The section gave no sign-off                medium    Section 11.8 gives the configurations, sign-off of ``azdec_eco2`` and
-      configuration, frozen table or bench                  the frozen table, the goals and the    ``azdec_eco2_175mhz``
-      cases.                                                bench's cases.
+K10   The section gave no sign-off                medium    Section 11.8 gives the                 sign-off of ``azdec_eco2`` and
+      configuration, frozen table or bench                  configurations, the frozen table, the  ``azdec_eco2_175mhz`` (run
+      cases.                                                goals and the bench's cases.           036)
 K11   The gate total disagreed with the table.    low       Corrected.                             specification, 11.2
-K12   The proof has no map of the spare flops     low       The sign-off's equivalence check       sign-off ``equiv`` (run 035)
-      to SHORT_COUNT.                                       passed without a map.
+K12   The proof has no map of the spare flops     low       The sign-off's equivalence check       sign-off ``equiv`` (run 036);
+      to SHORT_COUNT.                                       passed without a map; the project's    ``make eco-equiv`` (it gave no
+                                                            proof renames the eight flops to the   answer without the names, run
+                                                            patched synthesis's register names.    036)
 K13   A released held net could be a clock net.   low       A marker on a clock net stops the      ``flow/eco_hold.py`` (release
                                                             stage.                                 on a planted clock marker,
                                                                                                    exit 2)
