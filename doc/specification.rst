@@ -1003,4 +1003,5 @@ netlist too (``gatesim``), and the equivalence checks prove the final
 netlist equal to the patched RTL's synthesized netlist and to the RTL,
 which covers every address of the read path. The counter's flops keep
 their spare names; the sign-off's equivalence check passed on them without
-a name map (run 035).
+a name map (runs 035 and 036), and the project's proof (``make eco-equiv``)
+gives them the patched synthesis's register names first.
