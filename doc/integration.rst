@@ -436,7 +436,45 @@ the next search returns another one. The limits of the spare set (no delay
 cell, clock gate or set flop, two ``clk_reg`` flops, the ID version) are
 listed in the specification, section 10.5.
 
-11. Open items
+11. Release 2.2 (ECO 2)
+=======================
+
+Release 2.2 is release 2.1 with one change of function made in metal only
+(specification, section 11). Software sees ID 0x415A4403 (version 3) and
+the register SHORT_COUNT at 0x07 (interface, section 3.8): bits 7:0 count
+the lines that ended early and hold at 0xFF, a write of any value clears
+them, and bits 31:8 read 0. On version 2 the address reads 0, so software
+can tell the two versions apart by the ID. Every other register, the
+stream, its latency and the handshakes are release 2.1's.
+
+The change keeps release 2.1's base layers: every cell with its master,
+place and orientation, the fill and decap, the contacts, wells and
+diffusion, the clock tree, the scan chains and their order, the outline
+and the pin map. Its mask set is the layers that differ from release 2.1's
+GDS (``make eco-gds-compare``, run 036):
+
+=========================  ==================================================
+Layers                     Release 2.2 against release 2.1
+=========================  ==================================================
+Metal1 to Metal5           changed (new wires of 168 nets)
+Via1 to Via4               changed
+TopVia1, TopMetal1         unchanged
+below Metal1               unchanged (the base layers)
+=========================  ==================================================
+
+A chip that holds release 2.1's base layers takes release 2.2 with new
+masks for Metal1 to Metal5 and Via1 to Via4. The abstract, the pins and
+the supplies are release 2.1's, so the chip's floorplan and grid do not
+change. The spare list of the views (``azdec_spares.txt``) marks the 94
+spares that the change took, with the net that each now drives; the other
+2,346 cells, ties and diodes among them, stay as made for a later change.
+
+The sign-off of release 2.2 (run 036) gives the same worst slacks, clock
+latencies and drop as release 2.1 at both grades (doc/timing.rst, section
+10). Power on the sign-off's workload, typical corner, is 192.9 mW at
+155 MHz and 213.9 mW at 175 MHz.
+
+12. Open items
 ==============
 
 - Output port slacks depend on the timer. With the hand-off SDC the router
@@ -459,9 +497,6 @@ listed in the specification, section 10.5.
   generation is delivered with the views.
 - The SRAMs cannot be reached by a memory BIST from the block pins (section
   6.2).
-- No metal-only change has been made on release 2.1 yet. The spare search
-  and the lifting of ``dont_touch`` are tested on the routed layout, but the
-  rewiring and the incremental route of a real change are not.
 - The LEF obstruction on TopMetal1 covers the supply straps too. Whether the
   chip's router lands TopVia2 on a pin under an obstruction of its own layer
   was not tried.
