@@ -98,6 +98,7 @@ $(ECO_DIR)/stamps/eco: $(FLOW_DIR)/6_final.odb FORCE
 # the touched nets lose their wires
 eco-edit: $(ECO_DIR)/eco_edit.def
 $(ECO_DIR)/eco_edit.def: $(ECO_DIR)/stamps/eco
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	$(MAKE) --no-print-directory eco-start
 	python3 checks/eco2_cone.py $(ECO_EDIT)
 	$(ECO_ENV) $(PNR_CMD) flow/eco_spares.tcl > $(ECO_DIR)/logs/eco_edit.log 2>&1
