@@ -35,7 +35,8 @@ whole                                        1,399 s     1,475 s
 
 The ECO layout step (428 s) runs beside the 155 MHz layout checks, so the
 whole grew by 76 s. The ECO stage in CI rerouted the same 168 nets with no
-marker, as in runs 035 and 036.
+marker, as in runs 035 and 036, and its DEF equals the one signed off in
+run 036 byte for byte (md5 88c04c59d1b5fef28a180b5427f5beb5).
 
 Not in CI: the whole sign-off of either ECO configuration and the
 saturation bench on the ECO's netlist, which run at a release.
