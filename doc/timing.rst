@@ -427,3 +427,9 @@ Endpoint                        Setup,       Setup,       Hold, fast
 SHORT_COUNT's flops (D)         +1.431 ns    +0.717 ns    +0.314 ns
 SHORT_COUNT's flops (RESET_B)   --           +1.477 ns    --
 ==============================  ===========  ===========  ===========
+
+The timing summary of the router session with the hand-off SDCs of release
+2.2's views and the 155 MHz sign-off's parasitics (``make
+eco-timing-summary``) gives +0.715, +0.140 and +3.485 ns of setup at the
+slow corner in ``func``, ``func_175mhz`` and ``shift``, and +0.049 ns of
+hold at the fast corner in each, within 5 ps of the sign-off.

@@ -217,7 +217,7 @@ eco-checks-175mhz: $(ECO_DIR)/6_final.v
 eco-views: $(ECO_DIR)/6_final.v
 	$(MAKE) views check-views check-views-test VIEW_SOURCE_DIR=$(ECO_DIR) CHECK_DIR=build/eco_checks_views
 	$(MAKE) $(FLOW_DIR)/views/azdec.lef
-	cmp $(ECO_DIR)/views/azdec.lef $(FLOW_DIR)/views/azdec.lef && echo "eco: the abstract equals release 2.1's"
+	python3 checks/lef_equal.py $(ECO_DIR)/views/azdec.lef $(FLOW_DIR)/views/azdec.lef
 
 # Timing summary of the three modes with the hand-off SDCs and the 155 MHz
 # sign-off's parasitics of the ECO's layout
