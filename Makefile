@@ -50,10 +50,11 @@ all: report check images
 
 # A stamp is rewritten only when the content of its inputs changes, so a
 # stage reruns after a real edit and not after a touch or a fresh checkout.
+# Each make writes its own temporary file, because the release run's makes
+# side by side check the same stamps.
 define stamp
-	@mkdir -p $(dir $(1))
-	@cat $(2) | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@mkdir -p $(dir $(1)); new=$(1).new.$$$$; cat $(2) | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 SCENE_FILES = flow/settings.tcl flow/scenes.tcl $(PNR_HOOKS) $(FUNC_SDC_FILES) $(SHIFT_SDC)
