@@ -471,8 +471,32 @@ spares that the change took, with the net that each now drives; the other
 
 The sign-off of release 2.2 (run 036) gives the same worst slacks, clock
 latencies and drop as release 2.1 at both grades (doc/timing.rst, section
-10). Power on the sign-off's workload, typical corner, is 192.9 mW at
-155 MHz and 213.9 mW at 175 MHz.
+10): 0.169% at 155 MHz and 0.191% at 175 MHz against the 3% limit. The
+power of the ECO's routed netlist on the sign-off's workload (the patched
+bench's) at each grade and corner is given below (``make
+eco-power-corners``, run 039). The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+==========================  ========  ========  =========  ========  ========  =========
+Figure                      155 MHz   155 MHz   155 MHz    175 MHz   175 MHz   175 MHz
+                            slow      typical   fast       slow      typical   fast
+==========================  ========  ========  =========  ========  ========  =========
+total                       160.0 mW  192.9 mW  239.1 mW   177.4 mW  213.9 mW  265.1 mW
+internal                    125.9 mW  152.1 mW  190.7 mW   139.6 mW  168.6 mW  211.5 mW
+switching                   34.0 mW   40.8 mW   48.2 mW    37.7 mW   45.2 mW   53.5 mW
+leakage                     0.11 mW   0.04 mW   0.13 mW    0.11 mW   0.04 mW   0.13 mW
+clock network               20.5 mW   25.3 mW   31.0 mW    22.9 mW   28.3 mW   34.6 mW
+registers                   53.4 mW   64.2 mW   77.6 mW    59.5 mW   71.5 mW   86.4 mW
+combinational logic         25.9 mW   31.7 mW   38.6 mW    28.6 mW   35.0 mW   42.5 mW
+SRAMs (twelve)              60.3 mW   71.8 mW   92.0 mW    66.5 mW   79.2 mW   101.5 mW
+workload                    42.06 us  42.06 us  42.06 us   38.14 us  38.14 us  38.14 us
+workload energy             6,731 nJ  8,114 nJ  10,060 nJ  6,766 nJ  8,158 nJ  10,110 nJ
+==========================  ========  ========  =========  ========  ========  =========
+
+The table is runs/039_views_power/power_corners.tsv. The workload is the
+patched bench's, not release 2.1's, so the two releases compare only
+roughly: at the typical corner release 2.2 reads 0.4% under release 2.1
+(193.7 and 214.8 mW, run 030).
 
 12. Open items
 ==============

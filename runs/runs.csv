@@ -35,3 +35,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 035_eco2_closure,39539bd,ECO 2 stage (three attempts; hand-mapped slices),0.285,0.000,0.150,,0,,,175 MHz own timing of the ECO endpoints; A5 +0.136 A6 +0.275 A7 +0.285 (rdata_q); event +0.672 carry +2.39; 168 nets rerouted; no cell changed; mask set Metal1-Metal5 and Via1-Via4
 036_signoff_eco2,2c6c8bd,signoff (whole; azdec_eco2 and azdec_eco2_175mhz; --record),0.143,0.000,0.049,,0,1.802,,SIGNOFF PASS both (30 checks each); own checks pass at both grades; equivalence proof passes with the spare flops renamed; 168 nets rerouted; 4829 s
 037_ci,da50e3d,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 17 passed 0 failed in 1475 s; ECO 2 layout lane 428 s beside the 155 MHz layout checks; the run of 2c6c8bd failed on the ECO equivalence proof (no register partner)
+039_views_power,1d5ff14,views timing summary and power of release 2.2 (make eco-views eco-timing-summary eco-power-corners),,,0.049,,,,,views and checks pass; abstract equal to release 2.1 pin by pin; power 192.9/213.9 mW typical; timing summary within 5 ps of sign-off
