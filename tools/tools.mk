@@ -20,6 +20,7 @@ export PNR_HOOKS := tools/pnr_hooks.tcl
 # Pictures and maps, which need the open tool's GUI, and the hand-off
 # views' parasitics, which use the same extractor as the sign-off
 VIEW_CMD       = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+GUI_CMD        = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
 # Project checks. In SIM_CMD, {files} is a source list and {top} the bench.
 # Specify blocks are off for RTL and netlist alike, because the SRAM model's
