@@ -226,6 +226,12 @@ eco-timing-summary:
 	$(MAKE) timing-summary VIEW_SOURCE_DIR=$(ECO_DIR) SIGNOFF_PARASITICS=build/signoff/azdec_eco2/parasitics \
 	    SUMMARY_DIR=build/eco_timing_summary
 
+# Picture of the change: its nets and the spare clusters
+.PHONY: eco-image
+eco-image: $(ECO_DIR)/reports/eco_change.png
+$(ECO_DIR)/reports/eco_change.png: $(ECO_DIR)/6_final.def flow/eco_image.tcl
+	$(GUI_CMD) flow/eco_image.tcl > $(ECO_DIR)/logs/eco_image.log 2>&1
+
 # Power of the ECO's layout at each grade and corner
 eco-power-corners: $(ECO_DIR)/6_final.v
 	$(MAKE) power-corners POWER_GRADES="azdec_eco2 azdec_eco2_175mhz" POWER_DIR=build/eco_power
