@@ -509,12 +509,101 @@ static drop, 155 / 175 MHz                     0.125% / 0.141%        0.169% / 0
 fill                                           plain                  decap where it fits
 =============================================  =====================  =====================
 
-4.3 Not checked
+4.3 Targets and results
+-----------------------
+
+The targets of the requirements against release 2.1's figures, as the
+README gave them while release 2.1 was the signed-off release, are listed
+below. Figures are from run 030 on the layout of commit 0ae8994, which
+release commit 9be84c0 builds, unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 30 12
+
+   * - Target
+     - 155 MHz (``azdec``)
+     - 175 MHz (``azdec_175mhz``)
+     - Run
+   * - Core clock, slow corner
+     - setup +0.711 ns at 6.45 ns
+     - setup +0.143 ns at 5.714 ns
+     - 030
+   * - Hold, 50 ps uncertainty
+     - +0.049 ns (fast corner)
+     - +0.049 ns (fast corner)
+     - 030
+   * - Uncertainty 3% setup and 50 ps hold, 5% OCV, crossing bound of one core period
+     - held by the SDCs (0.194 ns, 6.45 ns)
+     - held by the SDCs (0.172 ns, 5.714 ns)
+     - 030
+   * - ``clk_reg`` 50 MHz, scan shift 25 MHz
+     - no failing endpoint (shift setup +3.485 ns)
+     - the same
+     - 030
+   * - Port budgets (input 40%, output 50%, register port 45%)
+     - from the mean clock arrival
+     - the same, of 5.714 ns
+     - 030
+   * - Full scan, clock gating
+     - 16 chains (longest 701), 10,587 scan flops, 122 of them spare
+     - the same layout
+     - 030
+   * - Outline about 2:1, utilization
+     - 1.99:1, 68.5% placed, 70.3% routed (fill and decap aside)
+     - the same layout
+     - 029
+   * - About 105,000 cells (ceiling 210,000)
+     - 118,027 synthesized, 108,399 without buffers and ties; 2,440 spare cells in the layout
+     - the same
+     - 030
+   * - Edges and layers
+     - held, no TopMetal2 wire
+     - the same
+     - 030
+   * - Static IR drop 3% per rail
+     - 0.169% (own estimate 0.152% VDD, 0.147% VSS)
+     - 0.191% (own estimate 0.170% VDD, 0.165% VSS)
+     - 030
+   * - Throughput, 512-bin and 64-bin strips
+     - 310.08 and 310.08 Msample/s (at least 309)
+     - 350.02 and 350.02 Msample/s (at least 349)
+     - 030
+   * - Bit-exact against the model
+     - 12 bench runs on the RTL and both netlists; saturation bench on the RTL and the final netlist
+     - the same at 5.714 ns
+     - 030, 031 (9be84c0)
+   * - Resets in every cycle of an access
+     - 5,904, 4,248, 9,342 and 4,032 cases at 155/50, 25/50, 155/25 and 25/25 MHz
+     - 6,498 and 10,386 cases at 175/50 and 175/25 MHz (5.70 ns)
+     - 033 (ecfa7d4)
+   * - Coverage and mutants
+     - 100% lines and branches, mutants 93.3% (all) and 100% (control)
+     - the same RTL
+     - 030
+   * - DRC and LVS
+     - 0 markers, LVS clean; 0 markers with the kit's extra rules
+     - the same layout
+     - 030, 032
+   * - Equivalence with the RTL
+     - ``equiv`` and ``rtl`` pass with the spares in the netlist; final netlist proved by the equivalence checker
+     - the same
+     - 030, 033 (ecfa7d4)
+   * - Power on the workload, typical corner
+     - 193.7 mW
+     - 214.8 mW
+     - 030
+   * - Global routing
+     - 20 tracks over the adjusted capacity, none short of free tracks; detailed route clean
+     - the same layout
+     - 029
+
+4.4 Not checked
 ---------------
 
-- No metal-only change has been made on the release; the spare search is
-  tested on the routed layout only.
+- Release 2.2 (section 5) is the first metal-only change made on the
+  release's base layers.
 - Power at the slow and fast corners was not run again.
 - The kit's density rules were not run, and the SRAMs are black boxes in
-  DRC and LVS.The kit's extra rules
+  DRC and LVS. The kit's extra rules
   found no marker on the release layout (run 032).

@@ -14,21 +14,20 @@ two grades: 155 MHz under the requirements' limits (`azdec`) and 175 MHz
 
 ## Status
 
-**Release 2.2 (ECO 2, in progress, not signed off yet).** The metal-only
-change that adds SHORT_COUNT at 0x07 and ID version 3 (doc/interface.rst,
-3.8; specification, section 11) is built as patches in eco/ on a copy of
-release 2.1's sources and as an ECO stage on release 2.1's routed database
-(`make eco-route-all`). The stage maps the counter by hand onto spare
-cells in four two-bit slices, one spare cluster each, takes 8 spare flops
-and 86 spare gates, adds, removes, resizes and moves no cell, and routes
-only the 168 nets it touches or releases, with every other wire held. By
-its own timing at 175 MHz the change meets (run 035: +0.285 ns at
-`rdata_q`, +0.672 ns on the short-line event, release 2.1's +0.077 ns
-elsewhere), its GDS differs from release 2.1's only on Metal1 to Metal5
-and Via1 to Via4, and on the previous attempt the sign-off's frozen,
-slack, electrical, equivalence and RTL checks passed at 175 MHz. The whole
-sign-off of `azdec_eco2` and `azdec_eco2_175mhz` and the release run are
-not done yet, so release 2.1 below stays the signed-off release.
+**Release 2.2** (version 3, ID 0x415A4403) is release 2.1's base layers
+with one change of function made in metal only: SHORT_COUNT at 0x07
+(doc/interface.rst, 3.8; specification, section 11). The change is the
+patches in eco/ on a copy of release 2.1's sources and the ECO stage on
+release 2.1's routed database (`make eco-route-all`), which maps the
+counter by hand onto spare cells in four two-bit slices, takes 8 spare
+flops and 86 spare gates, adds, removes, resizes and moves no cell, and
+reroutes 168 nets with every other wire held. Run 036 signed it off in the
+project's folder with **SIGNOFF PASS** on `azdec_eco2` at 155 MHz and on
+`azdec_eco2_175mhz` at 175 MHz (30 checks each), and the project's own
+checks passed at both grades. CI passed with the ECO lane (run 037), and
+the views, timing summary and power of release 2.2 are in run 039. The
+release run from a clean checkout (run 038) is not finished yet; until it
+is, release 2.1 below stays the released layout.
 
 **Release 2.1** (version 2, ID 0x415A4402) is commit 9be84c0. It keeps
 release 2.0's RTL, function, benches, outline and pin map, and adds 61
