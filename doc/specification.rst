@@ -849,10 +849,11 @@ the ECO's netlist against the patched RTL is the sign-off of the mapping.
 --------------------
 
 The ``u_regs`` zone holds 8 clusters, 16 spare flops and 216 spare gates
-(section 10.2). The change takes 8 flops and 83 gates from six of them
-(47, 39, 55 and 54 for the slices, 57 and 56 for the decodes and the read
-path), and 3 buf_4 beside the drivers of the address nets that it taps,
-one in cluster 40 and two in cluster 20:
+(section 10.2): 39, 40, 41, 48, 54, 55, 56 and 57. The change takes 8
+flops and 83 gates from six clusters (47, 39, 55 and 54 for the slices, 57
+and 56 for the decodes and the read path), all but 47 in the zone, and 3
+buf_4 beside the drivers of the address nets that it taps, one in cluster
+40 and two in cluster 20. The zone keeps 10 free flops and 145 free gates:
 
 ==================  =====  =================================================
 Master              Taken  Use
