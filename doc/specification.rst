@@ -853,7 +853,8 @@ The ``u_regs`` zone holds 8 clusters, 16 spare flops and 216 spare gates
 flops and 83 gates from six clusters (47, 39, 55 and 54 for the slices, 57
 and 56 for the decodes and the read path), all but 47 in the zone, and 3
 buf_4 beside the drivers of the address nets that it taps, one in cluster
-40 and two in cluster 20. The zone keeps 10 free flops and 145 free gates:
+40 and two in cluster 20. The zone keeps 10 free flops and 145 free
+gates. The cells taken are listed below by master:
 
 ==================  =====  =================================================
 Master              Taken  Use
