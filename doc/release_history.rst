@@ -20,6 +20,11 @@ Release  Version  Commit   Layout          Grades           Runs             Rel
                                                                              ``azdec_eco1``
 2.0      2        d60ea52  55f21fd         155 and 175 MHz  020 to 024, 026  run 024, SIGNOFF PASS on ``azdec`` and
                                                                              ``azdec_175mhz``
+2.1      2        9be84c0  0ae8994         155 and 175 MHz  027 to 033       run 031, SIGNOFF PASS on ``azdec`` and
+                                                                             ``azdec_175mhz``
+2.2      3        114d640  2.1 with ECO 2  155 and 175 MHz  034 to 039       run 038, SIGNOFF PASS on ``azdec``,
+                                                                             ``azdec_175mhz``, ``azdec_eco2`` and
+                                                                             ``azdec_eco2_175mhz``
 =======  =======  =======  ==============  ===============  ===============  ======================================
 
 1. Release 1.0
@@ -607,3 +612,58 @@ release commit 9be84c0 builds, unless the row names another run.
 - The kit's density rules were not run, and the SRAMs are black boxes in
   DRC and LVS. The kit's extra rules
   found no marker on the release layout (run 032).
+
+5. Release 2.2 (ECO 2)
+======================
+
+5.1 Commit and runs
+-------------------
+
+Release 2.2 is commit 114d640 (version 3, ID 0x415A4403), the first change
+of function made in metal only on release 2.1's base layers: SHORT_COUNT at
+0x07 (specification, section 11). Its layout is the ECO stage's result on
+release 2.1's routed database (DEF md5 88c04c59d1b5fef28a180b5427f5beb5),
+which every commit from 2c6c8bd on builds byte for byte. No cell was
+added, removed, resized or moved; 168 nets were rerouted, and only Metal1
+to Metal5 and Via1 to Via4 differ from release 2.1's GDS. Both grades were
+met, so no fall-back to 155 MHz was needed. The runs behind the release are
+listed below.
+
+===  =======  ==============================================  ========================================
+Run  Commit   Command                                         Outcome
+===  =======  ==============================================  ========================================
+034  20d836c  ECO stage, four attempts with a synthesized     -3.044 to -0.457 ns at 175 MHz by the
+              cone                                            stage's own timing; one route marker
+035  39539bd  ECO stage, three attempts with a hand-mapped    +0.136, +0.275, +0.285 ns at
+              cone in four slices                             ``rdata_q``; the last with TopMetal1
+                                                              unchanged
+036  2c6c8bd  ``make -k signoff-eco2-175mhz                   SIGNOFF PASS on ``azdec_eco2`` and
+              signoff-eco2-155mhz SIGNOFF_FLAGS=--record``    ``azdec_eco2_175mhz``, 30 checks each;
+                                                              own checks pass
+037  da50e3d  ``.ci/run`` on a clean clone, empty HOME        ``ci: 17 passed, 0 failed`` in 1,475 s
+038  114d640  ``make signoff-release SIGNOFF_JOBS=8`` on a    SIGNOFF PASS on all four configurations
+              clean checkout, three sign-offs finished by     with the record; own checks pass; the
+              their targets after a stamp race                saturation bench passes on both final
+                                                              netlists
+039  1d5ff14  release 2.2's views, timing summary and power   views and checks pass; abstract equal to
+                                                              release 2.1's pin by pin
+===  =======  ==============================================  ========================================
+
+5.2 Against release 2.1
+-----------------------
+
+The README gives release 2.2's figures against release 2.1's. Setup, hold,
+drop and the clocks equal release 2.1's within 1 ps; the change's own
+endpoints have +0.358 ns (``rdata_q``) and +0.717 ns (SHORT_COUNT's flops)
+at 175 MHz, and power reads 0.4% under release 2.1 on the patched bench's
+workload.
+
+5.3 Not checked
+---------------
+
+- No single ``make signoff-release`` has run to its end on release 2.2:
+  three of its sign-offs were run by their targets after a stamp race
+  (run 038).
+- The kit's density rules and the extra DRC rules were not run on release
+  2.2's GDS; the sign-off's DRC passed.
+- The reset bench runs on the patched RTL only.

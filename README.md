@@ -8,120 +8,116 @@ restores the chirp at the output line's time and sends one line out for
 every four in. The partial sums live in twelve 256x32 two-port SRAMs
 (RM_IHPSG13_2P_256x32_c2_bm_bist). `LANES = 2`. One layout is signed off at
 two grades: 155 MHz under the requirements' limits (`azdec`) and 175 MHz
-(`azdec_175mhz`).
+(`azdec_175mhz`), and release 2.2's metal-only change of that layout at the
+same grades (`azdec_eco2`, `azdec_eco2_175mhz`).
 
 ![routed layout of release 2.1 (commit 9be84c0, run 030)](runs/layout.png)
 
+![ECO 2 over the u_regs zone: new nets in green, spare clusters in yellow, the two long nets to the address taps by the register port at the bottom left (runs/eco2_change.png, made by make eco-image from run 036's layout)](runs/eco2_change.png)
+
 ## Status
 
-**Release 2.2** (version 3, ID 0x415A4403) is release 2.1's base layers
-with one change of function made in metal only: SHORT_COUNT at 0x07
-(doc/interface.rst, 3.8; specification, section 11). The change is the
-patches in eco/ on a copy of release 2.1's sources and the ECO stage on
-release 2.1's routed database (`make eco-route-all`), which maps the
-counter by hand onto spare cells in four two-bit slices, takes 8 spare
-flops and 86 spare gates, adds, removes, resizes and moves no cell, and
-reroutes 168 nets with every other wire held. Run 036 signed it off in the
-project's folder with **SIGNOFF PASS** on `azdec_eco2` at 155 MHz and on
-`azdec_eco2_175mhz` at 175 MHz (30 checks each), and the project's own
-checks passed at both grades. CI passed with the ECO lane (run 037), and
-the views, timing summary and power of release 2.2 are in run 039. The
-release run from a clean checkout (run 038) is not finished yet; until it
-is, release 2.1 below stays the released layout.
+**Release 2.2** (version 3, ID 0x415A4403) is commit 114d640: release
+2.1's base layers with one change of function made in metal only,
+SHORT_COUNT at 0x07 (doc/interface.rst, 3.8; specification, section 11).
+The change is the patches in eco/ on a copy of release 2.1's sources and
+the ECO stage on release 2.1's routed database (`make eco-route-all`),
+which maps the counter by hand onto spare cells in four two-bit slices,
+takes 8 spare flops and 86 spare gates, adds, removes, resizes and moves
+no cell, and reroutes 168 nets with every other wire held; only Metal1 to
+Metal5 and Via1 to Via4 change. 175 MHz is met, so no fall-back to
+155 MHz was needed. Run 036 signed it off in the project's folder with
+**SIGNOFF PASS** on `azdec_eco2` at 155 MHz and on `azdec_eco2_175mhz` at
+175 MHz (30 checks each). The release run of a clean checkout of 114d640
+(run 038, runs/038_release.rst) rebuilt release 2.1's layout and the ECO's
+byte for byte and gave **SIGNOFF PASS** at the release bars on all four
+configurations, `azdec` and `azdec_175mhz` (the start database) and
+`azdec_eco2` and `azdec_eco2_175mhz` (the record among their checks); the
+own checks passed at both grades on both layouts, and the saturation bench
+passed on both final netlists. One deviation stands: three of the four
+sign-offs did not start inside `make signoff-release`, whose makes raced
+on a stamp file, and were run in the same clone by the same targets under
+the release bars; the race is fixed after the run. CI passed from a clean
+clone with an empty HOME with the ECO lane (run 037). signoff/ has no
+pending row, and no limit was found to misstate the requirements.
 
-**Release 2.1** (version 2, ID 0x415A4402) is commit 9be84c0. It keeps
-release 2.0's RTL, function, benches, outline and pin map, and adds 61
-clusters of spare cells (2,440 cells) for later changes of function in
-metal only, and a decap fill (specification, section 10). Run 030 signed
-its layout off in the project's folder with **SIGNOFF PASS** on `azdec` at
-155 MHz and on `azdec_175mhz` at 175 MHz, and the project's own checks
-passed at both grades. The release run of a clean checkout of 9be84c0 (run 031,
-`make signoff-release`, runs/031_release.rst) rebuilt the same layout (DEF
-md5 ab1905cf..., the start database of the next change) and gave
-**SIGNOFF PASS** on both configurations at the release bars (30 checks
-each, the record among them); the own checks passed at both grades, and
-the saturation bench passed on the final netlist. CI passed from a clean
-clone of ecfa7d4 (release 2.1's code with CI's step order fixed and
-records) with an empty HOME (run 033). 175 MHz is met with the spares, so no
-fall-back to 155 MHz was needed. signoff/ has no pending row, and no limit
-was found to misstate the requirements.
+**Release 2.1** (version 2, ID 0x415A4402) is commit 9be84c0, signed off
+at both grades in runs 030 and 031 with 61 clusters of spare cells and a
+decap fill; its routed database (DEF md5 ab1905cf...) is release 2.2's
+start, and a clean checkout still builds it byte for byte (runs 037 and
+038). Its record and target table are in the
+[release history](doc/release_history.rst), section 4.
 
 **Release 2.0** is commit d60ea52; a clean checkout still builds its layout
 byte for byte (DEF md5 bcfa6da2..., run 027). Releases 1.0 and 1.1 build
 from commit 0909fce. Their records are in the
 [release history](doc/release_history.rst).
 
-## Targets and results, release 2.1
+## Release 2.2 against release 2.1
 
-Figures are from run 030 on the layout of commit 0ae8994, which release
-commit 9be84c0 builds, unless the row names another run.
+Release 2.2's figures are from run 036 (commit 2c6c8bd's layout, which every
+later commit builds byte for byte, DEF md5 88c04c59...) unless the row names
+another run; release 2.1's are from runs 030 and 031. Both grades are one
+layout, so the rows with one value hold for both.
 
-| Target | 155 MHz (`azdec`) | 175 MHz (`azdec_175mhz`) | Run |
+| Figure | Release 2.1 | Release 2.2, 155 MHz (`azdec_eco2`) | Release 2.2, 175 MHz (`azdec_eco2_175mhz`) |
 |---|---|---|---|
-| Core clock, slow corner | setup +0.711 ns at 6.45 ns | setup +0.143 ns at 5.714 ns | 030 |
-| Hold, 50 ps uncertainty | +0.049 ns (fast corner) | +0.049 ns (fast corner) | 030 |
-| Uncertainty 3% setup and 50 ps hold, 5% OCV, crossing bound of one core period | held by the SDCs (0.194 ns, 6.45 ns) | held by the SDCs (0.172 ns, 5.714 ns) | 030 |
-| `clk_reg` 50 MHz, scan shift 25 MHz | no failing endpoint (shift setup +3.485 ns) | the same | 030 |
-| Port budgets (input 40%, output 50%, register port 45%) | from the mean clock arrival | the same, of 5.714 ns | 030 |
-| Full scan, clock gating | 16 chains (longest 701), 10,587 scan flops, 122 of them spare | the same layout | 030 |
-| Outline about 2:1, utilization | 1.99:1, 68.5% placed, 70.3% routed (fill and decap aside) | the same layout | 029 |
-| About 105,000 cells (ceiling 210,000) | 118,027 synthesized, 108,399 without buffers and ties; 2,440 spare cells in the layout | the same | 030 |
-| Edges and layers | held, no TopMetal2 wire | the same | 030 |
-| Static IR drop 3% per rail | 0.169% (own estimate 0.152% VDD, 0.147% VSS) | 0.191% (own estimate 0.170% VDD, 0.165% VSS) | 030 |
-| Throughput, 512-bin and 64-bin strips | 310.08 and 310.08 Msample/s (at least 309) | 350.02 and 350.02 Msample/s (at least 349) | 030 |
-| Bit-exact against the model | 12 bench runs on the RTL and both netlists; saturation bench on the RTL and the final netlist | the same at 5.714 ns | 030, 031 (9be84c0) |
-| Resets in every cycle of an access | 5,904, 4,248, 9,342 and 4,032 cases at 155/50, 25/50, 155/25 and 25/25 MHz | 6,498 and 10,386 cases at 175/50 and 175/25 MHz (5.70 ns) | 033 (ecfa7d4) |
-| Coverage and mutants | 100% lines and branches, mutants 93.3% (all) and 100% (control) | the same RTL | 030 |
-| DRC and LVS | 0 markers, LVS clean; 0 markers with the kit's extra rules | the same layout | 030, 032 |
-| Equivalence with the RTL | `equiv` and `rtl` pass with the spares in the netlist; final netlist proved by the equivalence checker | the same | 030, 033 (ecfa7d4) |
-| Power on the workload, typical corner | 193.7 mW | 214.8 mW | 030 |
-| Global routing | 20 tracks over the adjusted capacity, none short of free tracks; detailed route clean | the same layout | 029 |
+| Function | version 2, ID 0x415A4402 | version 3, ID 0x415A4403, SHORT_COUNT at 0x07 | the same |
+| Spares taken by master | none of 2,440 | 94: sdfrbpq_1 8, nor2 19, inv_2 14, nand2 13, nand3 9, mux2 9, buf_4 8, xor2 7, o21ai 7 (run 035) | the same |
+| Cells added, removed, resized, moved | -- | 0, 0, 0, 0 (sign-off `frozen` and goals) | the same |
+| Nets rerouted | -- | 168: 164 touched, 4 held nets released (goal: at most 168) | the same |
+| Masks changed | -- | Metal1 to Metal5, Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged | the same |
+| Setup, slow corner | +0.711 ns (155), +0.143 ns (175) | +0.710 ns at 6.45 ns | +0.143 ns at 5.714 ns |
+| Hold, fast corner | +0.049 ns | +0.049 ns | +0.049 ns |
+| Worst setup at `rdata_q[7:0]` | +0.340 ns at 175 MHz (ECO stage's own timing, run 034) | +1.094 ns | +0.358 ns (own timing +0.285 ns, run 035) |
+| SHORT_COUNT flops, setup / hold | -- | +1.431 / +0.314 ns | +0.717 / +0.314 ns |
+| Power, typical corner | 193.7 mW (155), 214.8 mW (175) | 192.9 mW | 213.9 mW |
+| Power, slow and fast corner | not run | 160.0, 239.1 mW (run 039) | 177.4, 265.1 mW (run 039) |
+| Static drop, 3% limit | 0.169% (155), 0.191% (175) | 0.169% | 0.191% |
+| Throughput, 512-bin strips | 310.08 / 350.02 Msample/s | 310.08 Msample/s | 350.02 Msample/s |
+| Coverage and mutants | 100% lines and branches, 93.3% and 100% | 100%, 100% and 100% (patched RTL) | the same RTL |
+| Equivalence with the RTL | `equiv` and `rtl` pass; proved in CI | `equiv` and `rtl` pass; proved in CI with the spare flops named (runs 036, 037) | the same |
+| DRC and LVS | 0 markers, clean | 0 markers, clean | the same layout |
+| Saturation bench, final netlist | pass (run 031) | pass in 3,855 s (run 038) | the same netlist |
+| Views and their checks | pass | pass; abstract equal to release 2.1's pin by pin; spare list marks 94 taken (run 039) | the same |
 
-The spare set and its checks are listed below (floorplan check on the
-routed layout, run 030).
+The stage's attempts toward 175 MHz are in runs 034 (four, -3.044 to
+-0.457 ns by its own timing) and 035 (three, the last +0.285 ns). The
+spare set after the change is listed below (floorplan check on the ECO's
+layout, run 036).
 
-| Item | Plan | Release 2.1 |
+| Item | Release 2.1 | Release 2.2 |
 |---|---|---|
-| Clusters, cells | 61 of 40 cells (2 flops, 27 gates, 2 diodes, 9 ties) | 61, 2,440 |
-| Greatest distance from a site to a cluster | 250 um (350 um at the south channel's east end) | 230.1 um (261.0 um at the east end) |
-| `u_regs` zone, `u_out` zone (within 300 um) | 12 flops and 120 gates each | 16 and 216, 14 and 189 |
-| Wiring and `dont_touch` | by kind (specification, 10.3) | no fault; 2,318 of 2,318 gates, ties and diodes `dont_touch`, no spare flop |
-
-## Release 2.1 against release 2.0
-
-Release 2.0's figures are from runs 022 and 027, release 2.1's from runs
-029 and 030.
-
-| Figure | Release 2.0 | Release 2.1 |
-|---|---|---|
-| Cells in the layout (fill aside), spares | 132,428, none | 134,714, 2,440 spare cells in 61 clusters |
-| Scan flops, longest chain | 10,465, 693 | 10,587 (122 spare), 701 |
-| Placed utilization | 67.7% | 68.5% |
-| Channel density, south / north / centre band | 66.9% / 69.6% / 66.4% | 67.1% / 68.8% / 68.9% |
-| Global route over the adjusted capacity | 24 tracks | 20 tracks |
-| Setup, 155 MHz / 175 MHz, slow corner | +0.834 / +0.129 ns | +0.711 / +0.143 ns |
-| Hold, fast corner | +0.052 ns | +0.049 ns |
-| SRAM clock lead, slow / fast corner | 0.954 to 1.760 / 0.358 to 0.720 ns | 0.796 to 1.284 / 0.307 to 0.538 ns |
-| Power, typical corner, 155 / 175 MHz | 192.1 / 213.0 mW | 193.7 / 214.8 mW |
-| Static drop, 155 / 175 MHz | 0.125% / 0.141% | 0.169% / 0.191% |
-| Fill | plain fill | decap where it fits (32,000 cells, 21 uW of leakage) |
+| Clusters, cells | 61, 2,440 | 61, 2,440 |
+| Taken spares | none | 94 in clusters 47, 39, 55, 54 (slices), 57, 56 (decodes, read path), 40 and 20 (address taps) |
+| `u_regs` zone (clusters 39 40 41 48 54 55 56 57), free flops and gates | 16 and 216 | 10 and 145 (cluster 47, with two of the flops, stands outside the zone) |
+| Wiring and `dont_touch` | by kind (specification, 10.3) | free spares by kind, taken ones as the ECO stage lists them; no fault |
 
 ## Open items
 
-- Release 2.2 (ECO 2) is open until its sign-off and release run pass:
-  the whole sign-off of `azdec_eco2` and `azdec_eco2_175mhz`, the own checks
-  and the saturation bench on the ECO layout, the views and power of
-  release 2.2 and CI with the ECO lane have not run on the final layout
-  (run 035 is the stage's own timing).
+- ECO 2's weaknesses: a clearing write in the exact cycle of a short-line
+  event is driven only by the saturation bench, the bench's bounds on the
+  count assume the input buffer's depth of two, and the reset bench runs
+  on the patched RTL only (doc/verification.rst, section 6).
+- ECO 2 costs the read data register's deep paths 0.055 ns at 175 MHz by
+  the stage's own timing (+0.340 to +0.285 ns), because its decodes tap
+  their address nets; the sign-off reads +0.358 ns.
+- The project's equivalence proof of the ECO netlist pairs the counter's
+  spare flops with the RTL's registers by names taken from the stage's
+  list; without them it gives no answer, and a proof from the resets ran
+  out of its budget (run 036). The sign-off's checks pass without a map.
+- The ECO stage needs release 2.1's DEF byte for byte (md5 ab1905cf...),
+  so a change of a tool's version that moves one wire stops it.
 - The zones around `u_regs` and `u_out` are sized from the scan stage's
   rough placement. `u_regs` then moved about 143 um, so both zones hold
   more clusters than the 6 planned, and the extra clusters of `u_regs`
   stand 100 to 220 um west of its final mean place. The sites at the south
   channel's east end are up to 261.0 um from a cluster, inside their bound
   of 350 um but over the general 250 um.
-- The spare set has no delay cell, clock gate or set flop, only two spare
-  flops on `clk_reg`, and a metal-only change cannot raise the ID version
-  without an address decode from spare gates (specification, 10.5).
+- The spare set has no delay cell, clock gate or set flop and only two spare
+  flops on `clk_reg` (specification, 10.5). ECO 2 raised the version by
+  moving one overlay pin; another version step needs an ID decode from
+  spare gates.
 - The SRAM clock leads are 0.80 to 1.28 ns at the slow corner, inside the
   window of 0.64 to 2.15 ns but above the tree stage's aim of 0.75 ns,
   because tree nets with the right arrival are often full.
@@ -141,16 +137,17 @@ Release 2.0's figures are from runs 022 and 027, release 2.1's from runs
 - The IR figures treat the chip's TopMetal2 stripes as ideal supplies. The
   sign-off's drop rose by 0.04 to 0.05 points against release 2.0 while
   the own estimate fell; both are far under 3%.
-- Power at the slow and fast corners was not run again for release 2.1;
-  the integration notes give release 2.0's (run 022).
+- Power at the slow and fast corners was not run for release 2.1; release
+  2.2's is in the integration notes (run 039).
 - The timing check covers the slow and fast corners; the typical corner's
   figures come from the sign-off and the timing summary (doc/timing.rst,
   sections 8 and 9).
 - `LANES = 1` is stated in the specification and not implemented.
 - The tree-wide duplicate listing shows repeated wiring of the two lanes,
   repeated clock-gate blocks, the proof wrapper and reset bench wiring, and
-  the opening lines of the stages, left as they are; release 2.1's changes
-  add no repeated block (`duplicates --change` against 574091b).
+  the opening lines of the stages, left as they are; the changes of
+  release 2.2's closure add no repeated block (`duplicates --change`
+  against 755da83).
 
 ## Building and testing
 
@@ -162,10 +159,10 @@ SIGNOFF PASS counts as signed off. The main commands are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls. Two lanes run side by side: on the RTL the model tests, case check, bench, coverage and mutants at 155 MHz, the bench at 175 MHz, the saturation bench and its negative tests, the reset bench at six pairs of rates and ECO 2's benches on the patched copy; on the layout the flow through detailed routing, the early sign-off of both grades on the placed layout, the floorplan, scan, spare and channel targets on the placed and routed layout with the spare search, the routed-layout checks of both grades, router markers, equivalence, and the views with their checks. Ends with each step's verdict and time and `ci: N passed, N failed` |
+| `make ci` | the test command, which `.ci/run` calls. Two lanes run side by side: on the RTL the model tests, case check, bench, coverage and mutants at 155 MHz, the bench at 175 MHz, the saturation bench and its negative tests, the reset bench at six pairs of rates and ECO 2's benches on the patched copy; on the layout the flow through detailed routing, the early sign-off of both grades on the placed layout, the floorplan, scan, spare and channel targets on the placed and routed layout with the spare search, the routed-layout checks of both grades, router markers, equivalence, the views with their checks, and ECO 2 through its detailed route with its equivalence proof. Ends with each step's verdict and time and `ci: N passed, N failed` |
 | `make route gds` | synthesis, floorplan, scan with the spare cells, grid, placement, clock tree, routing, the slew ECO, decap fill and GDS in build/flow/ |
-| `make signoff` | the whole sign-off at 155 MHz (`signoff/azdec.toml`) and 175 MHz (`signoff/azdec_175mhz.toml`) on one layout, each followed by the project's own checks and drop estimate |
-| `make signoff-release` | the same under the release bars, with the saturation bench on the final netlist |
+| `make signoff` | the whole sign-off at 155 MHz (`signoff/azdec.toml`) and 175 MHz (`signoff/azdec_175mhz.toml`) on release 2.1's layout and of release 2.2 (`signoff/azdec_eco2*.toml`), each followed by the project's own checks and drop estimate |
+| `make signoff-release` | the same under the release bars, with the saturation bench on both final netlists |
 | `make views`, `make check-views check-views-test` | the hand-off views in build/flow/views/, the spare list among them, and their checks against the layout |
 | `make power-corners` | the sign-off's power check at each grade and corner, and one table |
 | `signoff run signoff/azdec_extra_drc.toml --only drc --out build/extra_drc` | the kit's extra DRC rules (about an hour on one core) |
@@ -178,12 +175,14 @@ SIGNOFF PASS counts as signed off. The main commands are listed below.
 | `make timing-summary` | worst slacks of the three modes at three corners with the hand-off SDCs |
 | `make decap-trial DECAP_SOURCE_DIR=FOLDER` | a routed folder finished with the decap fill and the sign-off's DRC on it alone (run 028) |
 | `make eco-src`, `make eco-bench*` | ECO 2's patched copy of the sources and its benches with their negative tests (eco/bench.mk) |
-| `make eco-route-all` | ECO 2's metal-only stage on release 2.1's routed database and its GDS in build/eco/ (not yet closed, run 034) |
+| `make eco-route-all` | ECO 2's metal-only stage on release 2.1's routed database and its GDS in build/eco/ (runs 035 and 036) |
+| `make signoff-eco2-155mhz`, `signoff-eco2-175mhz` | the whole sign-off of release 2.2 at each grade, then the own checks on its layout: scan, four-state, timing, drop, the floorplan check with the taken spares, the GDS comparison and the equivalence proof |
+| `make eco-views`, `eco-timing-summary`, `eco-power-corners`, `eco-image` | release 2.2's views and their checks with the abstract compared to release 2.1's, its timing summary, its power at both grades and three corners, and the picture of the change |
 
 `make` restarts from the first stage whose inputs changed in content.
-`.ci/run` took 1,399 s from a clean clone of ecfa7d4 (run 033, two lanes
-side by side; 2,367 s in a row in run 026), and `make signoff-release`
-4,519 s with other runs beside it (run 031).
+`.ci/run` took 1,475 s from a clean clone of da50e3d with the ECO lane,
+beside the release run (run 037; 1,399 s in run 033 before the lane), and
+the release's sign-offs about 30 minutes each at 8 jobs (runs 036 and 038).
 
 ## Documents
 
@@ -191,11 +190,11 @@ The project's documents are listed below.
 
 | Document | Contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | ports, clocks, resets, bit-exact formats, line and burst rules; section 9: the two grades and the SRAM lead window; section 10: the spare cells |
+| [doc/specification.rst](doc/specification.rst) | ports, clocks, resets, bit-exact formats, line and burst rules; section 9: the two grades and the SRAM lead window; section 10: the spare cells; section 11: ECO 2 |
 | [doc/interface.rst](doc/interface.rst) | register map, status bits and the outcome of accesses that meet |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, macro strips, pins, clocking, scan and power grid; section 8: spare clusters and fill |
-| [doc/timing.rst](doc/timing.rst) | slack per mode and corner, clocks, port budgets, exceptions; sections 8 and 9: both grades of releases 2.0 and 2.1 |
-| [doc/integration.rst](doc/integration.rst) | outline, pin map, supplies, power, clocks and resets, scan, views; section 9: grades; section 10: spare cells and metal-only changes |
+| [doc/timing.rst](doc/timing.rst) | slack per mode and corner, clocks, port budgets, exceptions; sections 8 to 10: both grades of releases 2.0, 2.1 and 2.2 |
+| [doc/integration.rst](doc/integration.rst) | outline, pin map, supplies, power, clocks and resets, scan, views; section 9: grades; section 10: spare cells and metal-only changes; section 11: release 2.2 |
 | [doc/ir_feeds.rst](doc/ir_feeds.rst) | TopMetal2 feeds that the chip must give, and the drop with them |
 | [doc/verification.rst](doc/verification.rst) | each bench run and its result on the RTL and both netlists |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plans, their fixes and covering runs |
