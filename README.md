@@ -38,7 +38,8 @@ passed on both final netlists. One deviation stands: three of the four
 sign-offs did not start inside `make signoff-release`, whose makes raced
 on a stamp file, and were run in the same clone by the same targets under
 the release bars; the race is fixed after the run. CI passed from a clean
-clone with an empty HOME with the ECO lane (run 037). signoff/ has no
+clone of 8bc3eca with an empty HOME with the ECO lane (run 040; run 037
+before it on da50e3d). signoff/ has no
 pending row, and no limit was found to misstate the requirements.
 
 **Release 2.1** (version 2, ID 0x415A4402) is commit 9be84c0, signed off
@@ -180,8 +181,8 @@ SIGNOFF PASS counts as signed off. The main commands are listed below.
 | `make eco-views`, `eco-timing-summary`, `eco-power-corners`, `eco-image` | release 2.2's views and their checks with the abstract compared to release 2.1's, its timing summary, its power at both grades and three corners, and the picture of the change |
 
 `make` restarts from the first stage whose inputs changed in content.
-`.ci/run` took 1,475 s from a clean clone of da50e3d with the ECO lane,
-beside the release run (run 037; 1,399 s in run 033 before the lane), and
+`.ci/run` took 1,442 s from a clean clone of 8bc3eca with the ECO lane,
+beside the release run (run 040; 1,399 s in run 033 before the lane), and
 the release's sign-offs about 30 minutes each at 8 jobs (runs 036 and 038).
 
 ## Documents
