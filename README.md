@@ -77,7 +77,7 @@ layout, so the rows with one value hold for both.
 | Static drop, 3% limit | 0.169% (155), 0.191% (175) | 0.169% | 0.191% |
 | Throughput, 512-bin strips | 310.08 / 350.02 Msample/s | 310.08 Msample/s | 350.02 Msample/s |
 | Coverage and mutants | 100% lines and branches, 93.3% and 100% | 100%, 100% and 100% (patched RTL) | the same RTL |
-| Equivalence with the RTL | `equiv` and `rtl` pass; proved in CI | `equiv` and `rtl` pass; proved in CI with the spare flops named (runs 036, 037) | the same |
+| Equivalence with the RTL | `equiv` and `rtl` pass; proved in CI | `equiv` and `rtl` pass; proved in CI with the spare flops named (runs 036, 037, 040) | the same |
 | DRC and LVS | 0 markers, clean | 0 markers, clean | the same layout |
 | Saturation bench, final netlist | pass (run 031) | pass in 3,855 s (run 038) | the same netlist |
 | Views and their checks | pass | pass; abstract equal to release 2.1's pin by pin; spare list marks 94 taken (run 039) | the same |
