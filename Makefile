@@ -216,9 +216,18 @@ signoff-eco2-175mhz: eco-route-all
 	$(MAKE) -k eco-checks-175mhz || status=1; \
 	exit $$status
 
+# A release first checks that the build folder's disk holds the run (a
+# full disk stops the run part way with errors that hide the cause)
+RELEASE_MIN_FREE_GB ?= 30
+.PHONY: release-disk
+release-disk:
+	@mkdir -p build
+	python3 checks/disk_free.py --path build --min-gb $(RELEASE_MIN_FREE_GB)
+
 # The four configurations run one after the other, and the saturation
 # bench on each final netlist beside them
-signoff-release: $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
+signoff-release: release-disk
+	$(MAKE) $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
 	$(MAKE) eco-route-all
 	$(MAKE) -k -j 3 signoff-all-release saturation-bench-netlist eco-saturation-bench-netlist
 

@@ -5,6 +5,7 @@
 CI_DIR          := build/ci
 CI_JOBS         ?= 4
 CI_SIGNOFF_JOBS ?= 6
+CI_MIN_FREE_GB  ?= 15
 SIGNOFF         := signoff run signoff/azdec.toml -j $(CI_SIGNOFF_JOBS)
 SIGNOFF_175     := signoff run signoff/azdec_175mhz.toml -j $(CI_SIGNOFF_JOBS)
 SIGNOFF_ECO2    := signoff run signoff/azdec_eco2.toml -j $(CI_SIGNOFF_JOBS)
@@ -27,6 +28,9 @@ CI_DONE         := $(CI_STEPS:%=$(CI_DIR)/steps/%.done)
 ci:
 	@mkdir -p $(CI_DIR)/steps
 	@rm -f $(CI_DIR)/steps/*
+	@python3 checks/disk_free.py --path $(CI_DIR) --self-test > $(CI_DIR)/disk_free_test.log || \
+	    { cat $(CI_DIR)/disk_free_test.log; exit 1; }
+	@python3 checks/disk_free.py --path $(CI_DIR) --min-gb $(CI_MIN_FREE_GB)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory grades > $(CI_DIR)/steps/grades.log 2>&1 || echo "FAILED: grades"; \
 	$(MAKE) --no-print-directory -k -O -j $(CI_JOBS) $(CI_DONE); \
@@ -34,6 +38,7 @@ ci:
 	failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	for step in $(CI_STEPS); do printf '%-20s %s\n' $$step "$$(cat $(CI_DIR)/steps/$$step.done 2>/dev/null || echo 'NOT RUN')"; done; \
 	echo "ci: $$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	echo "ci: build folder $$(du -sh build/ | cut -f1) at the end; $$(python3 checks/disk_free.py --path $(CI_DIR) --min-gb 0 | sed 's/^PASS: //')"; \
 	test $$failed -eq 0
 
 $(CI_DIR)/steps/ci-cases.done:           $(CI_DIR)/steps/ci-model.done
