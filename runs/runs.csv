@@ -38,3 +38,5 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 039_views_power,1d5ff14,views timing summary and power of release 2.2 (make eco-views eco-timing-summary eco-power-corners),,,0.049,,,,,views and checks pass; abstract equal to release 2.1 pin by pin; power 192.9/213.9 mW typical; timing summary within 5 ps of sign-off
 038_release,114d640,signoff (release; clean checkout; four configurations),0.143,0.000,0.049,,0,1.802,,SIGNOFF PASS azdec 30 azdec_175mhz 30 azdec_eco2 31 azdec_eco2_175mhz 31 incl. record; DEF md5 ab1905cf and 88c04c59; own checks pass; saturation bench passes on both final netlists; three sign-offs run by their targets after a stamp race (4703 s + 5304 s)
 040_ci,8bc3eca,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 17 passed 0 failed in 1442 s beside run 038; ECO DEF md5 88c04c59 again
+041_ci_disk,1cd2523,CI (.ci/run; landing),,,,,,,,ci: 8 passed 9 failed in 711 s; simulator header and 6_final.odb not written; disk held 1.7 GB free after the session's build folders; disk check added in a7513f5
+042_ci,a7513f5,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 17 passed 0 failed in 1416 s beside run 043; disk check 108.6 GB free; build folder 7.0 GB; DEF md5 ab1905cf and 88c04c59 again
