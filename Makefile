@@ -362,6 +362,7 @@ check-timing:
 # 0.5 ns at the slow corner and 0.1 ns at the fast one, each with its own
 # message
 check-timing-test:
+	@mkdir -p $(CHECK_DIR)
 	! FUNC_SDC=$(CHECK_FUNC_SDC) TIMING_SRAM_LEAD_MIN=5 checks/timing --work $(CHECK_DIR)/timing_test \
 	    $(CHECK_SPEF) $(CHECK_DEF) > $(CHECK_DIR)/timing_test.log 2>&1
 	grep -q 'FAIL: timing: SRAM clock lead under 5.0 ns' $(CHECK_DIR)/timing_test.log
