@@ -160,10 +160,10 @@ SIGNOFF PASS counts as signed off. The main commands are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls. Two lanes run side by side: on the RTL the model tests, case check, bench, coverage and mutants at 155 MHz, the bench at 175 MHz, the saturation bench and its negative tests, the reset bench at six pairs of rates and ECO 2's benches on the patched copy; on the layout the flow through detailed routing, the early sign-off of both grades on the placed layout, the floorplan, scan, spare and channel targets on the placed and routed layout with the spare search, the routed-layout checks of both grades, router markers, equivalence, the views with their checks, and ECO 2 through its detailed route with its equivalence proof. Ends with each step's verdict and time and `ci: N passed, N failed` |
+| `make ci` | the test command, which `.ci/run` calls. It first checks that the build folder's disk has 15 GB free (`CI_MIN_FREE_GB`). Two lanes run side by side: on the RTL the model tests, case check, bench, coverage and mutants at 155 MHz, the bench at 175 MHz, the saturation bench and its negative tests, the reset bench at six pairs of rates and ECO 2's benches on the patched copy; on the layout the flow through detailed routing, the early sign-off of both grades on the placed layout, the floorplan, scan, spare and channel targets on the placed and routed layout with the spare search, the routed-layout checks of both grades, router markers, equivalence, the views with their checks, and ECO 2 through its detailed route with its equivalence proof. Ends with each step's verdict and time, `ci: N passed, N failed`, and the build folder's size |
 | `make route gds` | synthesis, floorplan, scan with the spare cells, grid, placement, clock tree, routing, the slew ECO, decap fill and GDS in build/flow/ |
 | `make signoff` | the whole sign-off at 155 MHz (`signoff/azdec.toml`) and 175 MHz (`signoff/azdec_175mhz.toml`) on release 2.1's layout and of release 2.2 (`signoff/azdec_eco2*.toml`), each followed by the project's own checks and drop estimate |
-| `make signoff-release` | the same under the release bars, with the saturation bench on both final netlists |
+| `make signoff-release` | the same under the release bars, with the saturation bench on both final netlists, after a check of 30 GB free on the build folder's disk; it needs the machine to itself (run 043) |
 | `make views`, `make check-views check-views-test` | the hand-off views in build/flow/views/, the spare list among them, and their checks against the layout |
 | `make power-corners` | the sign-off's power check at each grade and corner, and one table |
 | `signoff run signoff/azdec_extra_drc.toml --only drc --out build/extra_drc` | the kit's extra DRC rules (about an hour on one core) |
