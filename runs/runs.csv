@@ -41,4 +41,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 041_ci_disk,1cd2523,CI (.ci/run; landing),,,,,,,,ci: 8 passed 9 failed in 711 s; simulator header and 6_final.odb not written; disk held 1.7 GB free after the session's build folders; disk check added in a7513f5
 042_ci,a7513f5,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 17 passed 0 failed in 1416 s beside run 043; disk check 108.6 GB free; build folder 7.0 GB; DEF md5 ab1905cf and 88c04c59 again
 043_release,a7513f5,signoff (release; clean checkout; four configurations; stopped),,,,,,,,SIGNOFF PASS azdec 30 and azdec_eco2 31 incl. record; azdec_175mhz killed for want of memory beside run 044; timing check's negative test without its folder on the ECO layout (fixed in 552bb40); saturation bench passes on both final netlists; stopped after 2 h
-044_extra_drc_eco2,a7513f5,signoff --only drc (the kit's extra rules; ECO 2's GDS),,,,,,,0,,862 rules; 0 markers in every deck; 4491 s on one core
+044_extra_drc_eco2,a7513f5,drc with the kit's extra rules (one run; ECO 2's GDS),,,,,0,,,release 2.2 layout; 862 rules; main and six extra decks 0 items; 4491 s on one core; density not run; SRAMs black boxes
