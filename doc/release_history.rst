@@ -664,6 +664,8 @@ workload.
 - No single ``make signoff-release`` has run to its end on release 2.2:
   three of its sign-offs were run by their targets after a stamp race
   (run 038).
-- The kit's density rules and the extra DRC rules were not run on release
-  2.2's GDS; the sign-off's DRC passed.
+- The kit's density rules were not run on release 2.2's GDS. The sign-off's
+  DRC passed, and the kit's extra DRC rules, which the release bars leave
+  out at this size, found no marker in one run on one core (run 044,
+  4,491 s).
 - The reset bench runs on the patched RTL only.

@@ -78,7 +78,7 @@ layout, so the rows with one value hold for both.
 | Throughput, 512-bin strips | 310.08 / 350.02 Msample/s | 310.08 Msample/s | 350.02 Msample/s |
 | Coverage and mutants | 100% lines and branches, 93.3% and 100% | 100%, 100% and 100% (patched RTL) | the same RTL |
 | Equivalence with the RTL | `equiv` and `rtl` pass; proved in CI | `equiv` and `rtl` pass; proved in CI with the spare flops named (runs 036, 037, 040) | the same |
-| DRC and LVS | 0 markers, clean | 0 markers, clean | the same layout |
+| DRC and LVS | 0 markers, clean; the kit's extra rules 0 markers (run 032) | 0 markers, clean; the kit's extra rules 0 markers (run 044) | the same layout |
 | Saturation bench, final netlist | pass (run 031) | pass in 3,855 s (run 038) | the same netlist |
 | Views and their checks | pass | pass; abstract equal to release 2.1's pin by pin; spare list marks 94 taken (run 039) | the same |
 
@@ -166,7 +166,7 @@ SIGNOFF PASS counts as signed off. The main commands are listed below.
 | `make signoff-release` | the same under the release bars, with the saturation bench on both final netlists, after a check of 30 GB free on the build folder's disk; it needs the machine to itself (run 043) |
 | `make views`, `make check-views check-views-test` | the hand-off views in build/flow/views/, the spare list among them, and their checks against the layout |
 | `make power-corners` | the sign-off's power check at each grade and corner, and one table |
-| `signoff run signoff/azdec_extra_drc.toml --only drc --out build/extra_drc` | the kit's extra DRC rules (about an hour on one core) |
+| `signoff run signoff/azdec_extra_drc.toml --only drc --out build/extra_drc` | the kit's extra DRC rules on release 2.1's layout (about 75 minutes on one core; `azdec_eco2_extra_drc.toml` for release 2.2's) |
 | `make reset-bench`, `make reset-bench-rates` | the reset bench at 155/50 MHz and at six pairs of clock rates |
 | `make saturation-bench`, `saturation-bench-test`, `saturation-bench-netlist` | the hold of SAT_COUNT at 0xFFFF on the RTL, its negative tests, and on the final netlist |
 | `make mutant-proofs`, `make slow-core-check` | the proofs and the run that settle run 009's mutant survivors |
