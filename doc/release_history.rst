@@ -22,7 +22,7 @@ Release  Version  Commit   Layout          Grades           Runs             Rel
                                                                              ``azdec_175mhz``
 2.1      2        9be84c0  0ae8994         155 and 175 MHz  027 to 033       run 031, SIGNOFF PASS on ``azdec`` and
                                                                              ``azdec_175mhz``
-2.2      3        114d640  2.1 with ECO 2  155 and 175 MHz  034 to 039       run 038, SIGNOFF PASS on ``azdec``,
+2.2      3        552bb40  2.1 with ECO 2  155 and 175 MHz  034 to 045       run 045, SIGNOFF PASS on ``azdec``,
                                                                              ``azdec_175mhz``, ``azdec_eco2`` and
                                                                              ``azdec_eco2_175mhz``
 =======  =======  =======  ==============  ===============  ===============  ======================================
@@ -619,15 +619,20 @@ release commit 9be84c0 builds, unless the row names another run.
 5.1 Commit and runs
 -------------------
 
-Release 2.2 is commit 114d640 (version 3, ID 0x415A4403), the first change
+Release 2.2 is commit 552bb40 (version 3, ID 0x415A4403), the first change
 of function made in metal only on release 2.1's base layers: SHORT_COUNT at
 0x07 (specification, section 11). Its layout is the ECO stage's result on
 release 2.1's routed database (DEF md5 88c04c59d1b5fef28a180b5427f5beb5),
 which every commit from 2c6c8bd on builds byte for byte. No cell was
 added, removed, resized or moved; 168 nets were rerouted, and only Metal1
 to Metal5 and Via1 to Via4 differ from release 2.1's GDS. Both grades were
-met, so no fall-back to 155 MHz was needed. The runs behind the release are
-listed below.
+met, so no fall-back to 155 MHz was needed. Run 038 first signed off
+commit 114d640, which builds the same layouts, but three of its four
+sign-offs had to be finished outside the release command after a stamp
+race; 552bb40 adds the fixes to the release command (a stamp file of each
+make, a check folder made first, a disk check), and run 045 signed it off
+in one ``make signoff-release``. The runs behind the release are listed
+below.
 
 ===  =======  ==============================================  ========================================
 Run  Commit   Command                                         Outcome
@@ -647,6 +652,19 @@ Run  Commit   Command                                         Outcome
                                                               netlists
 039  1d5ff14  release 2.2's views, timing summary and power   views and checks pass; abstract equal to
                                                               release 2.1's pin by pin
+040  8bc3eca  ``.ci/run`` on a clean clone, empty HOME        ``ci: 17 passed, 0 failed`` in 1,442 s
+041  1cd2523  ``.ci/run`` at the landing                      ``ci: 8 passed, 9 failed``: the disk was
+                                                              full; a disk check follows
+042  a7513f5  ``.ci/run`` on a clean clone, empty HOME        ``ci: 17 passed, 0 failed`` in 1,416 s
+043  a7513f5  ``make signoff-release SIGNOFF_JOBS=8`` on a    stopped: ``azdec_175mhz`` killed for want
+              clean checkout                                  of memory beside run 044, and a check
+                                                              folder made too late
+044  a7513f5  the kit's extra DRC rules on release 2.2's      0 markers, 862 rules, 4,491 s
+              GDS, one run on one core
+045  552bb40  ``make signoff-release SIGNOFF_JOBS=8`` on a    exit 0 after 7,085 s: SIGNOFF PASS on all
+              clean checkout, the machine to itself           four configurations with the record; own
+                                                              checks pass; the saturation bench passes
+                                                              on both final netlists
 ===  =======  ==============================================  ========================================
 
 5.2 Against release 2.1
@@ -661,9 +679,6 @@ workload.
 5.3 Not checked
 ---------------
 
-- No single ``make signoff-release`` has run to its end on release 2.2:
-  three of its sign-offs were run by their targets after a stamp race
-  (run 038).
 - The kit's density rules were not run on release 2.2's GDS. The sign-off's
   DRC passed, and the kit's extra DRC rules, which the release bars leave
   out at this size, found no marker in one run on one core (run 044,

@@ -17,7 +17,7 @@ same grades (`azdec_eco2`, `azdec_eco2_175mhz`).
 
 ## Status
 
-**Release 2.2** (version 3, ID 0x415A4403) is commit 114d640: release
+**Release 2.2** (version 3, ID 0x415A4403) is commit 552bb40: release
 2.1's base layers with one change of function made in metal only,
 SHORT_COUNT at 0x07 (doc/interface.rst, 3.8; specification, section 11).
 The change is the patches in eco/ on a copy of release 2.1's sources and
@@ -26,21 +26,21 @@ which maps the counter by hand onto spare cells in four two-bit slices,
 takes 8 spare flops and 86 spare gates, adds, removes, resizes and moves
 no cell, and reroutes 168 nets with every other wire held; only Metal1 to
 Metal5 and Via1 to Via4 change. 175 MHz is met, so no fall-back to
-155 MHz was needed. Run 036 signed it off in the project's folder with
-**SIGNOFF PASS** on `azdec_eco2` at 155 MHz and on `azdec_eco2_175mhz` at
-175 MHz (30 checks each). The release run of a clean checkout of 114d640
-(run 038, runs/038_release.rst) rebuilt release 2.1's layout and the ECO's
-byte for byte and gave **SIGNOFF PASS** at the release bars on all four
-configurations, `azdec` and `azdec_175mhz` (the start database) and
-`azdec_eco2` and `azdec_eco2_175mhz` (the record among their checks); the
-own checks passed at both grades on both layouts, and the saturation bench
-passed on both final netlists. One deviation stands: three of the four
-sign-offs did not start inside `make signoff-release`, whose makes raced
-on a stamp file, and were run in the same clone by the same targets under
-the release bars; the race is fixed after the run. CI passed from a clean
-clone of 8bc3eca with an empty HOME with the ECO lane (run 040; run 037
-before it on da50e3d). signoff/ has no
-pending row, and no limit was found to misstate the requirements.
+155 MHz was needed. One `make signoff-release` on a clean checkout of
+552bb40 beside the locked limits (run 045, runs/045_release.rst, exit 0
+after 7,085 s) rebuilt release 2.1's layout and the ECO's byte for byte
+and gave **SIGNOFF PASS** at the release bars on all four configurations:
+`azdec` and `azdec_175mhz` (the start database, 30 checks each) and
+`azdec_eco2` and `azdec_eco2_175mhz` (31 checks each, the record among
+them). The own checks passed at both grades on both layouts, and the
+saturation bench passed on both final netlists. Commit 114d640, which
+run 038 signed off with three of its sign-offs finished outside the
+release command, builds the same layouts; the commits since fix the
+release command (a stamp race, a check folder made too late, a disk
+check; runs 038, 041 and 043). The kit's extra DRC rules found no marker
+on release 2.2's GDS (run 044). CI passed from a clean clone of a7513f5
+with an empty HOME (run 042). signoff/ has no pending row, and no limit
+was found to misstate the requirements.
 
 **Release 2.1** (version 2, ID 0x415A4402) is commit 9be84c0, signed off
 at both grades in runs 030 and 031 with 61 clusters of spare cells and a
@@ -79,7 +79,7 @@ layout, so the rows with one value hold for both.
 | Coverage and mutants | 100% lines and branches, 93.3% and 100% | 100%, 100% and 100% (patched RTL) | the same RTL |
 | Equivalence with the RTL | `equiv` and `rtl` pass; proved in CI | `equiv` and `rtl` pass; proved in CI with the spare flops named (runs 036, 037, 040) | the same |
 | DRC and LVS | 0 markers, clean; the kit's extra rules 0 markers (run 032) | 0 markers, clean; the kit's extra rules 0 markers (run 044) | the same layout |
-| Saturation bench, final netlist | pass (run 031) | pass in 3,855 s (run 038) | the same netlist |
+| Saturation bench, final netlist | pass (run 031) | pass in 3,078 s (run 045) | the same netlist |
 | Views and their checks | pass | pass; abstract equal to release 2.1's pin by pin; spare list marks 94 taken (run 039) | the same |
 
 The stage's attempts toward 175 MHz are in runs 034 (four, -3.044 to
@@ -181,9 +181,12 @@ SIGNOFF PASS counts as signed off. The main commands are listed below.
 | `make eco-views`, `eco-timing-summary`, `eco-power-corners`, `eco-image` | release 2.2's views and their checks with the abstract compared to release 2.1's, its timing summary, its power at both grades and three corners, and the picture of the change |
 
 `make` restarts from the first stage whose inputs changed in content.
-`.ci/run` took 1,442 s from a clean clone of 8bc3eca with the ECO lane,
-beside the release run (run 040; 1,399 s in run 033 before the lane), and
-the release's sign-offs about 30 minutes each at 8 jobs (runs 036 and 038).
+`.ci/run` took 1,416 s from a clean clone of a7513f5 with the ECO lane,
+beside the release run 043 (run 042; 1,399 s in run 033 before the lane),
+and needs about 8 GB of disk. `make signoff-release` took 7,085 s with the
+machine to itself (run 045): the flow and the ECO stage about 14 minutes,
+then the four sign-offs with their own checks one after the other, and the
+saturation benches beside them.
 
 ## Documents
 
