@@ -398,7 +398,8 @@ Release 2.2 is release 2.1's layout with the metal-only change of ECO 2
 release 2.1's, and no cell moved, so the clock tree and its latencies are
 release 2.1's too. The worst slacks of the sign-off of run 036 are given
 below; no endpoint fails, and every figure equals release 2.1's within
-1 ps.
+1 ps. The release run of a clean checkout (run 045) gave the same worst
+setup and hold slacks at both grades.
 
 =====  ===============  ===========  ===========  ===========
 Mode   Corner           Setup,       Setup,       Hold (both

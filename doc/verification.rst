@@ -235,6 +235,12 @@ scan shift through all 16 chains         pass on the ECO's netlist (own checks,
                                          run 036)
 saturation and reset benches, patched    pass, with their negative tests (CI)
 RTL
+saturation bench, ECO's final netlist    pass: 107 lines ended early, SHORT_COUNT
+                                         swept with the read and the clear (run
+                                         045, 3,078 s; run 038 before it)
+all of the above at the release bars     SIGNOFF PASS at both grades, own checks
+from a clean checkout                    pass (one ``make signoff-release``, run
+                                         045)
 =======================================  ==========================================
 
 Three weaknesses stand. A clearing write in the exact cycle of a short-line

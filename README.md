@@ -45,8 +45,8 @@ was found to misstate the requirements.
 **Release 2.1** (version 2, ID 0x415A4402) is commit 9be84c0, signed off
 at both grades in runs 030 and 031 with 61 clusters of spare cells and a
 decap fill; its routed database (DEF md5 ab1905cf...) is release 2.2's
-start, and a clean checkout still builds it byte for byte (runs 037 and
-038). Its record and target table are in the
+start, and a clean checkout still builds it byte for byte (runs 042 and
+045). Its record and target table are in the
 [release history](doc/release_history.rst), section 4.
 
 **Release 2.0** is commit d60ea52; a clean checkout still builds its layout
