@@ -22,7 +22,7 @@ Release  Version  Commit   Layout          Grades           Runs             Rel
                                                                              ``azdec_175mhz``
 2.1      2        9be84c0  0ae8994         155 and 175 MHz  027 to 033       run 031, SIGNOFF PASS on ``azdec`` and
                                                                              ``azdec_175mhz``
-2.2      3        552bb40  2.1 with ECO 2  155 and 175 MHz  034 to 045       run 045, SIGNOFF PASS on ``azdec``,
+2.2      3        552bb40  2.1 with ECO 2  155 and 175 MHz  034 to 046       run 045, SIGNOFF PASS on ``azdec``,
                                                                              ``azdec_175mhz``, ``azdec_eco2`` and
                                                                              ``azdec_eco2_175mhz``
 =======  =======  =======  ==============  ===============  ===============  ======================================
@@ -665,6 +665,7 @@ Run  Commit   Command                                         Outcome
               clean checkout, the machine to itself           four configurations with the record; own
                                                               checks pass; the saturation bench passes
                                                               on both final netlists
+046  2949574  ``.ci/run`` on a clean clone, empty HOME        ``ci: 17 passed, 0 failed`` in 1,260 s
 ===  =======  ==============================================  ========================================
 
 5.2 Against release 2.1

@@ -38,8 +38,8 @@ run 038 signed off with three of its sign-offs finished outside the
 release command, builds the same layouts; the commits since fix the
 release command (a stamp race, a check folder made too late, a disk
 check; runs 038, 041 and 043). The kit's extra DRC rules found no marker
-on release 2.2's GDS (run 044). CI passed from a clean clone of a7513f5
-with an empty HOME (run 042). signoff/ has no pending row, and no limit
+on release 2.2's GDS (run 044). CI passed from a clean clone of 2949574
+with an empty HOME in 1,260 s (run 046; run 042 on a7513f5 before it). signoff/ has no pending row, and no limit
 was found to misstate the requirements.
 
 **Release 2.1** (version 2, ID 0x415A4402) is commit 9be84c0, signed off
@@ -181,9 +181,9 @@ SIGNOFF PASS counts as signed off. The main commands are listed below.
 | `make eco-views`, `eco-timing-summary`, `eco-power-corners`, `eco-image` | release 2.2's views and their checks with the abstract compared to release 2.1's, its timing summary, its power at both grades and three corners, and the picture of the change |
 
 `make` restarts from the first stage whose inputs changed in content.
-`.ci/run` took 1,416 s from a clean clone of a7513f5 with the ECO lane,
-beside the release run 043 (run 042; 1,399 s in run 033 before the lane),
-and needs about 8 GB of disk. `make signoff-release` took 7,085 s with the
+`.ci/run` took 1,260 s from a clean clone of 2949574 with the ECO lane and
+the machine to itself (run 046; 1,416 s in run 042 beside the release run
+043, 1,399 s in run 033 before the lane), and needs about 8 GB of disk. `make signoff-release` took 7,085 s with the
 machine to itself (run 045): the flow and the ECO stage about 14 minutes,
 then the four sign-offs with their own checks one after the other, and the
 saturation benches beside them.
