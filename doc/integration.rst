@@ -498,6 +498,33 @@ patched bench's, not release 2.1's, so the two releases compare only
 roughly: at the typical corner release 2.2 reads 0.4% under release 2.1
 (193.7 and 214.8 mW, run 030).
 
+The macro carries no metal fill; its rows hold filler and decap cells
+only. The kit's density rules on release 2.2's GDS as it stands (run 047)
+break minimums only, so the chip's fill over the macro must add metal to
+reach them; no maximum is broken, and the macro needs no fill on Activ or
+GatPoly. The global densities over the outline are given below; in 800 x
+800 um windows, Metal2, Metal4 and Metal5 stay under the 25% minimum in 21
+windows each and Metal3 in 12.
+
+==========  ========  ===============  ===============
+Layer       Density   Kit's minimum    Kit's maximum
+==========  ========  ===============  ===============
+Activ       35.60%    35%              55%
+GatPoly     17.34%    15%              --
+Metal1      33.91%    35%              60%
+Metal2      19.27%    35%              60%
+Metal3      23.82%    35%              60%
+Metal4      18.87%    35%              60%
+Metal5      11.59%    35%              60%
+TopMetal1   13.42%    25%              70%
+TopMetal2   0.00%     25%              70%
+==========  ========  ===============  ===============
+
+Fill on Metal1 to Metal5 over the macro changes its wires' coupling. Its
+sign-off timing assumed none, and its worst setup at 175 MHz is +0.143 ns,
+so the chip's fill should keep a spacing from signal wires and be taken
+into the chip's extraction.
+
 12. Open items
 ==============
 

@@ -680,8 +680,9 @@ workload.
 5.3 Not checked
 ---------------
 
-- The kit's density rules were not run on release 2.2's GDS. The sign-off's
-  DRC passed, and the kit's extra DRC rules, which the release bars leave
-  out at this size, found no marker in one run on one core (run 044,
-  4,491 s).
+- The sign-off's DRC passed, and the kit's extra DRC rules, which the
+  release bars leave out at this size, found no marker in one run on one
+  core (run 044, 4,491 s). The kit's density rules fail on the macro
+  without metal fill, on minimums only (run 047): the chip's fill must
+  bring Metal1 to TopMetal2 up to them.
 - The reset bench runs on the patched RTL only.

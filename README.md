@@ -38,9 +38,11 @@ run 038 signed off with three of its sign-offs finished outside the
 release command, builds the same layouts; the commits since fix the
 release command (a stamp race, a check folder made too late, a disk
 check; runs 038, 041 and 043). The kit's extra DRC rules found no marker
-on release 2.2's GDS (run 044). CI passed from a clean clone of 2949574
-with an empty HOME in 1,260 s (run 046; run 042 on a7513f5 before it). signoff/ has no pending row, and no limit
-was found to misstate the requirements.
+on release 2.2's GDS (run 044); its density rules fail without the chip's
+metal fill (run 047, open items). CI passed from a clean clone of 2949574
+with an empty HOME in 1,260 s (run 046; run 042 on a7513f5 before it).
+signoff/ has no pending row, and no limit was found to misstate the
+requirements.
 
 **Release 2.1** (version 2, ID 0x415A4402) is commit 9be84c0, signed off
 at both grades in runs 030 and 031 with 61 clusters of spare cells and a
@@ -128,8 +130,13 @@ layout, run 036).
 - The saturation bench on the final netlist runs only at a release, not in
   CI or `make signoff`. When the sign-off draws the SAT_COUNT full-compare
   mutant (run 018), it survives the twelve bench runs.
-- The kit's density rules were not run. The SRAMs are black boxes in DRC and
-  LVS.
+- The macro has no metal fill, so the kit's density rules fail on release
+  2.2's GDS (run 047, 11 minimum rules): Metal1 to Metal5 hold 33.9, 19.3,
+  23.8, 18.9 and 11.6% against a minimum of 35%, TopMetal1 13.4% against
+  25%, and TopMetal2, the chip's layer, none. No maximum is broken, and
+  Activ (35.6%) and GatPoly (17.3%) meet theirs. The chip's fill must add
+  the rest (doc/integration.rst, section 11). The SRAMs are black boxes in
+  DRC and LVS.
 - The reset bench takes periods in steps of 50 ps, so the 175 MHz pairs run
   at 5.70 ns (175.4 MHz), not 5.714 ns.
 - 2,309 of 35,192 compare points of the RTL comparison (the deramp
