@@ -551,3 +551,7 @@ into the chip's extraction.
 - The LEF obstruction on TopMetal1 covers the supply straps too. Whether the
   chip's router lands TopVia2 on a pin under an obstruction of its own layer
   was not tried.
+- The macro has no metal fill, and the kit's density rules fail on its GDS
+  on minimums only (section 11, run 047). The chip's fill must bring Metal1
+  to TopMetal2 up to them; fill inside the macro's outline was not tried,
+  and its effect on the macro's timing was not extracted.
