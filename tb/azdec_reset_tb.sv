@@ -355,11 +355,34 @@ module azdec_reset_tb;
     end
   end
 
+  // The core reset reaches the clk_reg end of the handshake through a
+  // synchronizer. Under rst_core_n alone reg_ack may therefore stay high, or
+  // rise for an access performed before the reset, until the third clk_reg
+  // edge after the assertion, and is low from then on.
+  int core_reset_reg_edges = 0;
+
+  function automatic bit ack_window();
+    return !rst_core_n && rst_reg_n && core_reset_reg_edges < 3;
+  endfunction
+
+  // Outputs held low by the resets
+  task automatic check_reset_outputs(input string when);
+    if (!rst_core_n && {s_axis_tready, m_axis_tvalid} !== 2'b00)
+      report($sformatf("%s with rst_core_n low: s_axis_tready %b, m_axis_tvalid %b",
+                       when, s_axis_tready, m_axis_tvalid));
+    if (!rst_core_n && reg_ack !== 1'b0 && !ack_window())
+      report($sformatf("%s with rst_core_n low: reg_ack %b", when, reg_ack));
+    if (!rst_reg_n && reg_ack !== 1'b0)
+      report($sformatf("%s with rst_reg_n low: reg_ack %b", when, reg_ack));
+    if (!rst_reg_n && rst_core_n && s_axis_tready !== 1'b1)
+      report($sformatf("%s with rst_reg_n alone low: s_axis_tready %b", when, s_axis_tready));
+  endtask
+
   logic ack_before = 1'b0;
 
   always @(posedge clk_reg) begin
     if (checking && reg_ack === 1'b1 && ack_before !== 1'b1) begin
-      if (!request_live)
+      if (!request_live && !(ack_window() && request_served))
         report("reg_ack raised with no request");
       else if (!request_served)
         report($sformatf("reg_ack raised before the access to 0x%02h was performed", request_addr));
@@ -368,21 +391,20 @@ module azdec_reset_tb;
       request_acked = 1'b1;
     end
     ack_before = reg_ack;
+    if (checking) check_reset_outputs("clk_reg edge");
+    if (!rst_core_n) core_reset_reg_edges++;
   end
 
-  // Outputs held low by the resets
-  task automatic check_reset_outputs(input string when);
-    if (!rst_core_n && {reg_ack, s_axis_tready, m_axis_tvalid} !== 3'b000)
-      report($sformatf("%s with rst_core_n low: reg_ack %b, s_axis_tready %b, m_axis_tvalid %b",
-                       when, reg_ack, s_axis_tready, m_axis_tvalid));
-    if (!rst_reg_n && reg_ack !== 1'b0)
-      report($sformatf("%s with rst_reg_n low: reg_ack %b", when, reg_ack));
-    if (!rst_reg_n && rst_core_n && s_axis_tready !== 1'b1)
-      report($sformatf("%s with rst_reg_n alone low: s_axis_tready %b", when, s_axis_tready));
-  endtask
-
   always @(posedge clk_core) if (checking) check_reset_outputs("clk_core edge");
-  always @(posedge clk_reg)  if (checking) check_reset_outputs("clk_reg edge");
+
+  // Neither reset changes the other domain's end of the handshake between
+  // that domain's clock edges: at rst_reg_n alone the core's access strobe
+  // keeps its value, and at rst_core_n alone reg_ack and reg_rdata keep theirs.
+  logic        strobe_at_assert;
+  logic        ack_at_assert;
+  logic [31:0] rdata_at_assert;
+
+  always @(negedge rst_core_n) core_reset_reg_edges = 0;
 
   // An output beat waits on m_axis_tready until a core reset
   always @(posedge clk_core) begin
@@ -395,8 +417,20 @@ module azdec_reset_tb;
   end
 
   always @(negedge rst_core_n or negedge rst_reg_n) begin
+    strobe_at_assert = dut.access;
+    ack_at_assert    = reg_ack;
+    rdata_at_assert  = reg_rdata;
     #0.05;
-    if (checking) check_reset_outputs("reset asserted");
+    if (checking) begin
+      check_reset_outputs("reset asserted");
+      if (!rst_reg_n && rst_core_n && dut.access !== strobe_at_assert)
+        report($sformatf("access strobe changed from %b to %b at the assertion of rst_reg_n alone",
+                         strobe_at_assert, dut.access));
+      if (!rst_core_n && rst_reg_n &&
+          (reg_ack !== ack_at_assert || (ack_at_assert === 1'b1 && reg_rdata !== rdata_at_assert)))
+        report($sformatf("reg_ack and reg_rdata changed from %b, 0x%08h to %b, 0x%08h at the assertion of rst_core_n alone",
+                         ack_at_assert, rdata_at_assert, reg_ack, reg_rdata));
+    end
   end
 
   // A whole access from the next clk_reg edge on. Returns the read data.

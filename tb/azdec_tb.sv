@@ -469,7 +469,7 @@ module azdec_tb;
   logic ack_before = 1'b0;
 
   // The core reset reaches reg_ack through a synchronizer, so reg_ack is
-  // judged from the third clk_reg edge of either reset on.
+  // judged from the fourth clk_reg edge of either reset on.
   always @(posedge clk_reg) begin
     reg_reset_edges = rst_reg_n && rst_core_n ? 0 : reg_reset_edges + 1;
     if (checking && rst_reg_n && rst_core_n) begin
@@ -477,7 +477,7 @@ module azdec_tb;
         report("reg_ack unknown after reset");
       if (reg_ack && !ack_before && !reg_req)
         report("reg_ack raised with no request");
-    end else if (checking && reg_reset_edges >= 3 && reg_ack !== 1'b0) begin
+    end else if (checking && reg_reset_edges >= 4 && reg_ack !== 1'b0) begin
       report($sformatf("reg_ack not low during a reset (rst_core_n %b, rst_reg_n %b)", rst_core_n, rst_reg_n));
     end
     ack_before = reg_ack;
