@@ -2,7 +2,9 @@
 # reset.mk  --  reset bench of the register port
 # ============================================================================
 
-RESET_DIR    := build/reset
+RESET_DIR    ?= build/reset
+RESET_RTL    ?= $(RTL_FILES)
+RESET_TB     ?= tb/azdec_reset_tb.sv
 RESET_SEED   ?= 1
 RESET_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RESET_MODELS := $(RESET_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -13,14 +15,14 @@ RESET_MODELS := $(RESET_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # Simulator command with {files} left open, for this file and the negative test
 RESET_SIM     = $(subst {top},azdec_reset_tb,$(SIM_CMD)) \
                 $(subst {module},azdec,$(subst {seed},$(RESET_SEED),$(SIM_RANDOM))) +seed=$(RESET_SEED)
-export RESET_SIM RESET_MODELS
+export RESET_SIM RESET_MODELS RESET_TB
 
 .PHONY: reset-bench reset-bench-test reset-bench-rates
 
 # Every reset case on the RTL, from one random start
 reset-bench:
 	@mkdir -p $(RESET_DIR)/bench
-	printf '%s\n' $(RESET_MODELS) $(abspath $(RTL_FILES) tb/azdec_reset_tb.sv) > $(RESET_DIR)/bench/files.f
+	printf '%s\n' $(RESET_MODELS) $(abspath $(RESET_RTL) $(RESET_TB)) > $(RESET_DIR)/bench/files.f
 	cd $(RESET_DIR)/bench && start=$$(date +%s); \
 	    $(subst {files},files.f,$(RESET_SIM)) > sim.log 2>&1; status=$$?; \
 	    grep -E '^(cases|ERROR|RESET BENCH)' sim.log; \
@@ -29,7 +31,7 @@ reset-bench:
 
 # Copies of the RTL with a reset fault in the register port must fail
 reset-bench-test:
-	tb/reset_negative.sh $(RESET_DIR)/negative $(RTL_FILES)
+	tb/reset_negative.sh $(RESET_DIR)/negative $(RESET_RTL)
 
 # ----------------------------------------------------------------------------
 # Clock pairs of the specification
@@ -73,7 +75,7 @@ reset-rate-%:
 	    echo "$$rates: FAIL, the rule gives a minimum reset of $$minimum ns and the table $$3 ns"; exit 1; \
 	fi; \
 	mkdir -p $$folder; \
-	printf '%s\n' $(RESET_MODELS) $(abspath $(RTL_FILES) tb/azdec_reset_tb.sv) > $$folder/files.f; \
+	printf '%s\n' $(RESET_MODELS) $(abspath $(RESET_RTL) $(RESET_TB)) > $$folder/files.f; \
 	start=$$(date +%s); \
 	( cd $$folder && $(subst {files},files.f,$(RESET_SIM)) \
 	      +core_period_ps=$$1 +reg_period_ps=$$2 +reset_ns=$$minimum > sim.log 2>&1 ); \

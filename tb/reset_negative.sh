@@ -4,15 +4,15 @@
 # ============================================================================
 #
 # Usage: tb/reset_negative.sh WORK RTL_FILE...
-# RESET_SIM and RESET_MODELS come from tb/reset.mk. Each fault is put into a
-# copy of azdec_reg_port.v under WORK, never into rtl/.
+# RESET_SIM, RESET_MODELS and RESET_TB come from tb/reset.mk. Each fault is
+# put into a copy of azdec_reg_port.v under WORK, never into the sources.
 
 set -u
 
 work=$1
 shift
 rtl="$*"
-bench=$(cd "$(dirname "$0")" && pwd)/azdec_reset_tb.sv
+bench=$(cd "$(dirname "${RESET_TB:-}")" 2>/dev/null && pwd)/$(basename "${RESET_TB:-none}")
 
 verdict() {
     echo "$1: reset bench test: $2"
@@ -21,6 +21,7 @@ verdict() {
 }
 
 [ -n "${RESET_SIM:-}" ] || verdict FAIL "RESET_SIM is not set (run through make)"
+[ -f "$bench" ] || verdict FAIL "no reset bench at ${RESET_TB:-(RESET_TB not set)}"
 original=""
 for file in $rtl; do
     [ -f "$file" ] || verdict FAIL "missing $file"
@@ -31,7 +32,8 @@ done
 faults=0
 caught=0
 
-# name, description, sed expression on azdec_reg_port.v, bench plusargs
+# name, description, sed expression on azdec_reg_port.v, bench plusargs,
+# and the error that the bench must report
 try_fault() {
     faults=$((faults + 1))
     folder=$work/$1
@@ -53,26 +55,43 @@ try_fault() {
     (cd "$folder" && sh -c "$command") > "$folder/sim.log" 2>&1
     status=$?
     first=$(grep -m 1 '^ERROR at' "$folder/sim.log")
-    if [ $status -ne 0 ] && grep -q '^RESET BENCH FAIL' "$folder/sim.log" && [ -n "$first" ]; then
+    if [ $status -ne 0 ] && grep -q '^RESET BENCH FAIL' "$folder/sim.log" && [ -n "$first" ] &&
+       grep -q "^ERROR.*$5" "$folder/sim.log"; then
         caught=$((caught + 1))
         echo "$1 ($2): caught, simulator exit $status"
         echo "    $first"
     else
-        echo "$1 ($2): NOT caught, simulator exit $status, log $folder/sim.log"
+        echo "$1 ($2): NOT caught as '$5', simulator exit $status, log $folder/sim.log"
     fi
 }
 
+# Either end cleared by the other pin at once, which changes its flops
+# between their clock edges
+try_fault core_at_once "core end cleared at once by rst_reg_n" \
+    '/u_back_rst_sync/,/);/ s/(rst_core_n),/(rst_core_n \& rst_reg_n),/' '' 'access strobe changed'
+try_fault reg_at_once "register end cleared at once by rst_core_n" \
+    '/u_front_rst_sync/,/);/ s/(rst_reg_n),/(rst_reg_n \& rst_core_n),/' '' 'reg_ack and reg_rdata changed'
+
+# Either end left alone by the other pin
 try_fault core_end "core end not cleared by rst_reg_n" \
-    '/u_back_rst_sync/,/);/ s/(both_rst_n)/(rst_core_n)/'
+    '/u_back_rst_sync/,/);/ s/(rst_reg_n)/(1'"'"'b1)/' '' ''
 try_fault reg_end "register end not cleared by rst_core_n" \
-    '/u_front_rst_sync/,/);/ s/(both_rst_n)/(rst_reg_n)/'
+    '/u_front_rst_sync/,/);/ s/(rst_core_n)/(1'"'"'b1)/' '' ''
+
+# The toggles and the held read data cleared by either end alone, and the
+# held request following the pins while the core end may still use it
+try_fault toggles_alone "toggles cleared by either end alone" \
+    's/toggle_rst_n = front_rst_n | back_rst_n/toggle_rst_n = front_rst_n \& back_rst_n/' '' ''
+try_fault held_in_reset "held request not frozen in a front end reset, at 25/50 MHz" \
+    's/if (!request \&\& front_rst_n) begin/if (!request) begin/' \
+    '+core_period_ps=40000 +reg_period_ps=20000 +reset_ns=540' 'access not requested'
 
 # A one-cycle launch pulse in place of the request toggle. clk_core samples
 # it at 155 MHz whatever clk_reg, and at 25 MHz with clk_reg at 25 MHz, so
 # only clk_core at 25 MHz with clk_reg at 50 MHz can miss it.
 try_fault launch_pulse "request crossing by a clk_reg pulse, at 25/50 MHz" \
     '/u_request_sync/,/);/ s/(request_toggle)/(launch)/; s/request_delay_1 ^ request_delay_2/request_delay_1 \& ~request_delay_2/' \
-    '+core_period_ps=40000 +reg_period_ps=20000 +reset_ns=540'
+    '+core_period_ps=40000 +reg_period_ps=20000 +reset_ns=540' ''
 
 if [ $caught -eq $faults ]; then
     verdict PASS "all $faults faults caught"
