@@ -187,8 +187,10 @@ GRADE_CHECKS_155 = CHECK_DIR=build/checks_155mhz CHECK_FUNC_SDC=constraints/azde
 GRADE_CHECKS_175 = CHECK_DIR=build/checks_175mhz CHECK_FUNC_SDC=constraints/azdec_func_175mhz.sdc \
                    IR_DIR=build/ir_175mhz IR_POWER=build/signoff/azdec_175mhz/power/instances.tsv
 
-.PHONY: grades signoff-155mhz signoff-175mhz signoff-eco2-155mhz signoff-eco2-175mhz
-signoff: signoff-155mhz signoff-175mhz signoff-eco2-155mhz signoff-eco2-175mhz
+.PHONY: grades signoff-155mhz signoff-175mhz signoff-eco2-155mhz signoff-eco2-175mhz \
+        signoff-eco3-155mhz signoff-eco3-175mhz
+signoff: signoff-155mhz signoff-175mhz signoff-eco2-155mhz signoff-eco2-175mhz \
+         signoff-eco3-155mhz signoff-eco3-175mhz
 
 signoff-155mhz: $(FLOW_DIR)/azdec.gds
 	status=0; \
@@ -216,6 +218,19 @@ signoff-eco2-175mhz: eco-route-all
 	$(MAKE) -k eco-checks-175mhz || status=1; \
 	exit $$status
 
+# Release 2.3: ECO 3 on release 2.2's layout, in the same way
+signoff-eco3-155mhz: eco3-route-all
+	status=0; \
+	signoff run signoff/azdec_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco3-checks-155mhz || status=1; \
+	exit $$status
+
+signoff-eco3-175mhz: eco3-route-all
+	status=0; \
+	signoff run signoff/azdec_eco3_175mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco3-checks-175mhz || status=1; \
+	exit $$status
+
 # A release first checks that the build folder's disk holds the run (a
 # full disk stops the run part way with errors that hide the cause)
 RELEASE_MIN_FREE_GB ?= 30
@@ -224,12 +239,17 @@ release-disk:
 	@mkdir -p build
 	python3 checks/disk_free.py --path build --min-gb $(RELEASE_MIN_FREE_GB)
 
-# The four configurations run one after the other, and the saturation
-# bench on each final netlist beside them
+# The release's configurations run one after the other, and the saturation
+# bench on its final netlist beside them. Release 2.3 is ECO 3's layout at
+# both grades; releases 2.1 and 2.2 were signed off at commit 552bb40, and
+# RELEASE_SIGNOFFS and RELEASE_BENCHES can name them again.
+RELEASE_SIGNOFFS ?= signoff-eco3-155mhz signoff-eco3-175mhz
+RELEASE_BENCHES  ?= eco3-saturation-bench-netlist
 signoff-release: release-disk
 	$(MAKE) $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
 	$(MAKE) eco-route-all
-	$(MAKE) -k -j 3 signoff-all-release saturation-bench-netlist eco-saturation-bench-netlist
+	$(MAKE) eco3-route-all
+	$(MAKE) -k -j 3 signoff-all-release $(RELEASE_BENCHES)
 
 # Power at each grade and corner: the sign-off's power check on a copy of
 # each grade's configuration with the corner set, then one table
@@ -252,10 +272,9 @@ $(POWER_RUNS:%=power-%): power-%: $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
 .PHONY: signoff-all-release
 signoff-all-release:
 	status=0; \
-	$(MAKE) -k signoff-155mhz SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) -k signoff-175mhz SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) -k signoff-eco2-155mhz SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) -k signoff-eco2-175mhz SIGNOFF_FLAGS=--release || status=1; \
+	for run in $(RELEASE_SIGNOFFS); do \
+	    $(MAKE) -k $$run SIGNOFF_FLAGS=--release || status=1; \
+	done; \
 	exit $$status
 
 report: $(FLOW_DIR)/reports/timing.rpt
@@ -396,6 +415,7 @@ slow-core-check:
 	checks/mutant_proofs/slow_core_bench.py --work build/mutant_proofs/slow_core
 
 include eco/eco.mk
+include eco/eco3.mk
 include tb/saturation.mk
 include checks/route_markers.mk
 include ci/ci.mk

@@ -9,6 +9,7 @@ CI_MIN_FREE_GB  ?= 15
 SIGNOFF         := signoff run signoff/azdec.toml -j $(CI_SIGNOFF_JOBS)
 SIGNOFF_175     := signoff run signoff/azdec_175mhz.toml -j $(CI_SIGNOFF_JOBS)
 SIGNOFF_ECO2    := signoff run signoff/azdec_eco2.toml -j $(CI_SIGNOFF_JOBS)
+SIGNOFF_ECO3    := signoff run signoff/azdec_eco3.toml -j $(CI_SIGNOFF_JOBS)
 CI_FUNCTION     := ci-model ci-cases ci-function ci-function-175mhz ci-saturation ci-reset ci-eco-stage
 CI_LAYOUT       := ci-place ci-early ci-flow ci-layout ci-layout-175mhz ci-floorplan ci-markers ci-equiv \
                    ci-views ci-eco-layout
@@ -96,21 +97,26 @@ ci-function-175mhz:
 ci-saturation:
 	$(MAKE) saturation-bench saturation-bench-test
 
-# ECO 2's patched copy: the twelve runs at both grades, the saturation and
-# reset benches, their negative tests, the patched bench failing on
-# release 2.1's RTL, and the sign-off's function checks of the ECO's
-# configuration
+# ECO 2's patched copy: the twelve runs at both grades, the saturation
+# bench, the negative tests, the patched bench failing on release 2.1's
+# RTL, and the sign-off's function checks of the ECO's configuration. Then
+# ECO 3's copy in the same way, with the reset bench and its SHORT_COUNT
+# faults, which the register port of ECO 2's copy fails (reset-bench-frozen)
 ci-eco-stage:
-	$(MAKE) eco-bench eco-bench-175mhz eco-saturation-bench eco-reset-bench \
-	    eco-bench-test eco-saturation-bench-test eco-reset-bench-test \
+	$(MAKE) eco-bench eco-bench-175mhz eco-saturation-bench \
+	    eco-bench-test eco-saturation-bench-test \
 	    eco-bench-unchanged-rtl eco-bench-unchanged-test eco-cone-check eco-cone-check-test eco-synth
 	$(SIGNOFF_ECO2) --only lock,design,bench --out $(CI_DIR)/eco_function > $(CI_DIR)/eco_function.log 2>&1; \
 	    status=$$?; tail -n 12 $(CI_DIR)/eco_function.log; exit $$status
+	$(MAKE) eco3-bench eco3-bench-175mhz eco3-saturation-bench eco3-reset-bench eco3-reset-bench-test
+	$(SIGNOFF_ECO3) --only lock,design,bench --out $(CI_DIR)/eco3_function > $(CI_DIR)/eco3_function.log 2>&1; \
+	    status=$$?; tail -n 12 $(CI_DIR)/eco3_function.log; exit $$status
 
-# Resets in every cycle of a register access at the four pairs of clock
-# rates of the specification, and the bench's negative test
+# The frozen register port failing the reset bench; resets in every cycle
+# of a register access at the six pairs of clock rates of the
+# specification on ECO 3's mended port, and the bench's negative test
 ci-reset:
-	$(MAKE) reset-bench-rates reset-bench-test
+	$(MAKE) reset-bench-frozen eco3-reset-bench-rates eco3-reset-negative
 
 # The flow at full size to placement, then through detailed routing to the
 # GDS that the sign-off configuration names
@@ -156,7 +162,8 @@ ci-equiv:
 ci-views:
 	$(MAKE) views check-views check-views-test
 
-# ECO 2 on the routed layout through its detailed route, and its netlist
-# against the patched RTL
+# ECO 2 on the routed layout through its detailed route, ECO 3 on ECO 2's,
+# and each netlist against its patched RTL
 ci-eco-layout:
 	$(MAKE) eco-route-all eco-equiv
+	$(MAKE) eco3-route-all eco3-equiv

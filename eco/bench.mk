@@ -2,7 +2,7 @@
 # bench.mk  --  ECO 2's benches on the patched copy
 # ============================================================================
 
-ECO_BENCH_DIR     ?= build/eco_bench
+ECO_BENCH_DIR     ?= $(ECO_DIR)_bench
 ECO_BENCH_SEED    ?= 1
 ECO_BENCH_RTL      = $(patsubst %,$(ECO_SRC)/%,$(RTL_FILES))
 ECO_BENCH_NETLIST ?= $(FLOW_DIR)/6_final.v

@@ -2,9 +2,14 @@
 # eco.mk  --  the ECO stage: patches on the routed database
 # ============================================================================
 
+# ECO 2 is patches 0001 to 0006 on release 2.1. ECO 3 adds 0007 and is
+# made on release 2.2 by the same stage, with the variables of eco3.mk.
+ECO2_PATCHES := $(sort $(wildcard eco/000[1-6]-*.patch))
+ECO3_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/0007-*.patch))
+
 ECO_DIR      ?= build/eco
 ECO_SRC      := $(ECO_DIR)/src
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES  ?= $(ECO2_PATCHES)
 ECO_COPIED   := design.json $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/*.py) \
                 $(wildcard tests/cases/*) $(wildcard model/*.py)
 
@@ -14,7 +19,8 @@ ECO_COPIED   := design.json $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/*.py)
 # benches of the routed release. ECO 1 (output saturation count) was made
 # this way on release 1.0 and is now part of the RTL; releases 1.0 and 1.1
 # build from commit 0909fce. ECO 2 (SHORT_COUNT, ID version 3) is made in
-# metal only on release 2.1's routed database.
+# metal only on release 2.1's routed database, and ECO 3 (the register
+# port's resets) in metal only on ECO 2's.
 
 ifeq ($(ECO_PATCHES),)
 
@@ -71,11 +77,18 @@ $(ECO_NETLIST): $(ECO_DIR)/stamps/synth
 # ECO stage
 # ----------------------------------------------------------------------------
 
-# The stage starts only from release 2.1's routed database
-ECO_START_MD5  := ab1905cfb33b1eb0d66cd999b69b7426
-ECO_EDIT       := eco/short_count_edit.tcl
-export ECO_DIR ECO_EDIT
-ECO_ENV        := ECO_START=$(FLOW_DIR)
+# ECO 2's stage starts only from release 2.1's routed database
+ECO_START_DIR  ?= $(FLOW_DIR)
+ECO_START_MD5  ?= ab1905cfb33b1eb0d66cd999b69b7426
+ECO_EDIT       ?= eco/short_count_edit.tcl
+ECO_EDIT_CHECK ?= python3 checks/eco2_cone.py $(ECO_EDIT)
+ECO_NET_PREFIX ?= eco2_
+ECO_PIN_VIA_LAYER ?=
+ECO_CONFIG     ?= azdec_eco2
+ECO_FLOP_NAMES ?= $(ECO_DIR)/reports/eco_spares.rpt
+ECO_TAKEN      ?= $(ECO_DIR)/reports/eco_spares.rpt
+export ECO_DIR ECO_EDIT ECO_NET_PREFIX ECO_PIN_VIA_LAYER
+ECO_ENV        := ECO_START=$(ECO_START_DIR)
 
 .PHONY: eco-start eco-edit eco-cone-check eco-cone-check-test
 
@@ -86,12 +99,12 @@ eco-cone-check:
 eco-cone-check-test:
 	python3 checks/eco2_cone.py $(ECO_EDIT) --self-test
 
-eco-start: $(FLOW_DIR)/6_final.def
-	@echo "$(ECO_START_MD5)  $(FLOW_DIR)/6_final.def" | md5sum --quiet -c - || \
-	    { echo "FAIL: eco: the start DEF is not release 2.1's (md5 $(ECO_START_MD5))"; exit 1; }
+eco-start: $(ECO_START_DIR)/6_final.def
+	@echo "$(ECO_START_MD5)  $(ECO_START_DIR)/6_final.def" | md5sum --quiet -c - || \
+	    { echo "FAIL: eco: the start DEF is not the stage's start (md5 $(ECO_START_MD5))"; exit 1; }
 
-$(ECO_DIR)/stamps/eco: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_final.def $(ECO_EDIT) flow/eco_spares.tcl flow/spare_find.tcl flow/settings.tcl \
+$(ECO_DIR)/stamps/eco: $(ECO_START_DIR)/6_final.odb FORCE
+	$(call stamp,$@,$(ECO_START_DIR)/6_final.def $(ECO_EDIT) flow/eco_spares.tcl flow/spare_find.tcl flow/settings.tcl \
 	    checks/eco2_cone.py)
 
 # The edit takes its spares and moves its pins on the start database, and
@@ -100,7 +113,7 @@ eco-edit: $(ECO_DIR)/eco_edit.def
 $(ECO_DIR)/eco_edit.def: $(ECO_DIR)/stamps/eco
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	$(MAKE) --no-print-directory eco-start
-	python3 checks/eco2_cone.py $(ECO_EDIT)
+	$(ECO_EDIT_CHECK)
 	$(ECO_ENV) $(PNR_CMD) flow/eco_spares.tcl > $(ECO_DIR)/logs/eco_edit.log 2>&1
 	grep '^eco:' $(ECO_DIR)/logs/eco_edit.log | grep -v '^eco: flop'
 
@@ -129,9 +142,9 @@ eco-route: $(ECO_DIR)/6_final.odb
 $(ECO_DIR)/6_final.def: $(ECO_DIR)/eco_routed.def
 	python3 flow/eco_hold.py splice $(ECO_DIR)/eco_edit.def $< $(ECO_DIR)/touched_nets.txt $@ $(ECO_RELEASED)
 	cat $(ECO_DIR)/touched_nets.txt $(ECO_RELEASED) > $(ECO_DIR)/rerouted_nets.txt
-	python3 flow/eco_counts.py $(FLOW_DIR)/6_final.def $@ --touched $(ECO_DIR)/rerouted_nets.txt \
+	python3 flow/eco_counts.py $(ECO_START_DIR)/6_final.def $@ --touched $(ECO_DIR)/rerouted_nets.txt \
 	    | tee $(ECO_DIR)/reports/eco_counts.rpt
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.def $(FLOW_DIR)/6_final.dont_touch flow/eco_final.tcl
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.def $(ECO_START_DIR)/6_final.dont_touch flow/eco_final.tcl
 	$(ECO_ENV) $(PNR_CMD) flow/eco_final.tcl > $(ECO_DIR)/logs/eco_final.log 2>&1
 
 $(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb
@@ -158,12 +171,12 @@ eco-route-all: $(ECO_DIR)/azdec.gds $(ECO_NETLIST) $(ECO_SRC)/design.json $(ECO_
 # TopMetal1 grid must not. The negative test plants an active-area shape.
 ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 .PHONY: eco-gds-compare eco-gds-compare-test
-eco-gds-compare: $(ECO_DIR)/azdec.gds $(FLOW_DIR)/azdec.gds
-	$(PYTHON) flow/gds_compare.py $(FLOW_DIR)/azdec.gds $(ECO_DIR)/azdec.gds --map $(LAYER_MAP) \
+eco-gds-compare: $(ECO_DIR)/azdec.gds $(ECO_START_DIR)/azdec.gds
+	$(PYTHON) flow/gds_compare.py $(ECO_START_DIR)/azdec.gds $(ECO_DIR)/azdec.gds --map $(LAYER_MAP) \
 	    --allow $(ECO_MASKS) > $(ECO_DIR)/reports/gds_compare.rpt; \
 	    status=$$?; cat $(ECO_DIR)/reports/gds_compare.rpt; exit $$status
-eco-gds-compare-test: $(ECO_DIR)/azdec.gds $(FLOW_DIR)/azdec.gds
-	$(PYTHON) flow/gds_compare.py $(FLOW_DIR)/azdec.gds $(ECO_DIR)/azdec.gds --map $(LAYER_MAP) \
+eco-gds-compare-test: $(ECO_DIR)/azdec.gds $(ECO_START_DIR)/azdec.gds
+	$(PYTHON) flow/gds_compare.py $(ECO_START_DIR)/azdec.gds $(ECO_DIR)/azdec.gds --map $(LAYER_MAP) \
 	    --allow $(ECO_MASKS) --self-test > $(ECO_DIR)/reports/gds_compare_test.rpt; \
 	    status=$$?; cat $(ECO_DIR)/reports/gds_compare_test.rpt; exit $$status
 
@@ -173,10 +186,10 @@ eco-gds-compare-test: $(ECO_DIR)/azdec.gds $(FLOW_DIR)/azdec.gds
 .PHONY: eco-check-final eco-check-final-test
 eco-check-final: $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.dont_touch
 	python3 flow/check_floorplan.py --routed --dont-touch $(ECO_DIR)/6_final.dont_touch \
-	    --taken $(ECO_DIR)/reports/eco_spares.rpt $(ECO_DIR)/6_final.def
+	    --taken $(ECO_TAKEN) $(ECO_DIR)/6_final.def
 eco-check-final-test: $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.dont_touch
 	python3 flow/check_floorplan.py --self-test --routed --dont-touch $(ECO_DIR)/6_final.dont_touch \
-	    --taken $(ECO_DIR)/reports/eco_spares.rpt $(ECO_DIR)/6_final.def
+	    --taken $(ECO_TAKEN) $(ECO_DIR)/6_final.def
 
 $(ECO_DIR)/%.dont_touch: $(ECO_DIR)/%.odb flow/dont_touch.tcl
 	DONT_TOUCH_ODB=$< DONT_TOUCH_LIST=$@ $(PNR_CMD) flow/dont_touch.tcl > $(ECO_DIR)/logs/$*_dont_touch.log 2>&1
@@ -185,12 +198,12 @@ $(ECO_DIR)/%.dont_touch: $(ECO_DIR)/%.odb flow/dont_touch.tcl
 # netlist against it too. The counter's spare flops take the names that
 # synthesis gives its registers, so that the proof can pair them.
 eco-equiv: $(ECO_DIR)/6_final.v
-	python3 flow/eco_register_names.py $(ECO_DIR)/reports/eco_spares.rpt $(ECO_DIR)/6_final.v \
+	python3 flow/eco_register_names.py $(ECO_FLOP_NAMES) $(ECO_DIR)/6_final.v \
 	    $(ECO_DIR)/6_final_named.v 'u_regs.short_count[{bit}]$$_DFFE_PP0P_'
-	$(EQUIV_CMD) $(ECO_DIR)/6_final_named.v build/eco_equiv/layout $(ECO_SRC)/rtl
+	$(EQUIV_CMD) $(ECO_DIR)/6_final_named.v $(ECO_DIR)_equiv/layout $(ECO_SRC)/rtl
 
 eco-equiv-synth: $(ECO_NETLIST)
-	$(EQUIV_CMD) $(ECO_NETLIST) build/eco_equiv/synth $(ECO_SRC)/rtl
+	$(EQUIV_CMD) $(ECO_NETLIST) $(ECO_DIR)_equiv/synth $(ECO_SRC)/rtl
 
 # The project's own checks and the drop estimate on the ECO's layout at
 # each grade, with the grade's SDC and the power of its sign-off run
@@ -201,21 +214,21 @@ ECO_CHECKS = CHECK_DEF=$(ECO_DIR)/6_final.def CHECK_NETLIST=$(ECO_DIR)/6_final.v
 eco-checks-155mhz: $(ECO_DIR)/6_final.v
 	status=0; \
 	$(MAKE) -k checks ir-estimate eco-check-final eco-check-final-test eco-gds-compare eco-gds-compare-test \
-	    eco-equiv $(ECO_CHECKS) CHECK_DIR=build/eco_checks_155mhz CHECK_FUNC_SDC=constraints/azdec_func.sdc \
-	    XPROP_ARGS="--design $(ECO_SRC)/design.json --id 415A4403 --work build/eco_checks_155mhz/xprop" \
-	    IR_DIR=build/eco_ir_155mhz IR_POWER=build/signoff/azdec_eco2/power/instances.tsv || status=1; \
+	    eco-equiv $(ECO_CHECKS) CHECK_DIR=$(ECO_DIR)_checks_155mhz CHECK_FUNC_SDC=constraints/azdec_func.sdc \
+	    XPROP_ARGS="--design $(ECO_SRC)/design.json --id 415A4403 --work $(ECO_DIR)_checks_155mhz/xprop" \
+	    IR_DIR=$(ECO_DIR)_ir_155mhz IR_POWER=build/signoff/$(ECO_CONFIG)/power/instances.tsv || status=1; \
 	exit $$status
 eco-checks-175mhz: $(ECO_DIR)/6_final.v
-	$(MAKE) -k checks ir-estimate $(ECO_CHECKS) CHECK_DIR=build/eco_checks_175mhz \
+	$(MAKE) -k checks ir-estimate $(ECO_CHECKS) CHECK_DIR=$(ECO_DIR)_checks_175mhz \
 	    CHECK_FUNC_SDC=constraints/azdec_func_175mhz.sdc \
-	    XPROP_ARGS="--design $(ECO_SRC)/design.json --id 415A4403 --work build/eco_checks_175mhz/xprop" \
-	    IR_DIR=build/eco_ir_175mhz IR_POWER=build/signoff/azdec_eco2_175mhz/power/instances.tsv
+	    XPROP_ARGS="--design $(ECO_SRC)/design.json --id 415A4403 --work $(ECO_DIR)_checks_175mhz/xprop" \
+	    IR_DIR=$(ECO_DIR)_ir_175mhz IR_POWER=build/signoff/$(ECO_CONFIG)_175mhz/power/instances.tsv
 
 # Hand-off views of release 2.2 and their checks. Its abstract must be
 # release 2.1's, since the pins and the outline are frozen.
 .PHONY: eco-views eco-power-corners
 eco-views: $(ECO_DIR)/6_final.v
-	$(MAKE) views check-views check-views-test VIEW_SOURCE_DIR=$(ECO_DIR) CHECK_DIR=build/eco_checks_views
+	$(MAKE) views check-views check-views-test VIEW_SOURCE_DIR=$(ECO_DIR) CHECK_DIR=$(ECO_DIR)_checks_views
 	$(MAKE) $(FLOW_DIR)/views/azdec.lef
 	python3 checks/lef_equal.py $(ECO_DIR)/views/azdec.lef $(FLOW_DIR)/views/azdec.lef
 
@@ -223,8 +236,8 @@ eco-views: $(ECO_DIR)/6_final.v
 # sign-off's parasitics of the ECO's layout
 .PHONY: eco-timing-summary
 eco-timing-summary:
-	$(MAKE) timing-summary VIEW_SOURCE_DIR=$(ECO_DIR) SIGNOFF_PARASITICS=build/signoff/azdec_eco2/parasitics \
-	    SUMMARY_DIR=build/eco_timing_summary
+	$(MAKE) timing-summary VIEW_SOURCE_DIR=$(ECO_DIR) SIGNOFF_PARASITICS=build/signoff/$(ECO_CONFIG)/parasitics \
+	    SUMMARY_DIR=$(ECO_DIR)_timing_summary
 
 # Picture of the change: its nets and the spare clusters
 .PHONY: eco-image
@@ -234,13 +247,13 @@ $(ECO_DIR)/reports/eco_change.png: $(ECO_DIR)/6_final.def flow/eco_image.tcl
 
 # Power of the ECO's layout at each grade and corner
 eco-power-corners: $(ECO_DIR)/6_final.v
-	$(MAKE) power-corners POWER_GRADES="azdec_eco2 azdec_eco2_175mhz" POWER_DIR=build/eco_power
+	$(MAKE) power-corners POWER_GRADES="$(ECO_CONFIG) $(ECO_CONFIG)_175mhz" POWER_DIR=$(ECO_DIR)_power
 
 # The saturation bench's patched copy on the ECO's final netlist
 .PHONY: eco-saturation-bench-netlist
 eco-saturation-bench-netlist: $(ECO_DIR)/6_final.v $(ECO_SRC)/design.json
 	$(MAKE) saturation-bench-netlist SATURATION_NETLIST=$(ECO_DIR)/6_final.v \
-	    SATURATION_TB=$(ECO_SRC)/tb/azdec_saturation_tb.sv SATURATION_DIR=build/eco_saturation
+	    SATURATION_TB=$(ECO_SRC)/tb/azdec_saturation_tb.sv SATURATION_DIR=$(ECO_DIR)_saturation
 
 include eco/bench.mk
 

@@ -88,6 +88,6 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
     >  $reports/route_timing.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 \
     >> $reports/route_timing.rpt
-report_checks -through [get_nets eco2_*] -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+report_checks -through [get_nets $::env(ECO_NET_PREFIX)*] -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
     >> $reports/route_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/route_timing.rpt

@@ -14,7 +14,7 @@ read_def $::env(ECO_DIR)/6_final.def
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
-select -type Net -name "eco2_*" -highlight 0
+select -type Net -name "$::env(ECO_NET_PREFIX)*" -highlight 0
 select -type Inst -name "spare_*" -highlight 1
 save_image -area {420 200 1060 840} -resolution 0.5 $::env(ECO_DIR)/reports/eco_change.png
 exit

@@ -13,6 +13,7 @@ read_db $::env(ECO_START)/6_final.odb
 
 set eco_dir $::env(ECO_DIR)
 set reports $eco_dir/reports
+set prefix  $::env(ECO_NET_PREFIX)
 file mkdir $reports
 
 set eco_gates {}
@@ -113,7 +114,7 @@ dict for {name driver} $eco_start_nets {
 
 proc net_of {name} {
     if {![dict exists $::nets $name]} {
-        set net_name "eco2_$name"
+        set net_name "$::prefix$name"
         if {[$::block findNet $net_name] ne "NULL"} { error "eco: net $net_name exists already" }
         dict set ::nets $name [odb::dbNet_create $::block $net_name]
     }
@@ -440,7 +441,7 @@ if {[info exists eco_buffer_span]} {
             continue
         }
         take_spare $buffer
-        set name buffer_[regsub {^eco2_} [$net getName] {}]
+        set name buffer_[string range [$net getName] [string length $prefix] end]
         dict set taken $name $buffer
         set out [net_of $name]
         foreach load [$net getITerms] {
@@ -558,6 +559,6 @@ source flow/scenes.tcl
 estimate_parasitics -placement
 write_slack_summary $reports/eco_edit_summary.rpt $scenes
 puts [exec cat $reports/eco_edit_summary.rpt]
-report_checks -through [get_nets eco2_*] -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+report_checks -through [get_nets ${prefix}*] -path_delay max -group_path_count 5 -fields {slew cap fanout} \
     -digits 3 > $reports/eco_edit_timing.rpt
-report_checks -through [get_nets eco2_*] -path_delay min -group_path_count 5 -digits 3 >> $reports/eco_edit_timing.rpt
+report_checks -through [get_nets ${prefix}*] -path_delay min -group_path_count 5 -digits 3 >> $reports/eco_edit_timing.rpt
