@@ -101,9 +101,12 @@ set_false_path -hold                             -to   $scan_out
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and released through two-flop
-# synchronizers in each domain. The pin to the first stages is bounded by one
-# core period, and has no hold check because release is resynchronized.
+# Each reset pin clears its own domain at once and is released there
+# through a two-flop synchronizer. At the other domain's end of the register
+# port the pin is the data input of a two-flop synchronizer, so that end sees
+# both its assertion and its release on its own clock. The pin to the first
+# stages, clear and data inputs alike, is bounded by one core period, and has
+# no hold check because every path from it is resynchronized.
 set reset_pins [get_ports {rst_core_n rst_reg_n}]
 set_max_delay -ignore_clock_latency $core_period -from $reset_pins
 set_false_path -hold                             -from $reset_pins
@@ -116,7 +119,10 @@ set_false_path -hold                             -from $reset_pins
 # two-flop synchronizers, and the held address, data and read buses are stable
 # while the toggle crosses. Each direction is bounded by one core period so the
 # held buses settle before the synchronized toggle is used, and carries no hold
-# check because the clocks are asynchronous.
+# check because the clocks are asynchronous. The same bound covers the clear
+# of the toggles and the held read data, which either end's synchronizer
+# releases: the other end is then still held in reset, so those flops keep
+# their value whatever the phase of the release.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg]  -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold                             -from [get_clocks clk_reg]  -to [get_clocks clk_core]

@@ -26,6 +26,14 @@ top      = "azdec_saturation_tb"
 files    = ["build/eco3/src/tb/azdec_saturation_tb.sv"]
 plusargs = ["+seed=1"]
 
+# ECO 3's clear of the toggles and the held read data, which each end's
+# reset synchronizer drives into flops of the other domain
+[[crossing]]
+scheme = "other"
+from   = ["u_reg_port.u_front_rst_sync.stage[1]", "u_reg_port.u_back_rst_sync.stage[1]"]
+to     = ["u_reg_port.held_rdata", "u_reg_port.return_toggle", "u_reg_port.request_toggle"]
+reason = "the clear asserts with the later of the two ends' resets, when the flops' own end is already held and they keep their value, and either end's release lifts it while the other end is still held, so their next state is their own value (specification, section 3.2)"
+
 # Decks as at a release: the kit's extra rules run on one core and take
 # over an hour at this size
 [decks]
