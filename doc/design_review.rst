@@ -38,10 +38,14 @@ No.   Failing case                                Severity  Fix                 
 3     Each burst start waited up to 24 cycles     medium    First-line and first-output seeds are  ``test=bursts``,
       for the first line's seeds.                           computed at commit; TUSER waits only   ``test=workload``
                                                             while BUSY (spec. 5.3).
-4     The register handshake breaks under a       high      Both ends of the handshake are reset   ``test=reset_core``,
-      reset of one domain alone: a core reset               by either reset, each synchronized     ``test=reset_reg``,
-      replays the last write, a reg reset starts            into the other domain (spec. 6.2).     ``test=reset_both``
-      an access that nobody made.
+4     The register handshake breaks under a       high      Each end is cleared by its own reset   ``test=reset_core``,
+      reset of one domain alone: a core reset               at once and by the other through a     ``test=reset_reg``,
+      replays the last write, a reg reset starts            two-flop synchronizer on its own       ``test=reset_both``,
+      an access that nobody made.                           clock. The toggles and the held read   reset bench
+                                                            data are cleared only while both ends
+                                                            are held, and the held request is
+                                                            frozen while the front end is held
+                                                            (spec. 3.2, 6.2).
 5     The strip length was unchecked: 16 bins     medium    Only even values 64 to 512 are         ``test=strip``
       make read and write-back meet, 514 wraps              accepted; others are refused and set
       the address, odd values fail every line.              STRIP_LEN_ERR (interface 3.5).
@@ -84,11 +88,11 @@ R2    Seeds stepped across lines in 40 bits       high      Seed terms and recur
       0.5 cycle after 4,096; a model with the               by 2^-19 cycle and checked against
       same recursions hides it.                             exact evaluation (spec. 4.9).
 R3    A reset of one domain clears the request    high      Assertion and release of each reset    ``test=reset_reg``,
-      toggle, whose change and the reset reach              are synchronized into the other        ``test=reset_core``
-      the other domain a cycle apart, so the                domain, received toggles pass two
-      core repeats the last commit, or the                  more flops, and the synchronized
-      return toggle acknowledges a lost                     reset blocks the strobes and clears
-      request.                                              the toggle history (spec. 6.2).
+      toggle, whose change and the reset reach              reach the other end through a          ``test=reset_core``,
+      the other domain a cycle apart, so the                two-flop synchronizer, received        reset bench
+      core repeats the last commit, or the                  toggles pass two more flops, and the
+      return toggle acknowledges a lost                     toggles are cleared only while both
+      request.                                              ends are held (spec. 3.2, 6.2).
 R4    After a core reset in mid-burst the reader  medium    After a core reset every beat is       ``test=malformed``,
       goes on without TUSER, and the next TUSER             dropped until a TUSER finds a          ``test=reset_core``
       can arrive before the parameters are                  committed set; DROPPED reports it
@@ -122,17 +126,26 @@ clock periods and the reset length are plusargs (``+core_period_ps``,
 periods, and a shorter one stops the bench with an error.
 
 ``make reset-bench`` runs it at 155 MHz and 50 MHz. ``make reset-bench-rates``
-runs it at the four pairs of rates of the specification's reset table, each at
+runs it at the six pairs of rates of the specification's reset table, each at
 the minimum that the rule of section 3.2 gives, rounded up to the next ns, and
-fails a pair whose minimum differs from the table. ``make reset-bench-test``
-must see the bench fail on three copies of the register port. One has a core
-end not cleared by ``rst_reg_n``, one a register end not cleared by
-``rst_core_n``, and one sends the request across as a one-cycle ``clk_reg``
-pulse instead of a toggle. The third runs at 25 MHz and 50 MHz, the only pair
-of the table at which ``clk_core`` can miss the pulse, and it passes the bench
-at the other three pairs. It is a crossing fault, caught by an access without
-reset. No reset fault was found that only a slower pair exposes, because
-either reset clears both ends of the handshake at its assertion.
+fails a pair whose minimum differs from the table. The register port of the
+frozen RTL, which releases 2.1 and 2.2 carry, fails the bench
+(``make reset-bench-frozen``): a core reset clears ``reg_ack`` between
+``clk_reg`` edges. The mended port of ECO 3 passes it at the six pairs
+(``make eco3-reset-bench-rates``).
+
+``make eco3-reset-negative`` must see the bench fail on seven copies of the
+mended register port. Two clear one end at once by the other domain's pin, as
+the frozen port does, and must fail on the end's output changing between its
+clock edges (the core's access strobe at ``rst_reg_n``, ``reg_ack`` and
+``reg_rdata`` at ``rst_core_n``). Two leave one end uncleared by the other
+pin. One clears the toggles and the held read data by either end alone. One
+lets the held request follow the pins while the front end is in reset, and
+must fail on an access that was not requested, at 25 MHz and 50 MHz. The last
+sends the request across as a one-cycle ``clk_reg`` pulse instead of a toggle,
+also at 25 MHz and 50 MHz, the only pair of the table at which ``clk_core``
+can miss the pulse. It is a crossing fault, caught by an access without
+reset.
 
 The table below gives the run that covers each reset case.
 
@@ -146,12 +159,19 @@ Datapath carries on through a register reset        ``test=reset_reg``,
 Reset longer than the minimum (300 to 400 ns)       ``test=reset_core``,
                                                     ``test=reset_reg``,
                                                     ``test=reset_both``
-Minimum reset in every cycle of an access, at       reset testbench, four pairs of
-``clk_core`` 25 and 155 MHz and ``clk_reg`` 25      rates (table below)
-and 50 MHz, eight phases
-``reg_ack``, ``s_axis_tready`` and                  reset testbench (from the
-``m_axis_tvalid`` low during the reset              assertion on), top-level runs
-                                                    (from the second or third edge)
+Minimum reset in every cycle of an access, at       reset testbench, six pairs of
+``clk_core`` 25, 155 and 175 MHz and ``clk_reg``    rates (table below)
+25 and 50 MHz, eight phases
+``s_axis_tready`` and ``m_axis_tvalid`` low         reset testbench (from the
+during a core reset, ``reg_ack`` low during a       assertion on), top-level runs
+register reset                                      (from the fourth ``clk_reg`` edge)
+``reg_ack`` low from the third ``clk_reg`` edge     reset testbench, top-level runs
+of a core reset, and high before it only for an     (from the fourth edge)
+access performed before the assertion
+Access strobe unchanged at the assertion of         reset testbench
+``rst_reg_n`` alone, ``reg_ack`` and
+``reg_rdata`` unchanged at the assertion of
+``rst_core_n`` alone
 Request lowered in the reset: never acknowledged    reset testbench
 and not performed after it
 Request held through the reset: performed and       reset testbench,

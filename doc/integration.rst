@@ -166,12 +166,16 @@ corner (run 011, own timing). The clock latencies and the port budgets that
 the chip must meet are given in doc/timing.rst, sections 3 and 4.
 
 Both resets are asserted asynchronously and released through a two-flop
-reset synchronizer in their own domain, and each is also synchronized into
-the other domain to clear its end of the register port handshake. The flops
-of a domain leave reset at the second rising edge of its clock after the
-release. While ``rst_core_n`` is low, ``s_axis_tready``, ``m_axis_tvalid``
-and ``reg_ack`` are low. While ``rst_reg_n`` is low, ``reg_ack`` is low and
-no request is taken. A reset must be held low for at least 250 ns, and for at
+reset synchronizer in their own domain. Each also clears the other domain's
+end of the register port handshake through a two-flop synchronizer on that
+domain's clock, for its assertion as well as its release, so neither pin
+changes a flop of the other domain between that domain's clock edges. The
+flops of a domain leave reset at the second rising edge of its clock after
+the release. While ``rst_core_n`` is low, ``s_axis_tready`` and
+``m_axis_tvalid`` are low, and ``reg_ack`` is low from the third rising edge
+of ``clk_reg`` after the assertion (before it, only an access performed
+before the assertion can be acknowledged). While ``rst_reg_n`` is low,
+``reg_ack`` is low and no request is taken. A reset must be held low for at least 250 ns, and for at
 least nine ``clk_reg`` cycles plus nine ``clk_core`` cycles, so that no
 toggle or request of the handshake survives it (specification, section 3.2).
 The minimum for some pairs of rates is given below.

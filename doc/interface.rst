@@ -11,11 +11,14 @@ azdec: Ports, Registers and Outcomes
 ========
 
 The ports, their widths, clocks and functions are listed in the specification,
-section 2. Input ports on ``clk_core`` and ``clk_reg`` are captured by a
-register before any logic, and output ports leave straight from registers.
-Scan ports are only used in ``shift`` mode. In the RTL ``scan_out`` is tied
-low and ``scan_in`` is unused, so that the RTL, the netlist and the LEF view
-have the same ports.
+section 2. The register port's inputs are captured by a register before any
+logic. The stream inputs pass the handshake logic of their buffer first
+(``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tlast`` and ``s_axis_tuser``
+the accept gate and mux of the input skid buffer, ``m_axis_tready`` the
+pointers and valid of the output buffer). Output ports leave straight from
+registers. Scan ports are only used in ``shift`` mode. In the RTL
+``scan_out`` is tied low and ``scan_in`` is unused, so that the RTL, the
+netlist and the LEF view have the same ports.
 
 2. Streams
 ==========
@@ -27,8 +30,9 @@ The input stream takes one beat in every cycle in which ``s_axis_tvalid`` and
   back-pressure,
 - line control is issuing zero-valued pairs for a line that ended early,
 - a TUSER beat waits for the armed set's seeds (status BUSY),
-- ``rst_core_n`` is low, or its release has not yet passed the reset
-  synchronizer.
+- from the assertion of ``rst_core_n`` up to the third rising edge of
+  ``clk_core`` after its release (``s_axis_tready`` is first high after that
+  edge, so the first beat can be taken at the fourth).
 
 With ``m_axis_tready`` held high and a well-formed stream, the block takes a
 beat in every cycle, also across line and burst boundaries.
@@ -72,8 +76,9 @@ Address    Name             Access  Reset        Contents
 0x20-0x2F  BANK1_TAP0..15   RW      0            bank 1 tap h(k) at 0x20 + k, bits 15:0 signed
 =========  ===============  ======  ===========  ==============================================
 
-K0 to BANK form the shadow set. Writing them changes nothing in the datapath
-until a commit. A tap register reads back bits 15:0 with bits 31:16 zero.
+K0, K1, K2, T_START, DT, T_OUT_START, STRIP_LEN and BANK form the shadow
+set. Writing them changes nothing in the datapath until a commit. A tap
+register reads back bits 15:0 with bits 31:16 zero.
 
 3.2 Status
 ----------
@@ -93,7 +98,8 @@ Bit    Name             Kind    Set when
 9      SHORT_LINE       sticky  a line ended early (TLAST or TUSER)
 10     LONG_LINE        sticky  an excess beat was dropped
 11     BANK_LOCKED      sticky  a write to a tap register was refused
-12     DROPPED          sticky  a beat was dropped outside a burst
+12     DROPPED          sticky  a beat was dropped (each beat of a dropped
+                                burst, and each beat outside any burst)
 13     SATURATED        sticky  a saturated output beat was transferred (3.7)
 =====  ===============  ======  ================================================
 
@@ -113,10 +119,10 @@ A set names its coefficient bank, so an activation uses exactly the bank that
 was committed. A bank is locked while it is named by the armed set, by the
 active set, or by the previous active set while DRAINING is high. A write to a
 tap register of a locked bank is refused: the tap keeps its value and
-BANK_LOCKED is set. DRAINING is set at an activation that changes the bank and
-clears once the previous burst's last beat has passed the filter stage, which
-is at most 32 cycles of ``advance`` later. Software loads the free bank, writes
-BANK and commits.
+BANK_LOCKED is set. DRAINING is set at an activation that changes the bank of
+an active set and clears 32 cycles of ``advance`` after the activation, by
+which time the previous burst's last beat has passed the filter stage.
+Software loads the free bank, writes BANK and commits.
 
 3.5 Strip length
 ----------------
@@ -150,8 +156,14 @@ read of STATUS state bits                          the value in the ``clk_core``
 first access after ``rst_core_n`` is released      performed on the reset register map
 first access after ``rst_reg_n`` is released       taken in the first ``clk_reg`` cycle in which
                                                    ``reg_req`` is sampled high
-access in flight at a reset of either domain       performed or not, never acknowledged and
-                                                   never repeated (specification, section 6.2)
+access in flight when ``rst_reg_n`` is asserted    performed or not, never acknowledged
+                                                   (specification, section 6.2)
+access in flight when ``rst_core_n`` is asserted   performed or not; ``reg_ack`` can rise only
+                                                   at one of the first three rising edges of
+                                                   ``clk_reg`` after the assertion, and only
+                                                   for an access performed before it, and is
+                                                   low after the third until the reset ends
+                                                   (specification, section 6.2)
 TUSER beat after a core reset before any commit    burst dropped, DROPPED set
 write of SAT_COUNT in the cycle in which a         the count is cleared and that transfer is
 saturated transfer is counted                      counted, so SAT_COUNT reads 1

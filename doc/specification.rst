@@ -100,27 +100,51 @@ uncertainty is 3% of each period and hold uncertainty is 50 ps.
 ----------
 
 Both resets are asserted asynchronously and released synchronously, each in
-its own domain through a two-flop reset synchronizer. Each reset is also
-synchronized into the other domain, where it clears that domain's end of the
-register port handshake. The flops of a domain leave reset at the second
-rising edge of its clock after the release (for an end of the handshake, after
-the later release of the two pins). In test mode (``scan_mode`` high) the
-reset pins drive the flops directly.
+its own domain through a two-flop reset synchronizer. Each end of the register
+port handshake is cleared in the same way by the pin of its own domain (the
+front end by ``rst_reg_n``, the core end by ``rst_core_n``). The other pin
+clears an end only once that pin's assertion, as well as its release, has
+passed a two-flop synchronizer on the end's own clock. Neither pin therefore
+changes a flop of the other domain between that domain's clock edges (at
+``rst_reg_n`` alone the access strobe of the core end changes only at
+``clk_core`` edges, and at ``rst_core_n`` alone ``reg_ack`` and ``reg_rdata``
+change only just after rising edges of ``clk_reg``). The request and return
+toggles and the held read data, which the other domain samples, are cleared
+only while both ends are held in reset, so none of them changes while the
+other domain may still sample it. The held request (the copies of
+``reg_we``, ``reg_addr`` and ``reg_wdata``) is never reset. It does not change while the front end is in reset, because the
+core end may still perform an access in flight until its synchronizer has
+taken the assertion. The flops of a domain leave reset at the second rising
+edge of its clock after the release (for an end of the handshake, after the
+later release of the two pins). In test mode (``scan_mode`` high) each pin
+drives the flops of its own domain directly, and both ends are out of reset
+while both pins are high.
 
-While ``rst_core_n`` is low, ``s_axis_tready``, ``m_axis_tvalid`` and
-``reg_ack`` are low. The register map returns to its reset values, every beat
-in flight is lost, no set is armed or active, and the SRAM contents are left as
-they are. While ``rst_reg_n`` is low, ``reg_ack`` is low and no request is
-taken. The datapath and the register map carry on unchanged.
+While ``rst_core_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
+The register map returns to its reset values at once, every beat in flight is
+lost, no set is armed or active, and the SRAM contents are left as they are. An
+access that was performed before the assertion can still be acknowledged, but
+``reg_ack`` can rise only at one of the first three rising edges of ``clk_reg``
+after the assertion, and only for such an access. After the third of these
+edges ``reg_ack`` is low until the reset ends.
+
+While ``rst_reg_n`` is low, ``reg_ack`` is low and no request is taken. The
+core end can still perform an access that was in flight at the first three
+rising edges of ``clk_core`` after the assertion (two for its synchronizer and
+one for phase), and that access is never acknowledged. The datapath and the
+register map carry on unchanged.
 
 Each reset must be held low for at least **250 ns**, and for at least nine
 ``clk_reg`` cycles plus nine ``clk_core`` cycles. With ``clk_core`` at
 155 MHz and ``clk_reg`` at 50 MHz the 250 ns decide (the cycles add up to
-about 238 ns). The cycles cover the reset synchronizers of both domains (two
-cycles of each clock), one complete register access in flight (six cycles of
-each clock, section 6.1) and one more cycle of each clock for the phase of the
-two crossings, so that no toggle or request of the handshake survives a
-reset. The minimum for some pairs of rates is given below.
+about 238 ns). The handshake needs each pin low until the synchronizer of
+the other domain has taken the assertion (two cycles of the other clock and
+one for phase), so that both ends clear the toggles. The nine cycles of each
+clock cover this with one complete register access in flight (six cycles of
+each clock, section 6.1), the two reset synchronizers (two cycles of each
+clock) and one more cycle of each clock for the phase of the two crossings, so
+that no toggle or request of the handshake survives a reset. The minimum for
+some pairs of rates is given below.
 
 =============  ============  =================
 ``clk_core``   ``clk_reg``   Minimum reset
@@ -136,10 +160,10 @@ reset. The minimum for some pairs of rates is given below.
 The reset bench takes clock periods in steps of 50 ps, so it runs the
 175 MHz rows at 5.70 ns, which gives the same minimums.
 
-An access requested when both resets are released is acknowledged at the
-fourth rising edge of ``clk_reg`` after the eighth rising edge of ``clk_core``
-at the earliest: two edges for the reset synchronizer of the core end, and six
-for the crossing and the access.
+For an access requested when both resets are released, ``reg_ack`` rises at
+the fourth rising edge of ``clk_reg`` after the eighth rising edge of
+``clk_core`` at the earliest: two edges for the reset synchronizer of the core
+end, and six for the crossing and the access.
 
 3.3 Modes
 ---------
@@ -310,7 +334,7 @@ The scale from input to output is therefore the filter's gain:
 The longest burst is 4,096 lines. The seed terms carry 20 fraction bits below
 the 40-bit phase, so the truncation in S(c, tau) gives an error of at most
 2^-60 cycle in each of V, F and G. After n steps the error in V is at most
-(1 + n + n*(n-1)/2) * 2^-60, about 1.125 * 2^-37 cycle at n = 4,095. The
+(1 + n + n*(n-1)/2) * 2^-60, about 2^-37 cycle at n = 4,095. The
 truncation of the line seeds to 40 bits adds at most 2^-40 to P0, D0 and E.
 Within a line an error in E reaches bin b multiplied by b*(b-1)/2, and an error
 in D multiplied by b. At bin 511 of line 4,095 the total stays below 2^-19 cycle
@@ -393,9 +417,20 @@ them until it sees ``reg_ack``. The block performs the access once, in the
 ``clk_core`` domain, then raises ``reg_ack``. For a read, ``reg_rdata`` is
 valid while ``reg_ack`` is high. The master then lowers ``reg_req``, and the
 block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low.
-An access takes about 2 ``clk_reg`` cycles in the front end, 6 ``clk_core``
-cycles for the crossing and the access, and 4 ``clk_reg`` cycles for the return
-crossing, so about 160 ns in all.
+
+``reg_ack`` rises within 6 ``clk_reg`` cycles plus 8 ``clk_core`` cycles of
+the rise of ``reg_req``: 2 ``clk_reg`` cycles to sample ``reg_req`` and launch
+the request toggle, 6 ``clk_core`` cycles for the crossing and the access (one
+of them for the phase of the synchronizer), 4 ``clk_reg`` cycles for the
+return crossing (one of them for phase), and one ``clk_core`` cycle for the
+wires of each crossing, which the constraints bound to one core period. With
+``clk_core`` at 155 MHz and ``clk_reg`` at 50 MHz that is at most
+120 ns + 51.6 ns, about 172 ns. ``reg_ack`` falls at the second rising edge of
+``clk_reg`` after ``reg_req`` falls, in the front end alone, whatever
+``clk_core`` does. A read and a write are performed at the same point of an
+access (the one ``clk_core`` cycle of its access strobe), so the outcomes of
+the interface document, section 3.6, for an access in the cycle of an event
+apply to both alike.
 
 A request toggle carries the access into ``clk_core`` through a two-flop
 synchronizer and two further flops, and a return toggle carries the
@@ -406,13 +441,17 @@ as qualified buses.
 6.2 Accesses and resets
 -----------------------
 
-A reset of either domain clears both ends of the handshake. An access in flight
-when a reset is asserted may have been performed or not, and is never
-acknowledged. No access is repeated by a reset, and no access is started that
-the master did not request. If ``reg_req`` is still high when the reset ends,
-that request is taken as a new one and is performed and acknowledged once. An
-access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` is
-released.
+A reset of either domain clears both ends of the handshake (section 3.2). An
+access in flight when a reset is asserted may have been performed or not. At
+``rst_reg_n`` it is never acknowledged. At ``rst_core_n`` it can still be
+acknowledged if it was performed before the assertion, but only at one of the
+first three rising edges of ``clk_reg`` after it. After the third of these
+edges ``reg_ack`` is low until the reset ends. A reset repeats no access by
+itself, and no access is started that the master did not request. If ``reg_req`` is still high when the reset ends, that
+request is taken as a new one, with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+as they stand when it is sampled, even if it was acknowledged before the
+reset, and it is performed and acknowledged once. An access may start in the
+first ``clk_reg`` cycle after ``rst_reg_n`` is released.
 
 7. Registers
 ============
@@ -1007,3 +1046,41 @@ which covers every address of the read path. The counter's flops keep
 their spare names; the sign-off's equivalence check passed on them without
 a name map (runs 035 and 036), and the project's proof (``make eco-equiv``)
 gives them the patched synthesis's register names first.
+
+12. ECO 3: register port resets (release 2.3)
+=============================================
+
+Release 2.3 is release 2.2's base layers with the reset structure of the
+register port handshake of section 3.2, made in metal only. The ID stays
+0x415A4403, so releases 2.2 and 2.3 read the same version, and a chip that
+needs to tell them apart must do so by its own records. The change is patch
+``eco/0007-rtl-reset-handshake.patch`` on ECO 2's patched copy and a
+scripted stage on release 2.2's routed database (``make eco3-route-all``),
+which fails unless its start DEF is release 2.2's (md5
+88c04c59d1b5fef28a180b5427f5beb5). The edit in ``eco/reset_handshake_edit.tcl``
+is given below in nets of release 2.2.
+
+=====================================  ==================================================
+Change                                 Cells and nets
+=====================================  ==================================================
+each end's synchronizer cleared by     clear pins of ``u_front_rst_sync`` and
+its own pin, the other pin as data     ``u_back_rst_sync`` from the pins' input buffers
+                                       (``rebuffer23919``, ``rebuffer23917``), and the
+                                       first stage's D from the other pin's buffer
+test-mode bypass                       unchanged: both ends out of reset while both
+                                       pins are high (``u_reg_port._330_``)
+toggles and held read data cleared     spare nor2 of a leaf of each end's reset tree
+while both ends are held               (``rebuffer11303``, ``rebuffer11308``) and four
+                                       spare inv_2 to 20 clear pins and two buffers of
+                                       the core end's tree that drive read data alone
+held request frozen in a front reset   spare mux2, hold = front_rst_n ? request : 1,
+                                       feeds the select tree of the held bus in place of
+                                       ``request``; the request logic and the scan chain
+                                       that tap the tree take ``request`` (one spare
+                                       inv_2 for the launch decode)
+=====================================  ==================================================
+
+The change takes 7 spare gates (clusters 20 and 01), adds, removes, resizes
+and moves no cell, and reroutes 29 nets with every other wire held. The
+equivalence proof of the ECO's netlist against the patched RTL is the
+sign-off of the mapping.
