@@ -112,11 +112,12 @@ ci-eco-stage:
 	$(SIGNOFF_ECO3) --only lock,design,bench --out $(CI_DIR)/eco3_function > $(CI_DIR)/eco3_function.log 2>&1; \
 	    status=$$?; tail -n 12 $(CI_DIR)/eco3_function.log; exit $$status
 
-# The frozen register port failing the reset bench; resets in every cycle
-# of a register access at the six pairs of clock rates of the
-# specification on ECO 3's mended port, and the bench's negative test
+# The frozen register port failing the reset bench and the port check;
+# resets in every cycle of a register access and the port check at the six
+# pairs of clock rates of the specification on ECO 3's mended port, and
+# their negative test
 ci-reset:
-	$(MAKE) reset-bench-frozen eco3-reset-bench-rates eco3-reset-negative
+	$(MAKE) reset-bench-frozen eco3-reset-bench-rates eco3-reset-port-check eco3-reset-negative
 
 # The flow at full size to placement, then through detailed routing to the
 # GDS that the sign-off configuration names

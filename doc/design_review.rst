@@ -134,18 +134,33 @@ frozen RTL, which releases 2.1 and 2.2 carry, fails the bench
 ``clk_reg`` edges. The mended port of ECO 3 passes it at the six pairs
 (``make eco3-reset-bench-rates``).
 
-``make eco3-reset-negative`` must see the bench fail on seven copies of the
-mended register port. Two clear one end at once by the other domain's pin, as
-the frozen port does, and must fail on the end's output changing between its
-clock edges (the core's access strobe at ``rst_reg_n``, ``reg_ack`` and
-``reg_rdata`` at ``rst_core_n``). Two leave one end uncleared by the other
-pin. One clears the toggles and the held read data by either end alone. One
-lets the held request follow the pins while the front end is in reset, and
-must fail on an access that was not requested, at 25 MHz and 50 MHz. The last
-sends the request across as a one-cycle ``clk_reg`` pulse instead of a toggle,
-also at 25 MHz and 50 MHz, the only pair of the table at which ``clk_core``
-can miss the pulse. It is a crossing fault, caught by an access without
+The port check (``tb/azdec_reg_port_reset_tb.sv``, ``make
+eco3-reset-port-check``) runs the register port alone with 400 random resets
+of either pin or both at each of the six pairs, and checks the rules of
+specification 3.2 on the port's own nets: each end's reset changes only at a
+rising edge of its clock or an edge of its own pin, the other pin clears it
+by the third rising edge of its clock, the request toggle keeps its value in
+a front end reset until the core end is cleared, the return toggle and the
+held read data keep theirs in a core end reset until the front end is
+cleared, and the held request keeps its value while the front end is in
 reset.
+
+``make eco3-reset-negative`` plants seven faults in copies of the mended
+register port, and each must fail the reset bench or the port check. Two
+clear one end at once by the other domain's pin, as the frozen port does,
+and the bench must fail on the end's output changing between its clock edges
+(the core's access strobe at ``rst_reg_n``, ``reg_ack`` and ``reg_rdata`` at
+``rst_core_n``). Two leave one end uncleared by the other pin. One clears the
+toggles and the held read data by either end alone. One lets the held
+request follow the pins while the front end is in reset, and the bench must
+fail on an access that was not requested, at 25 MHz and 50 MHz. The last
+sends the request across as a one-cycle ``clk_reg`` pulse instead of a
+toggle, also at 25 MHz and 50 MHz, the only pair of the table at which
+``clk_core`` can miss the pulse. It is a crossing fault, caught by an access
+without reset. The reset bench alone misses the uncleared core end and the
+toggles cleared by either end alone (run 048): the synchronizers' latency
+keeps both from changing what its master sees in zero delay, and only the
+port check's rules catch them.
 
 The table below gives the run that covers each reset case.
 

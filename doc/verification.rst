@@ -62,10 +62,16 @@ layout checks on the layout of run 012).
 ==============================  ==============================================  =================
 Bench or check                  Covers                                          Result
 ==============================  ==============================================  =================
-reset testbench                 each reset and both at the minimum length, in   23,526 cases pass
-(``make reset-bench-rates``)    every ``clk_reg`` and ``clk_core`` cycle of an  (four pairs)
-                                access, eight phases, random start, at
-                                155/50, 25/50, 155/25 and 25/25 MHz
+reset testbench                 each reset and both at the minimum length, in   40,410 cases pass
+(``eco3-reset-bench-rates``)    every ``clk_reg`` and ``clk_core`` cycle of an  on ECO 3's port
+                                access, eight phases, random start, at the six  (run 048); the
+                                pairs of rates of specification 3.2             frozen port fails
+port reset check                the register port alone: each end's reset       pass at six pairs
+(``eco3-reset-port-check``)     changes only at its own clock or pin, the       on ECO 3's port
+                                other pin reaches it by the third edge, the     (run 048); the
+                                toggles, held read data and held request keep   frozen port fails
+                                their value as section 3.2 states, 400 random
+                                resets
 scan shift (``check-scan``)     a pattern through each of the 16 chains of      pass
                                 the final netlist at its layout length
 four-state reset                no control output unknown after reset, RTL      pass
@@ -75,8 +81,13 @@ model self-tests                the model against hand-worked cases and the     
 ==============================  ==============================================  =================
 
 Each of these checks fails on a bad input in its negative test
-(``reset-bench-test``, ``check-scan-test``, ``check-xprop-test``, and the
-40-bit seed variant of ``model/check_phase_error.py``).
+(``eco3-reset-negative`` for the reset bench and the port check together,
+``check-scan-test``, ``check-xprop-test``, and the 40-bit seed variant of
+``model/check_phase_error.py``). The reset bench alone misses two of the
+seven faults of its negative test, which the port check catches: a core end
+that ``rst_reg_n`` never clears, and toggles and held read data cleared by
+either end alone. Both change nothing that the bench's master sees in zero
+delay, because the synchronizers' latency hides them.
 
 3. Coverage and mutants
 =======================
@@ -233,8 +244,10 @@ final netlist against the patched RTL    pass (sign-off ``equiv`` and ``rtl``);
                                          (``make eco-equiv``)
 scan shift through all 16 chains         pass on the ECO's netlist (own checks,
                                          run 036)
-saturation and reset benches, patched    pass, with their negative tests (CI)
-RTL
+saturation bench, patched RTL            pass, with its negative tests (CI)
+reset bench of the changed lock          fails on ECO 2's register port, which is
+                                         the frozen port
+                                         (``reset-bench-frozen``); ECO 3 mends it
 saturation bench, ECO's final netlist    pass: 107 lines ended early, SHORT_COUNT
                                          swept with the read and the clear (run
                                          045, 3,078 s; run 038 before it)

@@ -22,7 +22,8 @@ ECO3        = $(MAKE) --no-print-directory $(ECO3_VARS)
 .PHONY: eco3-src eco3-route-all eco3-equiv eco3-equiv-synth eco3-checks-155mhz eco3-checks-175mhz \
         eco3-views eco3-timing-summary eco3-image eco3-power-corners eco3-saturation-bench-netlist \
         eco3-bench eco3-bench-175mhz eco3-saturation-bench eco3-bench-test eco3-saturation-bench-test \
-        eco3-reset-bench eco3-reset-bench-test eco3-reset-bench-rates eco3-reset-negative
+        eco3-reset-bench eco3-reset-bench-test eco3-reset-bench-rates eco3-reset-port-check \
+        eco3-reset-negative
 
 # ----------------------------------------------------------------------------
 # Patched copy and layout
@@ -53,22 +54,25 @@ eco3-bench eco3-bench-175mhz eco3-saturation-bench eco3-bench-test eco3-saturati
 eco3-reset-bench eco3-reset-bench-test: eco3-%:
 	$(ECO3) eco-$*
 
-# The reset bench at the six pairs of clock rates, and its negative test,
-# on the patched copy's register port and bench
+# The reset bench and the port check at the six pairs of clock rates, and
+# their negative test, on the patched copy's register port and bench
 ECO3_RESET = RESET_DIR=$(ECO3_DIR)_reset RESET_RTL="$(ECO3_RTL)" RESET_TB=$(ECO3_SRC)/tb/azdec_reset_tb.sv
 
 eco3-reset-bench-rates: eco3-src
 	$(MAKE) --no-print-directory reset-bench-rates $(ECO3_RESET)
+
+eco3-reset-port-check: eco3-src
+	$(MAKE) --no-print-directory reset-port-check $(ECO3_RESET)
 
 eco3-reset-negative: eco3-src
 	$(MAKE) --no-print-directory reset-bench-test $(ECO3_RESET)
 
 # Releases 2.1 and 2.2 have the register port of the frozen RTL, in which
 # each reset pin clears the other domain's end between that domain's clock
-# edges, and the reset bench must fail on it. The bench stops at its fifth
-# error, which the core reset's cases reach first (reg_ack cleared between
-# clk_reg edges); the core end's fault at rst_reg_n is planted in the
-# patched copy by eco3-reset-negative.
+# edges, and both the reset bench and the port check must fail on it. The
+# bench stops at its fifth error, which the core reset's cases reach first
+# (reg_ack cleared between clk_reg edges); the core end's fault at
+# rst_reg_n is planted in the patched copy by eco3-reset-negative.
 .PHONY: reset-bench-frozen
 reset-bench-frozen:
 	@status=0; $(MAKE) --no-print-directory reset-bench RESET_DIR=build/reset_frozen \
@@ -77,4 +81,8 @@ reset-bench-frozen:
 	if [ $$status -eq 0 ]; then echo "FAIL: the frozen register port passes the reset bench"; exit 1; fi; \
 	grep -q "^ERROR.*$$error" $$log || { echo "FAIL: no error '$$error' in $$log"; exit 1; }; \
 	grep '^ERROR' $$log | head -n 2; \
-	echo "PASS: the reset bench fails on the frozen register port, $$(grep -c "^ERROR.*$$error" $$log) x '$$error'"
+	echo "the reset bench fails on the frozen register port, $$(grep -c "^ERROR.*$$error" $$log) x '$$error'"; \
+	if $(MAKE) --no-print-directory reset-port-check RESET_DIR=build/reset_frozen > build/reset_frozen_port.log 2>&1; then \
+	    echo "FAIL: the frozen register port passes the port check"; exit 1; fi; \
+	grep -m 2 '^ERROR' build/reset_frozen/port/sim_*.log | head -n 2; \
+	echo "PASS: the reset bench and the port check fail on the frozen register port"

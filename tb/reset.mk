@@ -17,7 +17,13 @@ RESET_SIM     = $(subst {top},azdec_reset_tb,$(SIM_CMD)) \
                 $(subst {module},azdec,$(subst {seed},$(RESET_SEED),$(SIM_RANDOM))) +seed=$(RESET_SEED)
 export RESET_SIM RESET_MODELS RESET_TB
 
-.PHONY: reset-bench reset-bench-test reset-bench-rates
+# The register port alone against the reset rules of specification 3.2
+PORT_SIM   = $(subst {top},azdec_reg_port_reset_tb,$(SIM_CMD)) +seed=$(RESET_SEED)
+PORT_RTL   = $(filter %/azdec_reg_port.v %/azdec_reset_sync.v %/azdec_sync.v,$(RESET_RTL))
+PORT_PAIRS = 6450:20000 40000:20000 6450:40000 40000:40000 5700:20000 5700:40000
+export PORT_SIM
+
+.PHONY: reset-bench reset-bench-test reset-bench-rates reset-port-check
 
 # Every reset case on the RTL, from one random start
 reset-bench:
@@ -28,6 +34,20 @@ reset-bench:
 	    grep -E '^(cases|ERROR|RESET BENCH)' sim.log; \
 	    echo "reset bench: simulator exit $$status after $$(( $$(date +%s) - start )) s, log $(RESET_DIR)/bench/sim.log"; \
 	    test $$status -eq 0 && grep -q '^RESET BENCH PASS' sim.log
+
+# At the six pairs of rates, 400 resets each
+reset-port-check:
+	@mkdir -p $(RESET_DIR)/port
+	printf '%s\n' $(abspath tb/azdec_reg_port_reset_tb.sv $(PORT_RTL)) > $(RESET_DIR)/port/files.f
+	@failed=0; for pair in $(PORT_PAIRS); do \
+	    core=$${pair%:*}; reg=$${pair#*:}; log=$(RESET_DIR)/port/sim_$${core}_$${reg}.log; \
+	    ( cd $(RESET_DIR)/port && $(subst {files},files.f,$(PORT_SIM)) +core_period_ps=$$core +reg_period_ps=$$reg ) \
+	        > $$log 2>&1; status=$$?; \
+	    verdict=$$(grep '^PORT RESET CHECK' $$log); \
+	    echo "$$core ps / $$reg ps: exit $$status, $${verdict:-no verdict}"; grep -m 1 '^ERROR' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PORT RESET CHECK PASS' $$log; then failed=$$((failed + 1)); fi; \
+	done; \
+	echo "port reset check: $$failed of $(words $(PORT_PAIRS)) pairs failed"; test $$failed -eq 0
 
 # Copies of the RTL with a reset fault in the register port must fail
 reset-bench-test:

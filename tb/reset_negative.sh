@@ -4,8 +4,10 @@
 # ============================================================================
 #
 # Usage: tb/reset_negative.sh WORK RTL_FILE...
-# RESET_SIM, RESET_MODELS and RESET_TB come from tb/reset.mk. Each fault is
-# put into a copy of azdec_reg_port.v under WORK, never into the sources.
+# RESET_SIM, RESET_MODELS, RESET_TB and PORT_SIM come from tb/reset.mk. Each
+# fault is put into a copy of azdec_reg_port.v under WORK, never into the
+# sources, and runs in the reset bench and in the port check
+# (azdec_reg_port_reset_tb.sv); it counts as caught if either fails on it.
 
 set -u
 
@@ -22,6 +24,8 @@ verdict() {
 
 [ -n "${RESET_SIM:-}" ] || verdict FAIL "RESET_SIM is not set (run through make)"
 [ -f "$bench" ] || verdict FAIL "no reset bench at ${RESET_TB:-(RESET_TB not set)}"
+[ -n "${PORT_SIM:-}" ] || verdict FAIL "PORT_SIM is not set (run through make)"
+port_bench=$(cd "$(dirname "$0")" && pwd)/azdec_reg_port_reset_tb.sv
 original=""
 for file in $rtl; do
     [ -f "$file" ] || verdict FAIL "missing $file"
@@ -31,6 +35,7 @@ done
 
 faults=0
 caught=0
+bench_misses=""
 
 # name, description, sed expression on azdec_reg_port.v, bench plusargs,
 # and the error that the bench must report
@@ -55,14 +60,37 @@ try_fault() {
     (cd "$folder" && sh -c "$command") > "$folder/sim.log" 2>&1
     status=$?
     first=$(grep -m 1 '^ERROR at' "$folder/sim.log")
+    by_bench=0
     if [ $status -ne 0 ] && grep -q '^RESET BENCH FAIL' "$folder/sim.log" && [ -n "$first" ] &&
        grep -q "^ERROR.*$5" "$folder/sim.log"; then
-        caught=$((caught + 1))
-        echo "$1 ($2): caught, simulator exit $status"
-        echo "    $first"
-    else
-        echo "$1 ($2): NOT caught as '$5', simulator exit $status, log $folder/sim.log"
+        by_bench=1
     fi
+
+    port_sources=""
+    for file in $sources; do
+        case $(basename "$file") in
+            azdec_reg_port.v|azdec_reset_sync.v|azdec_sync.v) port_sources="$port_sources $file" ;;
+        esac
+    done
+    printf '%s\n' "$port_bench" $port_sources > "$folder/port_files.f"
+    command="$(echo "$PORT_SIM" | sed 's/{files}/port_files.f/') ${4:-}"
+    (cd "$folder" && sh -c "$command") > "$folder/port.log" 2>&1
+    port_status=$?
+    port_first=$(grep -m 1 '^ERROR at' "$folder/port.log")
+    by_port=0
+    if [ $port_status -ne 0 ] && grep -q '^PORT RESET CHECK FAIL' "$folder/port.log" && [ -n "$port_first" ]; then
+        by_port=1
+    fi
+
+    if [ $by_bench -eq 1 ] || [ $by_port -eq 1 ]; then
+        caught=$((caught + 1))
+        echo "$1 ($2): caught by the reset bench $( [ $by_bench -eq 1 ] && echo yes || echo NO), by the port check $( [ $by_port -eq 1 ] && echo yes || echo no)"
+        [ $by_bench -eq 1 ] && echo "    reset bench: $first"
+        [ $by_port -eq 1 ] && echo "    port check:  $port_first"
+    else
+        echo "$1 ($2): NOT caught (reset bench exit $status as '$5', port check exit $port_status), logs in $folder"
+    fi
+    [ $by_bench -eq 1 ] || bench_misses="$bench_misses $1"
 }
 
 # Either end cleared by the other pin at once, which changes its flops
@@ -93,6 +121,7 @@ try_fault launch_pulse "request crossing by a clk_reg pulse, at 25/50 MHz" \
     '/u_request_sync/,/);/ s/(request_toggle)/(launch)/; s/request_delay_1 ^ request_delay_2/request_delay_1 \& ~request_delay_2/' \
     '+core_period_ps=40000 +reg_period_ps=20000 +reset_ns=540' ''
 
+[ -z "$bench_misses" ] || echo "the reset bench alone misses:$bench_misses"
 if [ $caught -eq $faults ]; then
     verdict PASS "all $faults faults caught"
 fi
