@@ -241,6 +241,7 @@ eco-timing-summary:
 
 # Picture of the change: its nets and the spare clusters
 .PHONY: eco-image
+export ECO_IMAGE_AREA
 eco-image: $(ECO_DIR)/reports/eco_change.png
 $(ECO_DIR)/reports/eco_change.png: $(ECO_DIR)/6_final.def flow/eco_image.tcl
 	$(GUI_CMD) flow/eco_image.tcl > $(ECO_DIR)/logs/eco_image.log 2>&1

@@ -17,7 +17,7 @@ ECO3_VARS   = ECO_DIR=$(ECO3_DIR) ECO_PATCHES="$(ECO3_PATCHES)" ECO_START_DIR=$(
               ECO_START_MD5=88c04c59d1b5fef28a180b5427f5beb5 ECO_EDIT=eco/reset_handshake_edit.tcl \
               ECO_EDIT_CHECK= ECO_NET_PREFIX=eco3_ ECO_PIN_VIA_LAYER=Metal1 ECO_CONFIG=azdec_eco3 \
               ECO_FLOP_NAMES=$(ECO_DIR)/reports/eco_spares.rpt ECO_TAKEN=$(ECO3_TAKEN)
-ECO3        = $(MAKE) --no-print-directory $(ECO3_VARS)
+ECO3        = $(MAKE) --no-print-directory $(ECO3_VARS) ECO_IMAGE_AREA="200 0 560 600"
 
 .PHONY: eco3-src eco3-route-all eco3-equiv eco3-equiv-synth eco3-checks-155mhz eco3-checks-175mhz \
         eco3-views eco3-timing-summary eco3-image eco3-power-corners eco3-saturation-bench-netlist \

@@ -45,3 +45,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 045_release,552bb40,signoff (release; clean checkout; four configurations; one command),0.143,0.000,0.049,,0,1.802,,SIGNOFF PASS azdec 30 azdec_175mhz 30 azdec_eco2 31 azdec_eco2_175mhz 31 incl. record; DEF md5 ab1905cf and 88c04c59; own checks pass at both grades on both layouts; saturation bench passes on both final netlists; exit 0 after 7085 s
 046_ci,2949574,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 17 passed 0 failed in 1260 s after run 045; disk check 92.0 GB free; build folder 7.0 GB; DEF md5 ab1905cf and 88c04c59 again
 047_density_eco2,2674909,drc with the kit's density rules (one run; ECO 2's GDS; no metal fill),,,,,82,,,release 2.2 layout; density fails 11 minimum rules (Metal1 to Metal5 TopMetal1 TopMetal2 global; Metal2 to Metal5 800 um windows); no maximum broken; Activ 35.60% GatPoly 17.34% pass; main decks 0 items; 1411 s
+048_eco3,abad79c,eco (ECO 3 stage on release 2.2; project folder),0.077,,0.089,,0,,,ECO 3 metal-only on release 2.2 (DEF md5 88c04c59 rebuilt); 7 spares; 0 cells changed; 29 nets rerouted; 0 markers with Metal1 pin vias inside pins (1 without); DEF md5 967dca9a; own timing at 175 MHz; equivalence proved; reset bench 6 of 6 pairs; port check 6 of 6; negative test 7 of 7 (bench alone misses 2); frozen port fails both
