@@ -192,44 +192,35 @@ GRADE_CHECKS_175 = CHECK_DIR=build/checks_175mhz CHECK_FUNC_SDC=constraints/azde
 signoff: signoff-155mhz signoff-175mhz signoff-eco2-155mhz signoff-eco2-175mhz \
          signoff-eco3-155mhz signoff-eco3-175mhz
 
-signoff-155mhz: $(FLOW_DIR)/azdec.gds
+# One configuration's whole sign-off, then its own checks: $(1) names the
+# configuration and $(2) the make targets and variables of the checks
+define signoff_then_checks
 	status=0; \
-	signoff run signoff/azdec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks ir-estimate $(GRADE_CHECKS_155) || status=1; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(2) || status=1; \
 	exit $$status
+endef
+
+signoff-155mhz: $(FLOW_DIR)/azdec.gds
+	$(call signoff_then_checks,azdec,checks ir-estimate $(GRADE_CHECKS_155))
 
 signoff-175mhz: $(FLOW_DIR)/azdec.gds $(GRADE_DESIGN)
-	status=0; \
-	signoff run signoff/azdec_175mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks ir-estimate $(GRADE_CHECKS_175) || status=1; \
-	exit $$status
+	$(call signoff_then_checks,azdec_175mhz,checks ir-estimate $(GRADE_CHECKS_175))
 
 # Release 2.2: ECO 2 on release 2.1's layout, signed off at both grades
 # with the patched benches, followed by the project's checks on its layout
 signoff-eco2-155mhz: eco-route-all
-	status=0; \
-	signoff run signoff/azdec_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-checks-155mhz || status=1; \
-	exit $$status
+	$(call signoff_then_checks,azdec_eco2,eco-checks-155mhz)
 
 signoff-eco2-175mhz: eco-route-all
-	status=0; \
-	signoff run signoff/azdec_eco2_175mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-checks-175mhz || status=1; \
-	exit $$status
+	$(call signoff_then_checks,azdec_eco2_175mhz,eco-checks-175mhz)
 
 # Release 2.3: ECO 3 on release 2.2's layout, in the same way
 signoff-eco3-155mhz: eco3-route-all
-	status=0; \
-	signoff run signoff/azdec_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco3-checks-155mhz || status=1; \
-	exit $$status
+	$(call signoff_then_checks,azdec_eco3,eco3-checks-155mhz)
 
 signoff-eco3-175mhz: eco3-route-all
-	status=0; \
-	signoff run signoff/azdec_eco3_175mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco3-checks-175mhz || status=1; \
-	exit $$status
+	$(call signoff_then_checks,azdec_eco3_175mhz,eco3-checks-175mhz)
 
 # A release first checks that the build folder's disk holds the run (a
 # full disk stops the run part way with errors that hide the cause)
