@@ -145,22 +145,24 @@ held read data keep theirs in a core end reset until the front end is
 cleared, and the held request keeps its value while the front end is in
 reset.
 
-``make eco3-reset-negative`` plants seven faults in copies of the mended
+``make eco3-reset-negative`` plants eight faults in copies of the mended
 register port, and each must fail the reset bench or the port check. Two
 clear one end at once by the other domain's pin, as the frozen port does,
 and the bench must fail on the end's output changing between its clock edges
 (the core's access strobe at ``rst_reg_n``, ``reg_ack`` and ``reg_rdata`` at
 ``rst_core_n``). Two leave one end uncleared by the other pin. One clears the
-toggles and the held read data by either end alone. One lets the held
+toggles and the held read data by either end alone, and one by the front
+end alone, the mutant that the sign-off's mutant run at 175 MHz left alive
+(run 049). One lets the held
 request follow the pins while the front end is in reset, and the bench must
 fail on an access that was not requested, at 25 MHz and 50 MHz. The last
 sends the request across as a one-cycle ``clk_reg`` pulse instead of a
 toggle, also at 25 MHz and 50 MHz, the only pair of the table at which
 ``clk_core`` can miss the pulse. It is a crossing fault, caught by an access
 without reset. The reset bench alone misses the uncleared core end and the
-toggles cleared by either end alone (run 048): the synchronizers' latency
-keeps both from changing what its master sees in zero delay, and only the
-port check's rules catch them.
+toggles cleared by either end or by the front end alone (runs 048 and
+049): the synchronizers' latency keeps them from changing what its master
+sees in zero delay, and only the port check's rules catch them.
 
 The table below gives the run that covers each reset case.
 

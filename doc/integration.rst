@@ -529,7 +529,40 @@ sign-off timing assumed none, and its worst setup at 175 MHz is +0.143 ns,
 so the chip's fill should keep a spacing from signal wires and be taken
 into the chip's extraction.
 
-12. Open items
+12. Release 2.3 (ECO 3)
+=======================
+
+Release 2.3 is release 2.2 with the register port's reset structure of the
+specification, section 3.2, made in metal only (specification, section 12).
+The registers, the ID (0x415A4403), the stream and the handshakes in normal
+operation are release 2.2's; only the outcomes of a reset of one domain
+alone differ, as listed below. Releases 2.1 and 2.2 read the same ID, so
+software cannot tell them from release 2.3.
+
+==========================================  ==================================  ==================================
+Case                                        Releases 2.1 and 2.2                Release 2.3
+==========================================  ==================================  ==================================
+``rst_core_n`` alone, ``reg_ack`` high      ``reg_ack`` and ``reg_rdata``       change only just after rising
+                                            fall at the assertion, between      edges of ``clk_reg``; ``reg_ack``
+                                            ``clk_reg`` edges                   is low from the third
+``rst_reg_n`` alone, access being           the access strobe can be cut        the access is performed whole or
+performed                                   between ``clk_core`` edges, and a   not at all; the register map
+                                            register can be left part written   carries on unchanged
+==========================================  ==================================  ==================================
+
+The change keeps release 2.2's base layers and takes 7 spares (clusters 20
+and 01). Its mask set is Metal1 to Metal5 and Via1 to Via4 against release
+2.2's GDS (``make eco3-checks-155mhz``); TopVia1, TopMetal1 and the base
+layers are unchanged. A chip that holds release 2.2's base layers takes
+release 2.3 with new masks for those layers. The abstract, pins, supplies,
+latencies and port budgets are release 2.2's. The minimum reset length of
+the specification, section 3.2, is unchanged.
+
+The sign-off of release 2.3 (run 049) gives release 2.2's worst slacks,
+power and drop at both grades within 1 ps and 0.1 mW (doc/timing.rst,
+section 11).
+
+13. Open items
 ==============
 
 - Output port slacks depend on the timer. With the hand-off SDC the router

@@ -434,3 +434,36 @@ The timing summary of the router session with the hand-off SDCs of release
 eco-timing-summary``) gives +0.715, +0.140 and +3.485 ns of setup at the
 slow corner in ``func``, ``func_175mhz`` and ``shift``, and +0.049 ns of
 hold at the fast corner in each, within 5 ps of the sign-off.
+
+11. Release 2.3 (ECO 3) at both grades
+======================================
+
+Release 2.3 is release 2.2's layout with the metal-only change of ECO 3
+(specification, section 12). Clocks, constraints and exceptions are
+release 2.2's; no cell moved, so the clock tree and its latencies are
+release 2.2's too. The change's new timing arcs are the clear of the
+toggles and the held read data from each end's reset synchronizer, which
+falls under the clock-to-clock bound of one core period where it crosses
+(section 6) and is a recovery check of its own clock otherwise, and the
+held bus select through a spare mux2 on ``clk_reg``. The worst slacks of
+the sign-off of run 049 are given below; no endpoint fails.
+
+=====  ===============  ===========  ===========  ===========
+Mode   Corner           Setup,       Setup,       Hold (both
+                        155 MHz      175 MHz      grades)
+=====  ===============  ===========  ===========  ===========
+func   slow_1p08V_125C  +0.710 ns    +0.143 ns    +0.291 ns
+func   typ_1p20V_25C    +1.626 ns    +1.280 ns    +0.145 ns
+func   fast_1p32V_m40C  +2.129 ns    +1.783 ns    +0.049 ns
+shift  slow_1p08V_125C  +3.484 ns    +3.484 ns    +0.291 ns
+shift  typ_1p20V_25C    +4.364 ns    +4.364 ns    +0.145 ns
+shift  fast_1p32V_m40C  +4.875 ns    +4.875 ns    +0.049 ns
+=====  ===============  ===========  ===========  ===========
+
+By the ECO stage's own timing at 175 MHz (run 048) the worst setup of the
+read data register, which ends the crossing from the held address, went
+from +0.285 ns to +0.273 ns. The change's clear paths have over 1 ns to
+spare by the stage's estimate before the route (the recovery check of
+``held_rdata[20]``, +1.300 ns), and the sign-off's slack check passes on
+every endpoint.
+

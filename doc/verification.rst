@@ -83,11 +83,13 @@ model self-tests                the model against hand-worked cases and the     
 Each of these checks fails on a bad input in its negative test
 (``eco3-reset-negative`` for the reset bench and the port check together,
 ``check-scan-test``, ``check-xprop-test``, and the 40-bit seed variant of
-``model/check_phase_error.py``). The reset bench alone misses two of the
-seven faults of its negative test, which the port check catches: a core end
+``model/check_phase_error.py``). The reset bench alone misses three of the
+eight faults of its negative test, which the port check catches: a core end
 that ``rst_reg_n`` never clears, and toggles and held read data cleared by
-either end alone. Both change nothing that the bench's master sees in zero
-delay, because the synchronizers' latency hides them.
+either end alone or by the front end alone. None changes what the bench's
+master sees in zero delay, because the synchronizers' latency hides them.
+The last is the one survivor of the sign-off's mutant run of ECO 3 at
+175 MHz (run 049, 93.3% by the bench alone).
 
 3. Coverage and mutants
 =======================

@@ -72,7 +72,8 @@ Checks
    negative test, seven faults                         7 of 7 caught; the reset bench alone
                                                        misses two (core end never cleared by
                                                        rst_reg_n, toggles cleared by either
-                                                       end alone), which the port check catches
+                                                       end alone), which the port check catches;
+                                                       run 049 adds an eighth
    frozen port                                         fails the reset bench and the port check
 
 Not run here: the whole sign-off of the two ECO 3 configurations (run 049),

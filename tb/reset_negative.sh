@@ -110,6 +110,10 @@ try_fault reg_end "register end not cleared by rst_core_n" \
 # held request following the pins while the core end may still use it
 try_fault toggles_alone "toggles cleared by either end alone" \
     's/toggle_rst_n = front_rst_n | back_rst_n/toggle_rst_n = front_rst_n \& back_rst_n/' '' ''
+# The sign-off's mutant of the toggles' clear at 175 MHz (run 049), which
+# the twelve bench runs leave alive
+try_fault toggles_front "toggles cleared by the front end alone" \
+    's/toggle_rst_n = front_rst_n | back_rst_n/toggle_rst_n = front_rst_n/' '' ''
 try_fault held_in_reset "held request not frozen in a front end reset, at 25/50 MHz" \
     's/if (!request \&\& front_rst_n) begin/if (!request) begin/' \
     '+core_period_ps=40000 +reg_period_ps=20000 +reset_ns=540' 'access not requested'

@@ -8,17 +8,44 @@ restores the chirp at the output line's time and sends one line out for
 every four in. The partial sums live in twelve 256x32 two-port SRAMs
 (RM_IHPSG13_2P_256x32_c2_bm_bist). `LANES = 2`. One layout is signed off at
 two grades: 155 MHz under the requirements' limits (`azdec`) and 175 MHz
-(`azdec_175mhz`), and release 2.2's metal-only change of that layout at the
-same grades (`azdec_eco2`, `azdec_eco2_175mhz`).
+(`azdec_175mhz`). Release 2.2 is a metal-only change of that layout
+(`azdec_eco2`, `azdec_eco2_175mhz`), and release 2.3 a metal-only change
+of release 2.2's (`azdec_eco3`, `azdec_eco3_175mhz`), each at the same
+grades.
 
 ![routed layout of release 2.1 (commit 9be84c0, run 030)](runs/layout.png)
+
+![ECO 3 between the register port's pins and cluster 20: new nets in green, spare clusters in yellow (runs/eco3_change.png, made by make eco3-image from run 048's layout)](runs/eco3_change.png)
 
 ![ECO 2 over the u_regs zone: new nets in green, spare clusters in yellow, the two long nets to the address taps by the register port at the bottom left (runs/eco2_change.png, made by make eco-image from run 036's layout)](runs/eco2_change.png)
 
 ## Status
 
-**Release 2.2** (version 3, ID 0x415A4403) is commit 552bb40: release
-2.1's base layers with one change of function made in metal only,
+**Release 2.3** (version 3, ID 0x415A4403) is release 2.2's base layers
+with the register port's reset structure of the specification, section
+3.2, made in metal only (ECO 3, specification section 12). In releases 2.1
+and 2.2 each reset pin cleared the other domain's end of the handshake
+between that domain's clock edges, so `rst_core_n` alone could cut
+`reg_ack` and `reg_rdata` and `rst_reg_n` alone could half-write a
+register; the lock's changed reset bench and the port check fail on that
+port (`make reset-bench-frozen`). Now each end is cleared at once by its
+own pin and by the other only through a two-flop synchronizer on its own
+clock, the toggles and held read data only while both ends are held, and
+the held request stays frozen in a front end reset. The change is patch
+eco/0007 on ECO 2's patched copy and the ECO stage on release 2.2's routed
+database (`make eco3-route-all`, run 048): 7 spares, no cell added,
+removed, resized or moved, 29 nets rerouted, only Metal1 to Metal5 and
+Via1 to Via4 changed against release 2.2. The whole sign-off of both
+configurations in the project's folder gave **SIGNOFF PASS** with the
+figures recorded (run 049): `azdec_eco3` and `azdec_eco3_175mhz`, 30
+checks each, with the own checks at both grades. The reset bench passes at
+the six pairs of rates of the specification on the mended port. The
+release command on a clean checkout has not run yet for release 2.3.
+signoff/ has no pending row, and no limit was found to misstate the
+requirements.
+
+**Release 2.2** (version 3, ID 0x415A4403) is commit 552bb40, with the
+register port of the frozen RTL: release 2.1's base layers with one change of function made in metal only,
 SHORT_COUNT at 0x07 (doc/interface.rst, 3.8; specification, section 11).
 The change is the patches in eco/ on a copy of release 2.1's sources and
 the ECO stage on release 2.1's routed database (`make eco-route-all`),
@@ -55,6 +82,35 @@ start, and a clean checkout still builds it byte for byte (runs 042 and
 byte for byte (DEF md5 bcfa6da2..., run 027). Releases 1.0 and 1.1 build
 from commit 0909fce. Their records are in the
 [release history](doc/release_history.rst).
+
+## Release 2.3 against release 2.2
+
+Release 2.3's figures are from run 049 (the sign-off of run 048's layout,
+DEF md5 967dca9a...) unless the row names another run; release 2.2's from
+runs 036 and 045. Both grades are one layout, so the rows with one value
+hold for both.
+
+| Figure | Release 2.2 | Release 2.3, 155 MHz (`azdec_eco3`) | Release 2.3, 175 MHz (`azdec_eco3_175mhz`) |
+|---|---|---|---|
+| Function | version 3, ID 0x415A4403 | the same registers and ID; the register port's resets of specification 3.2 | the same |
+| Reset bench of the lock, six pairs of rates | fails (`make reset-bench-frozen`) | 6 of 6 pass, 40,410 cases (run 048) | the same RTL |
+| Port check, six pairs of rates | fails | 6 of 6 pass, 400 resets each (run 048) | the same RTL |
+| Spares taken by master | 94 | 7 more: nor2 1, mux2 1, inv_2 5, in clusters 20 and 01 (run 048) | the same |
+| Cells added, removed, resized, moved | 0, 0, 0, 0 against release 2.1 | 0, 0, 0, 0 against release 2.2 (sign-off `frozen` and goals) | the same |
+| Nets rerouted | 168 | 29, all touched by the edit (goal: at most 29) | the same |
+| Masks changed | Metal1 to Metal5, Via1 to Via4 | Metal1 to Metal5, Via1 to Via4 against release 2.2 (own GDS comparison) | the same |
+| Setup, slow corner | +0.710 ns (155), +0.143 ns (175) | +0.710 ns at 6.45 ns | +0.143 ns at 5.714 ns |
+| Hold, fast corner | +0.049 ns | +0.049 ns | +0.049 ns |
+| Worst setup at `rdata_q`, ECO stage's own timing at 175 MHz | +0.285 ns | +0.273 ns (run 048) | the same |
+| Power, typical corner | 192.9 mW (155), 213.9 mW (175) | 192.9 mW | 213.9 mW |
+| Static drop, 3% limit | 0.169% (155), 0.191% (175) | 0.169% | 0.191% |
+| Throughput, 512-bin strips | 310.08 / 350.02 Msample/s | 310.08 Msample/s | 350.02 Msample/s |
+| Coverage and mutants | 100%, 100% and 100% | 100% lines and branches, mutants 100% | 100%, 100%, mutants 96.7% (100% of control mutants) |
+| Equivalence with the RTL | pass | `equiv` and `rtl` pass; the project's proof passes (runs 048, 049) | the same |
+| Crossings | pass | pass; the new clear into the other domain is listed with its reason and not verified by the check | the same |
+| DRC and LVS | 0 markers, clean | 0 markers, clean; the kit's extra rules not run | the same layout |
+| Saturation bench, final netlist | pass (run 045) | not run yet | the same netlist |
+| Views and their checks | pass; abstract equal to release 2.1's | pass; abstract equal to release 2.1's, 251 pins; spare list marks 101 taken (`make eco3-views`, run 049) | the same |
 
 ## Release 2.2 against release 2.1
 
@@ -98,10 +154,33 @@ layout, run 036).
 
 ## Open items
 
+- Release 2.3 reads the same ID as release 2.2 (0x415A4403), so software
+  cannot tell the mended register port from the frozen one; a chip must
+  keep its own record of the release.
+- The reset bench alone misses three of the eight faults that its negative
+  test plants in the mended port (a core end that `rst_reg_n` never clears,
+  and the toggles and held read data cleared by either end alone or by the
+  front end alone); the synchronizers' latency hides them from its master
+  in zero delay. The port check (`tb/azdec_reg_port_reset_tb.sv`) catches
+  all three, among them the one survivor of the sign-off's mutant run at
+  175 MHz (run 049). Neither runs on the final netlist.
+- ECO 3's clear of the toggles and the held read data from each end's
+  reset synchronizer into the other domain is listed as a crossing of
+  scheme `other`, which the sign-off takes on its reason without verifying
+  its structure.
+- Under a core reset, an acknowledge that is set at the `clk_reg` edge at
+  which the front end's reset takes effect is cleared again as soon as
+  that reset reaches it, so `reg_ack` can pulse just after that edge for
+  the delay of the front end's reset tree (a pulse of zero width in
+  simulation of the mended port). A master that samples `reg_ack` on
+  `clk_reg` never sees it.
+- ECO 2's patched copy has the frozen register port, so the reset bench of
+  the lock no longer runs on it; CI runs the reset bench, its SHORT_COUNT
+  faults and the port check on ECO 3's copy instead.
 - ECO 2's weaknesses: a clearing write in the exact cycle of a short-line
-  event is driven only by the saturation bench, the bench's bounds on the
-  count assume the input buffer's depth of two, and the reset bench runs
-  on the patched RTL only (doc/verification.rst, section 6).
+  event is driven only by the saturation bench, and the bench's bounds on
+  the count assume the input buffer's depth of two (doc/verification.rst,
+  section 6).
 - ECO 2 costs the read data register's deep paths 0.055 ns at 175 MHz by
   the stage's own timing (+0.340 to +0.285 ns), because its decodes tap
   their address nets; the sign-off reads +0.358 ns.
@@ -167,14 +246,16 @@ SIGNOFF PASS counts as signed off. The main commands are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls. It first checks that the build folder's disk has 15 GB free (`CI_MIN_FREE_GB`). Two lanes run side by side: on the RTL the model tests, case check, bench, coverage and mutants at 155 MHz, the bench at 175 MHz, the saturation bench and its negative tests, the reset bench at six pairs of rates and ECO 2's benches on the patched copy; on the layout the flow through detailed routing, the early sign-off of both grades on the placed layout, the floorplan, scan, spare and channel targets on the placed and routed layout with the spare search, the routed-layout checks of both grades, router markers, equivalence, the views with their checks, and ECO 2 through its detailed route with its equivalence proof. Ends with each step's verdict and time, `ci: N passed, N failed`, and the build folder's size |
+| `make ci` | the test command, which `.ci/run` calls. It first checks that the build folder's disk has 15 GB free (`CI_MIN_FREE_GB`). Two lanes run side by side: on the RTL the model tests, case check, bench, coverage and mutants at 155 MHz, the bench at 175 MHz, the saturation bench and its negative tests, the reset bench and the port check failing on the frozen register port and passing at six pairs of rates on ECO 3's with their negative test, and the benches of ECO 2's and ECO 3's patched copies; on the layout the flow through detailed routing, the early sign-off of both grades on the placed layout, the floorplan, scan, spare and channel targets on the placed and routed layout with the spare search, the routed-layout checks of both grades, router markers, equivalence, the views with their checks, and ECO 2 and ECO 3 through their detailed routes with their equivalence proofs. Ends with each step's verdict and time, `ci: N passed, N failed`, and the build folder's size |
 | `make route gds` | synthesis, floorplan, scan with the spare cells, grid, placement, clock tree, routing, the slew ECO, decap fill and GDS in build/flow/ |
-| `make signoff` | the whole sign-off at 155 MHz (`signoff/azdec.toml`) and 175 MHz (`signoff/azdec_175mhz.toml`) on release 2.1's layout and of release 2.2 (`signoff/azdec_eco2*.toml`), each followed by the project's own checks and drop estimate |
-| `make signoff-release` | the same under the release bars, with the saturation bench on both final netlists, after a check of 30 GB free on the build folder's disk; it needs the machine to itself (run 043) |
+| `make signoff` | the whole sign-off at 155 MHz (`signoff/azdec.toml`) and 175 MHz (`signoff/azdec_175mhz.toml`) on release 2.1's layout, of release 2.2 (`signoff/azdec_eco2*.toml`) and of release 2.3 (`signoff/azdec_eco3*.toml`), each followed by the project's own checks and drop estimate |
+| `make signoff-release` | release 2.3's two configurations under the release bars with their own checks, and the saturation bench on its final netlist, after a check of 30 GB free on the build folder's disk; `RELEASE_SIGNOFFS` and `RELEASE_BENCHES` can name the earlier releases' targets; it needs the machine to itself (run 043) |
 | `make views`, `make check-views check-views-test` | the hand-off views in build/flow/views/, the spare list among them, and their checks against the layout |
 | `make power-corners` | the sign-off's power check at each grade and corner, and one table |
 | `signoff run signoff/azdec_extra_drc.toml --only drc --out build/extra_drc` | the kit's extra DRC rules on release 2.1's layout (about 75 minutes on one core; `azdec_eco2_extra_drc.toml` for release 2.2's) |
-| `make reset-bench`, `make reset-bench-rates` | the reset bench at 155/50 MHz and at six pairs of clock rates |
+| `make reset-bench`, `make reset-bench-rates`, `make reset-port-check` | the reset bench at 155/50 MHz and at six pairs of clock rates, and the port check at six pairs, on the frozen RTL (`RESET_RTL` names other sources) |
+| `make reset-bench-frozen` | the reset bench and the port check must fail on the frozen register port |
+| `make eco3-reset-bench-rates`, `eco3-reset-port-check`, `eco3-reset-negative` | the same on ECO 3's patched copy, and the negative test of both with eight planted faults |
 | `make saturation-bench`, `saturation-bench-test`, `saturation-bench-netlist` | the hold of SAT_COUNT at 0xFFFF on the RTL, its negative tests, and on the final netlist |
 | `make mutant-proofs`, `make slow-core-check` | the proofs and the run that settle run 009's mutant survivors |
 | `make check`, `make check-final`, `make check-floorplan-test` | floorplan, scan and spare-set targets on the placed and the routed layout, and the check's negative tests |
@@ -185,6 +266,8 @@ SIGNOFF PASS counts as signed off. The main commands are listed below.
 | `make eco-src`, `make eco-bench*` | ECO 2's patched copy of the sources and its benches with their negative tests (eco/bench.mk) |
 | `make eco-route-all` | ECO 2's metal-only stage on release 2.1's routed database and its GDS in build/eco/ (runs 035 and 036) |
 | `make signoff-eco2-155mhz`, `signoff-eco2-175mhz` | the whole sign-off of release 2.2 at each grade, then the own checks on its layout: scan, four-state, timing, drop, the floorplan check with the taken spares, the GDS comparison and the equivalence proof |
+| `make eco3-route-all`, `signoff-eco3-155mhz`, `signoff-eco3-175mhz` | ECO 3's metal-only stage on release 2.2's routed database in build/eco3/ (run 048), and release 2.3's whole sign-off at each grade with the same own checks, the GDS compared with release 2.2's (run 049) |
+| `make eco3-views`, `eco3-image`, `eco3-bench*` | release 2.3's views and their checks, the picture of the change, and ECO 3's benches (eco/eco3.mk) |
 | `make eco-views`, `eco-timing-summary`, `eco-power-corners`, `eco-image` | release 2.2's views and their checks with the abstract compared to release 2.1's, its timing summary, its power at both grades and three corners, and the picture of the change |
 
 `make` restarts from the first stage whose inputs changed in content.
