@@ -558,9 +558,9 @@ release 2.3 with new masks for those layers. The abstract, pins, supplies,
 latencies and port budgets are release 2.2's. The minimum reset length of
 the specification, section 3.2, is unchanged.
 
-The sign-off of release 2.3 (run 049) gives release 2.2's worst slacks,
-power and drop at both grades within 1 ps and 0.1 mW (doc/timing.rst,
-section 11).
+The sign-off of release 2.3 (run 049, found again by the release run 051)
+gives release 2.2's worst slacks, power and drop at both grades within
+1 ps and 0.1 mW (doc/timing.rst, section 11).
 
 13. Open items
 ==============

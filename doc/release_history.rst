@@ -25,6 +25,9 @@ Release  Version  Commit   Layout          Grades           Runs             Rel
 2.2      3        552bb40  2.1 with ECO 2  155 and 175 MHz  034 to 046       run 045, SIGNOFF PASS on ``azdec``,
                                                                              ``azdec_175mhz``, ``azdec_eco2`` and
                                                                              ``azdec_eco2_175mhz``
+2.3      3        84e7271  2.2 with ECO 3  155 and 175 MHz  048 to 051       run 051, SIGNOFF PASS on
+                                                                             ``azdec_eco3`` and
+                                                                             ``azdec_eco3_175mhz``
 =======  =======  =======  ==============  ===============  ===============  ======================================
 
 1. Release 1.0
@@ -685,4 +688,59 @@ workload.
   core (run 044, 4,491 s). The kit's density rules fail on the macro
   without metal fill, on minimums only (run 047): the chip's fill must
   bring Metal1 to TopMetal2 up to them.
-- The reset bench runs on the patched RTL only.
+- The reset bench runs on the patched RTL only. The lock's changed reset
+  bench fails on release 2.2's register port, whose resets clear the other
+  domain's end of the handshake between that domain's clock edges
+  (``make reset-bench-frozen``); release 2.3 mends it.
+
+6. Release 2.3 (ECO 3)
+======================
+
+6.1 Commit and runs
+-------------------
+
+Release 2.3 is commit 84e7271 (version 3, ID 0x415A4403): release 2.2's base
+layers with the register port's reset structure of the specification,
+section 3.2, made in metal only (specification, section 12). Its layout is
+the ECO stage's result on release 2.2's routed database (DEF md5
+967dca9ae636783e73568e6083301d00). No cell was added, removed, resized or
+moved; 29 nets were rerouted, and only Metal1 to Metal5 and Via1 to Via4
+differ from release 2.2's GDS. The ID is release 2.2's. The runs behind the
+release are listed below.
+
+===  =======  ==============================================  ========================================
+Run  Commit   Command                                         Outcome
+===  =======  ==============================================  ========================================
+048  abad79c  ``make eco3-route-all``, the reset bench at     no marker with Metal1 pin vias kept in
+              six pairs, the port check, the negative test    their pins (one without); equivalence
+              and the equivalence proof, in the project's     proved; 6 of 6 pairs; 7 of 7 faults
+              folder                                          (8 of 8 after run 049)
+049  4c8d095  ``make signoff-eco3-155mhz``, then 175 MHz,     SIGNOFF PASS on ``azdec_eco3`` and
+              ``SIGNOFF_FLAGS=--record``; then ``make         ``azdec_eco3_175mhz``, 30 checks each;
+              eco3-views``                                    own checks and views pass
+050  84e7271  ``.ci/run`` on a clean clone, empty HOME        ``ci: 17 passed, 0 failed`` in 1,533 s
+051  84e7271  ``make signoff-release SIGNOFF_JOBS=8`` on a    exit 0 after 4,882 s: SIGNOFF PASS on
+              clean checkout, the machine to itself           both configurations with the record; own
+                                                              checks pass; the saturation bench passes
+                                                              on the final netlist in 3,944 s
+===  =======  ==============================================  ========================================
+
+6.2 Against release 2.2
+-----------------------
+
+The README gives release 2.3's figures against release 2.2's. Setup, hold,
+power, drop and the clocks equal release 2.2's; the read data register's
+worst setup at 175 MHz by the stage's own timing went from +0.285 ns to
++0.273 ns.
+
+6.3 Not checked
+---------------
+
+- The kit's extra DRC rules and density rules were not run on release
+  2.3's GDS; the change adds wires of 29 nets on Metal1 to Metal5 to
+  release 2.2's, on which both ran (runs 044 and 047).
+- Power at the slow and fast corners was not run for release 2.3.
+- The reset bench and the port check run on the patched RTL only, not on
+  the final netlist; the equivalence proofs tie the two.
+- The crossings check takes ECO 3's clear into the other domain on its
+  listed reason and does not verify its structure.

@@ -446,7 +446,9 @@ toggles and the held read data from each end's reset synchronizer, which
 falls under the clock-to-clock bound of one core period where it crosses
 (section 6) and is a recovery check of its own clock otherwise, and the
 held bus select through a spare mux2 on ``clk_reg``. The worst slacks of
-the sign-off of run 049 are given below; no endpoint fails.
+the sign-off of run 049 are given below; no endpoint fails. The release run
+of a clean checkout (run 051) gave the same worst setup and hold slacks at
+both grades.
 
 =====  ===============  ===========  ===========  ===========
 Mode   Corner           Setup,       Setup,       Hold (both

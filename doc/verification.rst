@@ -264,3 +264,40 @@ bench's bounds on the count assume the input buffer's depth of two. The
 reset bench runs on the patched RTL only, so each reset alone is checked on
 the final netlist by the twelve runs (``gatesim``) and by the equivalence
 checks, not by the reset bench.
+
+7. Release 2.3 (ECO 3)
+======================
+
+Release 2.3 is checked on ECO 3's patched copy (all seven patches of
+``eco/``) and on the ECO stage's final netlist. The checks are listed below.
+
+=======================================  ==========================================
+Check                                    Result
+=======================================  ==========================================
+twelve runs of the patched bench on the  pass at both grades (sign-off ``bench``
+patched RTL, synthesized and final       and ``gatesim``, runs 049 and 051)
+netlists
+coverage and mutants, patched RTL        100% of lines and branches; mutants 100%
+                                         at 155 MHz, 96.7% at 175 MHz with one
+                                         survivor that the port check catches
+                                         (run 049)
+reset bench, six pairs of rates          pass, 40,410 cases (run 048, CI run 050)
+port check, six pairs of rates           pass, 400 resets each (run 048, CI)
+frozen register port                     fails the reset bench and the port check
+                                         (``make reset-bench-frozen``)
+negative test, eight planted faults      all caught; the reset bench alone misses
+                                         three (section 2)
+final netlist against the patched RTL    pass (sign-off ``equiv`` and ``rtl``); the
+                                         equivalence checker proves it
+                                         (``make eco3-equiv``, CI)
+crossings                                pass, with ECO 3's clear into the other
+                                         domain listed and not verified
+saturation bench, ECO 3's final netlist  pass in 3,944 s (run 051)
+all of the above at the release bars     SIGNOFF PASS at both grades, own checks
+from a clean checkout                    pass (one ``make signoff-release``, run
+                                         051)
+=======================================  ==========================================
+
+The reset bench and the port check run on the patched RTL only, so each
+reset alone is checked on the final netlist by the twelve runs
+(``gatesim``) and by the equivalence checks, not by these two benches.

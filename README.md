@@ -21,8 +21,8 @@ grades.
 
 ## Status
 
-**Release 2.3** (version 3, ID 0x415A4403) is release 2.2's base layers
-with the register port's reset structure of the specification, section
+**Release 2.3** (version 3, ID 0x415A4403) is commit 84e7271: release 2.2's
+base layers with the register port's reset structure of the specification, section
 3.2, made in metal only (ECO 3, specification section 12). In releases 2.1
 and 2.2 each reset pin cleared the other domain's end of the handshake
 between that domain's clock edges, so `rst_core_n` alone could cut
@@ -35,18 +35,20 @@ the held request stays frozen in a front end reset. The change is patch
 eco/0007 on ECO 2's patched copy and the ECO stage on release 2.2's routed
 database (`make eco3-route-all`, run 048): 7 spares, no cell added,
 removed, resized or moved, 29 nets rerouted, only Metal1 to Metal5 and
-Via1 to Via4 changed against release 2.2. The whole sign-off of both
-configurations in the project's folder gave **SIGNOFF PASS** with the
-figures recorded (run 049): `azdec_eco3` and `azdec_eco3_175mhz`, 30
-checks each, with the own checks at both grades. The reset bench passes at
-the six pairs of rates of the specification on the mended port. The
-release command on a clean checkout has not run yet for release 2.3.
-signoff/ has no pending row, and no limit was found to misstate the
-requirements.
+Via1 to Via4 changed against release 2.2. One `make signoff-release` on a
+clean checkout of 84e7271 beside the locked limits (run 051,
+runs/051_release.rst, exit 0 after 4,882 s) rebuilt releases 2.1, 2.2 and
+2.3 byte for byte and gave **SIGNOFF PASS** at the release bars on
+`azdec_eco3` and `azdec_eco3_175mhz`, 31 checks each with the record of
+run 049. The own checks passed at both grades, and the saturation bench
+passed on the final netlist. The reset bench passes at the six pairs of
+rates of the specification on the mended port. CI passed from a clean
+clone of 84e7271 with an empty HOME in 1,533 s (run 050). signoff/ has no
+pending row, and no limit was found to misstate the requirements.
 
 **Release 2.2** (version 3, ID 0x415A4403) is commit 552bb40, with the
-register port of the frozen RTL: release 2.1's base layers with one change of function made in metal only,
-SHORT_COUNT at 0x07 (doc/interface.rst, 3.8; specification, section 11).
+register port of the frozen RTL: release 2.1's base layers with one change
+of function made in metal only, SHORT_COUNT at 0x07 (doc/interface.rst, 3.8; specification, section 11).
 The change is the patches in eco/ on a copy of release 2.1's sources and
 the ECO stage on release 2.1's routed database (`make eco-route-all`),
 which maps the counter by hand onto spare cells in four two-bit slices,
@@ -86,8 +88,8 @@ from commit 0909fce. Their records are in the
 ## Release 2.3 against release 2.2
 
 Release 2.3's figures are from run 049 (the sign-off of run 048's layout,
-DEF md5 967dca9a...) unless the row names another run; release 2.2's from
-runs 036 and 045. Both grades are one layout, so the rows with one value
+DEF md5 967dca9a...), which the release run 051 found again, unless the row
+names another run; release 2.2's are from runs 036 and 045. Both grades are one layout, so the rows with one value
 hold for both.
 
 | Figure | Release 2.2 | Release 2.3, 155 MHz (`azdec_eco3`) | Release 2.3, 175 MHz (`azdec_eco3_175mhz`) |
@@ -109,7 +111,7 @@ hold for both.
 | Equivalence with the RTL | pass | `equiv` and `rtl` pass; the project's proof passes (runs 048, 049) | the same |
 | Crossings | pass | pass; the new clear into the other domain is listed with its reason and not verified by the check | the same |
 | DRC and LVS | 0 markers, clean | 0 markers, clean; the kit's extra rules not run | the same layout |
-| Saturation bench, final netlist | pass (run 045) | not run yet | the same netlist |
+| Saturation bench, final netlist | pass (run 045) | pass in 3,944 s (run 051) | the same netlist |
 | Views and their checks | pass; abstract equal to release 2.1's | pass; abstract equal to release 2.1's, 251 pins; spare list marks 101 taken (`make eco3-views`, run 049) | the same |
 
 ## Release 2.2 against release 2.1
@@ -271,12 +273,13 @@ SIGNOFF PASS counts as signed off. The main commands are listed below.
 | `make eco-views`, `eco-timing-summary`, `eco-power-corners`, `eco-image` | release 2.2's views and their checks with the abstract compared to release 2.1's, its timing summary, its power at both grades and three corners, and the picture of the change |
 
 `make` restarts from the first stage whose inputs changed in content.
-`.ci/run` took 1,260 s from a clean clone of 2949574 with the ECO lane and
-the machine to itself (run 046; 1,416 s in run 042 beside the release run
-043, 1,399 s in run 033 before the lane), and needs about 8 GB of disk. `make signoff-release` took 7,085 s with the
-machine to itself (run 045): the flow and the ECO stage about 14 minutes,
-then the four sign-offs with their own checks one after the other, and the
-saturation benches beside them.
+`.ci/run` took 1,533 s from a clean clone of 84e7271 with ECO 2's and
+ECO 3's steps and the machine to itself (run 050; 1,260 s in run 046
+before ECO 3), and needs about 9 GB of disk. `make signoff-release` took
+4,882 s with the machine to itself (run 051): the flow and the two ECO
+stages about 25 minutes, then release 2.3's two sign-offs with their own
+checks one after the other, and the saturation bench beside them (7,085 s
+in run 045 for the four configurations of release 2.2).
 
 ## Documents
 
@@ -284,11 +287,11 @@ The project's documents are listed below.
 
 | Document | Contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | ports, clocks, resets, bit-exact formats, line and burst rules; section 9: the two grades and the SRAM lead window; section 10: the spare cells; section 11: ECO 2 |
+| [doc/specification.rst](doc/specification.rst) | ports, clocks, resets, bit-exact formats, line and burst rules; section 9: the two grades and the SRAM lead window; section 10: the spare cells; section 11: ECO 2; section 12: ECO 3 |
 | [doc/interface.rst](doc/interface.rst) | register map, status bits and the outcome of accesses that meet |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, macro strips, pins, clocking, scan and power grid; section 8: spare clusters and fill |
-| [doc/timing.rst](doc/timing.rst) | slack per mode and corner, clocks, port budgets, exceptions; sections 8 to 10: both grades of releases 2.0, 2.1 and 2.2 |
-| [doc/integration.rst](doc/integration.rst) | outline, pin map, supplies, power, clocks and resets, scan, views; section 9: grades; section 10: spare cells and metal-only changes; section 11: release 2.2 |
+| [doc/timing.rst](doc/timing.rst) | slack per mode and corner, clocks, port budgets, exceptions; sections 8 to 11: both grades of releases 2.0 to 2.3 |
+| [doc/integration.rst](doc/integration.rst) | outline, pin map, supplies, power, clocks and resets, scan, views; section 9: grades; section 10: spare cells and metal-only changes; section 11: release 2.2; section 12: release 2.3 |
 | [doc/ir_feeds.rst](doc/ir_feeds.rst) | TopMetal2 feeds that the chip must give, and the drop with them |
 | [doc/verification.rst](doc/verification.rst) | each bench run and its result on the RTL and both netlists |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plans, their fixes and covering runs |
