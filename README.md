@@ -236,7 +236,10 @@ layout, run 036).
   repeated clock-gate blocks, the proof wrapper and reset bench wiring, and
   the opening lines of the stages, left as they are; the changes of
   release 2.2's closure add no repeated block (`duplicates --change`
-  against 755da83).
+  against 755da83). Release 2.3's changes against d387647 add only the
+  port check's wiring of the register port and its clocks, which repeat
+  the top level's and the other benches' (`duplicates --change --base
+  d387647`).
 
 ## Building and testing
 
