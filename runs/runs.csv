@@ -49,3 +49,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,cells,note
 049_record_eco3,4c8d095,signoff (two configurations; --record; project folder),0.143,0.000,0.049,,0,1.802,,SIGNOFF PASS azdec_eco3 30 and azdec_eco3_175mhz 30 with figures recorded; setup +0.710/+0.143 hold +0.049 power 192.9/213.9 mW drop 0.169/0.191% as release 2.2; own checks pass at both grades; mutant survivor at 175 MHz (toggle clear by the front end alone) caught by the port check
 050_ci,84e7271,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 17 passed 0 failed in 1533 s before run 051; disk check 113.2 GB free; build folder 8.7 GB; ECO 3 steps in ci-reset ci-eco-stage ci-eco-layout
 051_release,84e7271,signoff (release; clean checkout; release 2.3 at both grades; one command),0.143,0.000,0.049,,0,1.802,,SIGNOFF PASS azdec_eco3 31 and azdec_eco3_175mhz 31 incl. record; DEF md5 ab1905cf 88c04c59 967dca9a; own checks pass at both grades; saturation bench passes on ECO 3's netlist in 3944 s; exit 0 after 4882 s
+052_ci,0d38a43,CI (.ci/run; clean clone; empty HOME),,,,,,,,ci: 17 passed 0 failed in 1268 s after run 051; build folder 8.7 GB

@@ -43,7 +43,8 @@ runs/051_release.rst, exit 0 after 4,882 s) rebuilt releases 2.1, 2.2 and
 run 049. The own checks passed at both grades, and the saturation bench
 passed on the final netlist. The reset bench passes at the six pairs of
 rates of the specification on the mended port. CI passed from a clean
-clone of 84e7271 with an empty HOME in 1,533 s (run 050). signoff/ has no
+clone with an empty HOME on 84e7271 in 1,533 s (run 050) and on 0d38a43,
+with the records, in 1,268 s (run 052). signoff/ has no
 pending row, and no limit was found to misstate the requirements.
 
 **Release 2.2** (version 3, ID 0x415A4403) is commit 552bb40, with the
