@@ -25,7 +25,7 @@ Release  Version  Commit   Layout          Grades           Runs             Rel
 2.2      3        552bb40  2.1 with ECO 2  155 and 175 MHz  034 to 046       run 045, SIGNOFF PASS on ``azdec``,
                                                                              ``azdec_175mhz``, ``azdec_eco2`` and
                                                                              ``azdec_eco2_175mhz``
-2.3      3        84e7271  2.2 with ECO 3  155 and 175 MHz  048 to 051       run 051, SIGNOFF PASS on
+2.3      3        84e7271  2.2 with ECO 3  155 and 175 MHz  048 to 052       run 051, SIGNOFF PASS on
                                                                              ``azdec_eco3`` and
                                                                              ``azdec_eco3_175mhz``
 =======  =======  =======  ==============  ===============  ===============  ======================================
@@ -723,6 +723,7 @@ Run  Commit   Command                                         Outcome
               clean checkout, the machine to itself           both configurations with the record; own
                                                               checks pass; the saturation bench passes
                                                               on the final netlist in 3,944 s
+052  0d38a43  ``.ci/run`` on a clean clone, empty HOME        ``ci: 17 passed, 0 failed`` in 1,268 s
 ===  =======  ==============================================  ========================================
 
 6.2 Against release 2.2
